@@ -1,0 +1,750 @@
+Specification of the router row
+===============================
+
+Lopburi-RTR is one row of the on-wafer network of an AI processor. The row
+holds eight identical seven-port router tiles in a line from west to east, and
+a small top level that joins them. Each tile serves one compute-core cluster.
+A die carries 40 copies of the row. Copies abut east to west, and the rows
+above and below are reached over the north and south links. The design is in
+ASAP7 at 1.05 GHz (a period of 952 ps) at the SS corner, 0.63 V and 100 C. The
+tile is hardened once and placed eight times.
+
+What can be seen at the row's ports and registers is specified in *Interface
+of the router row* (``doc/interface.rst``). This page explains how the row is
+built, and why its sizes and margins are what they are. Which tool runs each
+step of the flow is listed in ``tools/README.rst``.
+
+Nothing has been synthesized, placed or signed off yet. The sizes and margins
+below are derived from the estimates, and a figure from a run will be given
+with the name of the run that made it (see ``runs/``).
+
+Levels and names
+----------------
+
+======  ============  =========================================  ===============  ===========
+level   module        instances                                  estimated cells  cells limit
+======  ============  =========================================  ===============  ===========
+tile    ``rtr_tile``  ``u_tile_0`` to ``u_tile_7``, west to      41,000           82,000
+                      east, all in orientation R0
+row     ``rtr_row``   the top                                    16,000 (own)     32,000
+======  ============  =========================================  ===============  ===========
+
+With eight tiles the row comes to about 344,000 cells as placed. Each level
+has a sign-off configuration (``signoff/rtr_tile.toml``,
+``signoff/rtr_row.toml``) that includes its locked limits file. The modes are
+``func`` and ``shift``, and the corners are the kit's SS, TT and FF.
+
+Besides the tiles, the top contains:
+
+- the express stages (``express_stage``), one register stage of valid, flit
+  and credit for one link, two on each express link inside the row and one at
+  each row edge for a link that leaves the row;
+- the ring master (``ring_master``) at the west end;
+- the row congestion summary (``congestion_summary``);
+- the reset synchronizers (``sync_cell``) and one registered distribution
+  stage for each reset;
+- one clock mux (``clock_mux``) for ``clk`` and one for ``ring_clk`` at the
+  root of each tree;
+- the ``tile_index`` tie-offs.
+
+The tile
+--------
+
+A tile has seven ports, numbered 0 to 6 in the order north, south, east, west,
+east express, west express and local. Each input port has three virtual
+channels (VCs), one per class, and each VC is a FIFO of ``BUFFER_DEPTH`` (D)
+72-bit flop entries. D is planned at 4 and accepted from 2 to 6.
+
+========================  =======================  ====================================================
+unit                      module                   contents
+========================  =======================  ====================================================
+input port (7)            ``input_port``           VC buffers, per-VC state, a write clock gate per entry
+route computation         ``route_compute``        minimal or Valiant choice and output class, per VC
+VC allocator              ``vc_allocator``         21 output-VC arbiters, each over the 21 input VCs
+switch allocator          ``switch_allocator``     3:1 arbiter per input, then 7:1 arbiter per output
+crossbar                  ``crossbar``             7x7 by 72 bits, ST register
+output port (7)           ``output_port``          LT register, credit counters, output VC state
+congestion                ``congestion_estimate``  per-direction congestion out, row summary in
+ring node                 ``ring_node``            staged and committed registers, ``ring_clk`` domain
+configuration crossing    ``config_sync``          the core's shadow copy, status handshake
+status                    ``status_counters``      live counters, snapshots, sticky credit errors
+random source             ``lfsr``                 Valiant intermediate
+wrappers                  ``clock_gate``,          ICG, synchronizer flops, clock select
+                          ``sync_cell``,
+                          ``clock_mux``
+========================  =======================  ====================================================
+
+Pipeline
+~~~~~~~~
+
+A head flit passes six stages, one per cycle.
+
+=====  =========================================================  ==========================
+stage  work                                                       registered at the end
+=====  =========================================================  ==========================
+BW     flit from the link written into its VC's buffer entry      buffer entry
+RC     route of the VC's oldest head without an output VC         output port, output class,
+                                                                  intermediate, left-row bit
+VA     VC allocation, one round-robin arbiter per output VC       output VC grant
+SA     switch allocation, input first, then per output            switch grant, credit to
+                                                                  upstream
+ST     buffer read and 7x7 crossbar, head fields rewritten        crossbar register
+LT     crossbar register to the output register at the edge       output register
+=====  =========================================================  ==========================
+
+A head that is valid at an input port in cycle 0 is written at the end of
+cycle 0, routed in cycle 1, allocated in cycles 2 and 3, and crosses the tile
+in cycles 4 and 5. It is on the output port in cycle 6, which is the
+requirement's limit of six cycles. A body or tail flit follows its head in the
+same VC and skips RC and VA.
+
+ST and LT each take a full cycle because the crossbar's wires cross half a
+tile in each of them. The output register is the LT register, and a tile's
+outputs leave straight from a flop at its edge.
+
+Credit loop
+~~~~~~~~~~~
+
+Each output VC has a credit counter. It starts at 0 in reset, counts up on
+each credit pulse from downstream (``P_out_credit``), down on each SA grant,
+and saturates at D. A credit that arrives at D is dropped and sets the sticky
+error bit of that output VC.
+
+The SA grant also loads the credit register toward upstream (``P_in_credit``),
+and the upstream counter takes the credit at the next edge. SA reads the live
+counter, so a flit that is already past VA can use a credit in the cycle after
+it arrives. RC and VA of a new head read it in the next cycle and the cycle
+after, as the requirements ask.
+
+As an example, take single-flit packets from tile A into its east neighbour B
+on a mesh link, and follow one buffer entry of B.
+
+=====  =================================================  ================================================
+cycle  tile B (receiver)                                  tile A (sender)
+=====  =================================================  ================================================
+0      flit F1 arrives and is written (BW)
+1      RC for F1
+2      VA for F1
+3      SA grants F1 and loads the credit register
+4      ST of F1, credit pulse on ``west_in_credit``       counter takes the credit at the end of the cycle
+5      LT of F1                                           SA grants F2, which waited past VA
+6      F1 leaves B                                        ST of F2
+7                                                         LT of F2
+8      F2 arrives and is written into the entry of F1     F2 on ``east_out``
+=====  =================================================  ================================================
+
+The entry is reused every 8 cycles. A body flit is granted by SA in the cycle
+after it is written, and its entry is reused after 6 cycles. On an express
+link the credit and the next flit each pass two express stages, which
+stretches the loop to 12 cycles (the credit reaches A in cycle 6, A's SA
+grants in cycle 7, and the flit arrives in cycle 12).
+
+A VC of D entries therefore carries at most D/8 flits per cycle on a mesh or
+local link and D/12 on an express link. At D = 4 that is 0.5 and 0.33. Two VCs
+therefore keep a mesh or local port busy, while an express port needs all
+three. Below 4 entries a port's throughput falls in proportion.
+
+==  ===============  ===================  =======================
+D   mesh VC (D/8)    express VC (D/12)    tile, 7 x min(D, 4) / 4
+==  ===============  ===================  =======================
+2   0.25             0.17                 3.5
+3   0.375            0.25                 5.25
+4   0.5              0.33                 7
+6   0.75             0.5                  7
+==  ===============  ===================  =======================
+
+The last column is the figure that the throughput goal divides by. A mesh port
+with all three VCs busy can do better than 2 x D/8 below 4 entries, so the
+goal is a floor and not a prediction.
+
+Had a flit waiting for a credit gone back through RC and VA, the loop would
+have been 10 cycles on a mesh link and 14 on an express link, and two VCs of
+four entries would have carried only 0.8 flit per cycle.
+
+Route computation per VC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+RC works per input VC. In each cycle it takes the VC's oldest head that has no
+output VC yet, and computes its route from the flit (destination,
+intermediate, left-row bit and class), the tile's position, a random Valiant
+candidate, the live credit counters and the row summary. The result is
+registered, and VA uses the result of the cycle before. The choice between the
+minimal and the Valiant path is therefore made again each cycle from current
+credits, for as long as the head waits. A head written in cycle w is routed in
+cycle w+1, whether its VC was empty or not.
+
+After VA grants a head, that head drops out of RC, and the next head in the
+queue is routed in the following cycle. VA grants an input VC only when it
+holds no output VC, that is, once its previous packet's tail has passed SA.
+The result that VA granted on stays with the output VC, and ST writes its
+class, intermediate and left-row bit into the head.
+
+For example, let a VC hold single-flit packets P and Q, with P granted by VA
+in cycle g. P passes SA in cycle g+1, and in the same cycle RC routes Q. Q is
+granted by VA in cycle g+2 and by SA in cycle g+3, two cycles after P. With a
+longer P the route of Q is ready long before P's tail passes SA in cycle t,
+and Q passes VA in t+1 and SA in t+2. A VC thus sends the head of its next
+packet two cycles after the previous tail, and the other VCs of the port fill
+the cycle in between.
+
+Allocation
+~~~~~~~~~~
+
+VA has one round-robin arbiter per output VC (21 in all), each over the 21
+input VCs. An input VC requests at most one output VC, and an output VC is
+held from its VA grant until the packet's tail passes SA.
+
+SA is separable and input first. Each input port picks, round robin, one of
+its VCs that holds an output VC, has a flit at the head of its queue and sees
+a credit above zero at its output VC. Each output port then picks, round
+robin, one of the inputs that chose it. Arbitration is local to each output,
+so inputs that want different outputs never compete. This is the per-target
+arbitration of a crossbar described in *AMBA AHB, Module 13: The Bus Matrix
+Concept*, sections 1 and 4. The credit-based flow control and the virtual
+channels follow *Chapter 6: On-Chip Interconnect*, section 6.7.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The tile's ports besides its seven links are listed below. The links
+(``P_in_valid``, ``P_in_flit``, ``P_in_credit``, ``P_out_valid``,
+``P_out_flit`` and ``P_out_credit`` for each port P) are those of the row, as
+specified in *Interface of the router row*.
+
+==================  =====  ===  ========  ==============================================
+port                width  dir  domain    meaning
+==================  =====  ===  ========  ==============================================
+``clk``             1      in   -         core clock, muxed in the row
+``ring_clk``        1      in   -         ring clock, muxed in the row
+``core_rst``        1      in   clk       synchronous reset, active high, registered in
+                                          the row and again on entry
+``ring_rst``        1      in   ring_clk  the same for the ring domain
+``scan_en``         1      in   static    shift enable, also the ICG test enable
+``scan_in``         8      in   scan      chain inputs, west edge
+``scan_out``        8      out  scan      chain outputs, east edge, tied low in RTL
+``tile_index``      3      in   static    tied in the row, 0 to 7
+``congestion_out``  2      out  clk       registered, [0] congested eastbound, [1]
+                                          westbound
+``row_congestion``  8      in   clk       tiles congested eastbound [3:0] and
+                                          westbound [7:4]
+``ring_in_valid``   1      in   ring_clk  ring frame from the west
+``ring_in_data``    52     in   ring_clk
+``ring_out_valid``  1      out  ring_clk  ring frame to the east
+``ring_out_data``   52     out  ring_clk
+``row_x_base``      8      in   ring_clk  ring master's committed row registers
+``row_y``           8      in   ring_clk
+==================  =====  ===  ========  ==============================================
+
+The configuration crossing inside the tile joins ``ring_node`` (ring domain),
+``config_sync`` (core domain) and ``status_counters`` (core domain).
+
+========================  ===============  ===============  ==================================================
+signal                    from             to               rule
+========================  ===============  ===============  ==================================================
+``committed``             ring_node        config_sync      stable except at an update
+``update_toggle``         ring_node        config_sync      flips at each update, synchronized in the core
+``reload_toggle``         config_sync      ring_node        flips once after each core reset ends
+``status_toggle``         ring_node        config_sync      flips when a status command starts
+``status_op``, ``_addr``  ring_node        config_sync      held stable while the command is busy
+``status_ack_toggle``     config_sync      ring_node        flips when the result is held
+``status_rdata``          config_sync      ring_node        held register, qualified by the acknowledge
+``shadow``                config_sync      core logic       the core's copy of the configuration
+``shadow_valid``          config_sync      core logic       a copy with enable set was loaded since reset
+``status_cmd_*``          config_sync      status_counters  one-cycle pulse with op and address
+``status_value``          status_counters  config_sync      value at ``status_cmd_addr``, combinational
+``credits_released``      input ports      status_counters  initial credits returned, sticky until reset
+``flit_sent``             output ports     status_counters  one bit per output port
+``vc_written``            input ports      status_counters  one bit per input VC (3p + c)
+``credit_overflow``       output ports     status_counters  one pulse per output VC (3p + c)
+========================  ===============  ===============  ==================================================
+
+The wrappers are the only places where RTL instantiates kit cells.
+
+===============  ====================================================  =========================================
+wrapper          ports                                                 contents
+===============  ====================================================  =========================================
+``clock_gate``   ``clk``, ``enable``, ``test_enable``, ``gated_clk``   ``ICGx1_ASAP7_75t_L``, test enable on
+                                                                       ``scan_en``
+``sync_cell``    ``clk``, ``d``, ``q``                                 two flops
+``clock_mux``    ``functional_clk``, ``scan_clk``, ``test_mode``,      ``scan_clk`` through an ICG in test
+                 ``scan_clk_enable``, ``clk_out``                      mode, else ``functional_clk``
+===============  ====================================================  =========================================
+
+Routing and deadlock freedom
+----------------------------
+
+All three classes route in dimension order, x first and then y, and take the
+express link while the remaining x distance is 4 or more. The route table and
+the class rules are given in *Interface of the router row*. As an example, a
+packet from x = 10 to x = 17 in the same row takes the east express link
+to x = 14 and then three east mesh hops, four hops in all.
+
+A class 0 head compares, at each hop in its source row, the minimal output
+with a Valiant output toward a random intermediate within eight tiles in x and
+one row in y, clipped to the wafer. If it takes the Valiant output it becomes
+class 1, and at the intermediate it becomes class 2. Because the intermediate
+can lie beyond the row's edges and in the rows above and below, class 1
+reaches all inputs and outputs of all tiles, which the peak workload needs.
+
+The argument for freedom from routing deadlock is the usual one for
+dimension-ordered routing with ordered classes. Order the output VCs of the
+network by class first, then x before y, then by position along the direction
+of travel. A packet waits only for a VC that comes later in this order:
+
+- its class never falls;
+- within a class it finishes x before it starts y;
+- in x it moves in one direction only, and a mesh hop and an express hop both
+  move it further that way, and likewise in y.
+
+A wait for a later VC can never close a cycle, so the network has no routing
+deadlock, provided that the local outputs drain. The cluster must accept
+``local_out`` flits and return their credits whatever the state of its own
+injection, or a dependency through the cluster could close the cycle. Why a
+mesh needs such an argument is set out in *First Principles of Hardware
+Protocols*, Part 8, *Shared Media and Topologies*, in the part on what a
+shared topology needs.
+
+Class 2 packets that a cluster injects take one fixed path, and those between
+one source and one destination arrive in order. No other order between packets
+is kept.
+
+Congestion summary
+~~~~~~~~~~~~~~~~~~
+
+Each tile registers two bits. ``congestion_out[0]`` is set when the free class
+0 credits at the east and east express outputs together are fewer than D, and
+``congestion_out[1]`` likewise for west. The summary in the top counts the set
+bits of the eight tiles in two register stages and returns both counts to all
+tiles on ``row_congestion``. A count reaches RC 3 cycles after the credit
+counters it was computed from.
+
+In adaptive mode RC takes the Valiant path when occ_min + penalty exceeds
+occ_val + bias, with the terms as defined in *Interface of the router row*.
+With the reset value of ``ADAPT`` (bias 1, threshold 4, penalty 2) and D = 4,
+a head whose minimal output is east with two class 0 credits free
+(occ_min = 2) and whose candidate output has three class 1 credits free
+(occ_val = 1) stays minimal (2 is not above 2). If five tiles of the row
+report congestion eastbound, the penalty applies and the head goes Valiant (4
+is above 2).
+
+Configuration and status crossing
+---------------------------------
+
+The configuration lives on the ring side as a committed set that only an
+update command changes. An update flips ``update_toggle``. The core brings the
+toggle through a two-flop synchronizer, and on a change it copies the
+committed set into its shadow copy. This is a qualified crossing. The
+committed bits change in the same ``ring_clk`` edge as the toggle, and the
+crossing paths are bounded by a maximum delay of one core period (952 ps), so
+the data is settled before the synchronized toggle can be seen two core edges
+later. The copy ends within about four core cycles (under 4 ns), and two
+updates are at least one ring cycle (8 ns) apart. A copy therefore cannot be
+torn by the next update.
+
+The ring reset reaches the core through a synchronizer too. While it is
+asserted, the core re-arms its toggle detector without copying. A status
+command works the other way round. A write to ``STATUS_CMD`` flips
+``status_toggle`` with the op and address held stable. The core synchronizes
+the toggle, gives ``status_counters`` a one-cycle command, holds the result in
+``status_rdata`` and flips ``status_ack_toggle``. The ring side synchronizes
+the acknowledge, takes the held result and sets done, within the 8
+``ring_clk`` cycles given in the interface.
+
+Resets and start-up
+-------------------
+
+``rst_n`` and ``ring_rst_n`` are synchronized once in the top by a two-flop
+synchronizer, registered once more for distribution, and registered again on
+entry to each tile. All tiles therefore leave reset in the same cycle, 4
+``clk`` cycles after ``rst_n`` is first sampled high. Every reset is
+synchronous, because no ASAP7 scan flop has an asynchronous reset. Both clocks
+must therefore run while a reset is asserted.
+
+===============  =====================  ======================================================
+reset            minimum length         reason
+===============  =====================  ======================================================
+``rst_n``        16 ``clk`` cycles      equal to the wafer's release skew, so that all rows
+                                        are in reset together at one instant
+``ring_rst_n``   4 ``ring_clk`` cycles  two synchronizer cycles and one of sampling
+                                        uncertainty leave at least one full cycle of reset
+                                        in the ring registers
+===============  =====================  ======================================================
+
+The core reset is applied to the whole network of the wafer at once, and the
+rows may release it up to 16 ``clk`` cycles apart. A link partner that kept
+running through a neighbour's reset would hold stale credits and half-sent
+packets. With a minimum length of 16 cycles and the same skew on assertion,
+the last row to enter reset does so before the first one leaves it, so no row
+comes out of reset while a neighbour still runs on old credits. Inside the
+row, a 16-cycle pulse gives the core registers at least 15 cycles of reset
+after the 4-cycle distribution. The ring reset lasts at least three ring
+cycles at the ring registers, which is more than 20 core cycles, so
+``config_sync`` sees it through its own synchronizer with a wide margin.
+
+While the core is in reset, no port accepts a flit and the credit counters are
+0. Each input port returns its initial credits, D pulses on all three credit
+bits, only when two conditions hold:
+
+- ``INITIAL_CREDIT_WAIT`` (64) ``clk`` cycles have passed since the tile left
+  reset;
+- the shadow configuration is valid (a copy with ``CTRL.enable`` set).
+
+The wait exceeds the 16-cycle skew by 48 cycles, so a neighbour that left
+reset later is out of reset before the first credit reaches it. The second
+condition keeps a configured tile from sending into a neighbour that has not
+been configured yet. Such a neighbour returns no credits, and nothing is sent
+or lost. ``credits_released`` stays set until the next core reset, and a later
+copy with enable clear does not stop the ports.
+
+Each reset can also come alone.
+
+- A ring reset alone clears the ring side, including the committed set, and
+  drops any frame in flight. The core keeps routing on its shadow copy and
+  does not copy the reset values.
+- A core reset alone clears the core. When it ends, the core flips
+  ``reload_toggle``, the ring side answers with an update, and the core copies
+  the committed set that was in place before the reset. The initial credits
+  then follow as above.
+- After both resets, in either order, the committed set holds its reset values
+  with enable clear. The ports stay closed until software configures the row
+  and sends an update.
+
+Clocks
+------
+
+===============  ==========  =======  ===============================================
+clock            period      mode     drives
+===============  ==========  =======  ===============================================
+``clk``          0.952 ns    func     routers, express stages, congestion summary,
+                                      reset distribution
+``ring_clk``     8 ns        func     ring nodes, configuration registers, ring master
+``scan_clk``     10 ns       shift    all flops while shifting
+===============  ==========  =======  ===============================================
+
+The three clocks are asynchronous to each other. Uncertainty is 30 ps for
+setup and 8 ps for hold on all three clocks, and OCV is a 5% derate, early and
+late.
+
+One ``clock_mux`` per domain sits at the root of the top's trees, in the north
+strip next to the clock pins. In test mode each mux passes ``scan_clk``
+through the ICG on its scan leg, enabled by its own bit of ``scan_clk_en``
+(bit 0 for the core domain, bit 1 for the ring domain). In shift mode both
+bits are set, and the timing constraints name the clock ``scan_clk`` at both
+levels. For a capture only one bit is set, and one domain is pulsed at a time.
+The core and ring trees are not balanced against each other, and the paths
+between them are all synchronized crossings, so a capture that pulsed both
+domains on the same edge would meet hold paths that nothing checks.
+
+The core clock enters at the middle of the row's north edge. The top builds a
+balanced binary tree (an H-tree in one dimension) along the north strip, with
+its eight leaves at the tiles' clock pins at the middle of each tile's north
+edge. With the tile positions given under Floorplan, the leaves sit 136 um
+apart. From the root at x = 550 um the first branches run 272 um to the
+centres of the two groups of four tiles, the next 136 um to the pairs, and the
+last 68 um to the tiles, and each leaf is 476 um of wire from the root. The
+top's own core registers (express stages, congestion summary, reset
+distribution) are clocked from the same tree at a latency matched to the
+tile's insertion delay, which is not yet measured. Port delays count from the
+mean clock arrival in func mode, so the row's port registers see the same
+clock as the tiles behind them.
+
+The ring clock has a tree of its own. Its paths have a full 8 ns, and it is
+built for slew and not for skew against ``clk``.
+
+Scan
+----
+
+Every flop is a scan flop. The flops are swapped after the floorplan and
+stitched by location after the first global placement. Each tile has eight
+chains, entering on its west edge and leaving on its east edge. The row joins
+them west to east into eight row chains, with the top's own flops split
+between the two ends. A lockup latch is placed wherever a chain passes from
+one clock tree to another. A tile's tree counts as a tree of its own. Each
+tile chain therefore ends in a lockup latch, as do the passages between the
+core and ring domains.
+
+At D = 4 the buffers alone hold 6,048 flops (7 ports, 3 VCs, 4 entries, 72
+bits), the crossbar and output registers 1,022, and the status counters with
+their snapshots about 1,200. A tile chain is therefore roughly 1,100 flops
+long and a row chain about eight times that, which takes about 90 us to load
+at 100 MHz.
+
+Because the resets are synchronous, a reset register that changes during shift
+cannot disturb the chains. The clock gates take their test enable from
+``scan_en``, and the gated clocks run during shift.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is 1.4:1 and sized for 62% utilization at its first synthesis. At
+41,000 cells the cell area is about 7,000 um², which gives a core area of
+7,000 / 0.62 = 11,290 um². At 1.4:1 the width is sqrt(11,290 x 1.4) = 126 um
+and the height 90 um, rounded up to whole placement rows of 0.27 um. If the
+first placed count differs from the estimate, the outline follows it at the
+same utilization and aspect.
+
+Pins are placed on the edge of the same name. West and east pins are on M4
+(horizontal) and north and south pins on M5 (vertical), at a pitch of 48 nm on
+both layers.
+
+=====  ==========================================================  =====  ===========
+edge   pins                                                        count  tracks used
+=====  ==========================================================  =====  ===========
+west   west mesh and west express links, ``ring_in``, ``scan_in``  365    1 in 5
+east   east mesh and east express links, ``ring_out``,             365    1 in 5
+       ``scan_out``
+north  north mesh link, clocks, resets, ``scan_en``,               186    1 in 14
+       ``tile_index``, congestion, row registers
+south  south mesh and local links                                  304    1 in 8
+=====  ==========================================================  =====  ===========
+
+A link is 152 pins (valid, 72 flit bits and 3 credit bits each way). The clock
+pin is at the middle of the north edge. Each east pin lies at the same y as
+the west pin it meets in the neighbouring tile (``east_out_*`` with
+``west_in_*``, ``east_in_*`` with ``west_out_*``, and the same for the express
+links), and the wires across a channel run straight.
+
+Traffic crosses the tile in both directions, so the crossbar cannot push its
+wiring to one side. Each input buffer therefore lies against its own edge,
+each output register against its edge, and the allocators and the crossbar in
+a centre band. The east and west edges each carry two ports (mesh and
+express), the south edge two (south and local) and the north edge one. The
+buffers are about a quarter of the tile's cell area (6,048 flops of 0.29 um²),
+and the crossbar and buffer read muxes are where the low layers congest.
+
+Row
+~~~
+
+The row places the eight tiles in one line with channels of 10 um at most.
+Eight tiles and seven full channels take 8 x 126 + 7 x 10 = 1,078 um. The
+row's width must be a multiple of 100 um, the period of the bump pattern, so
+that all abutting copies see the same bumps, and the next such width is 1,100
+um. That leaves 11 um at each end for the edge stages and, at the west end,
+the ring master. The height is the tile's 90 um, a north strip of 5 um and a
+south strip of 5 um, which is 100 um and an aspect of 11:1. If the tile grows,
+the channels are narrowed before the row is widened to the next 100 um.
+
+======  ==================  ==================
+tile    west edge x (um)    x mod 100 um
+======  ==================  ==================
+0       11                  11
+1       147                 47
+2       283                 83
+3       419                 19
+4       555                 55
+5       691                 91
+6       827                 27
+7       963                 63
+======  ==================  ==================
+
+The north strip holds the clock trunk, the clock muxes, the reset
+synchronizers and distribution registers, and the congestion summary. The
+south strip is kept for repeaters. Top signals route over the tiles on M6 and
+M7.
+
+An express link from tile k to tile k+4 runs from the east edge of tile k to
+the west edge of tile k+4, 3 x 126 + 4 x 10 = 418 um. Its two stages sit in
+the channels that split it in thirds, the channels after tiles k+1 and k+2, so
+each segment is about 140 um (one tile and one channel) on M6 and M7 with
+repeaters. The westbound links mirror this.
+
+=========  ======================================  ==============
+channel    stages (eastbound and westbound)        count
+=========  ======================================  ==============
+1 to 2     link 0, first stage                     2
+2 to 3     link 0 second, link 1 first             4
+3 to 4     link 1 second, link 2 first             4
+4 to 5     link 2 second, link 3 first             4
+5 to 6     link 3, second stage                    2
+=========  ======================================  ==============
+
+Link k joins tile k and tile k+4. Each stage holds 76 flops, and a channel
+holds at most 304 flops in 900 um². An express link that leaves the row has
+its stage at the row's edge. The segment from ``u_tile_3`` or ``u_tile_4`` to
+that stage is about 414 um with repeaters in the channels, and the one from
+``u_tile_0`` or ``u_tile_7`` only about 6 um.
+
+Abutment
+~~~~~~~~
+
+Copies of the row abut east to west, and rows above and below are joined over
+the north and south links. Each pin that meets a pin of the neighbouring copy
+is placed so that the pair connects without a wire.
+
+- East and west: ``east_out_*`` with ``west_in_*``, ``east_in_*`` with
+  ``west_out_*``, ``east_express_out_*[i]`` with ``west_express_in_*[i]``,
+  ``east_express_in_*[i]`` with ``west_express_out_*[i]``, and ``ring_out_*``
+  with ``ring_in_*``. Each pair is on the same layer, with the same width and
+  at the same y, and both pins reach the outline.
+- North and south: ``north_out_*[i]`` with ``south_in_*[i]`` and
+  ``north_in_*[i]`` with ``south_out_*[i]``, on the same layer, with the same
+  width and at the same x.
+
+The row's pins stay on the layers of the tile pins behind them (M4 on the west
+and east edges, M5 on the north and south edges), and a mesh port runs
+straight from the tile's edge to the row's. The west edge of the row carries
+821 pins on 2,083 M4 tracks. A floorplan check places two copies side by side
+and one above the other and checks each pair.
+
+Power grid and IR drop
+----------------------
+
+The package fixes a bump array at 50 um pitch over the whole block, with VDD
+and VSS alternating in a checkerboard. In row coordinates the bumps sit at
+(25 + 50i, 25 + 50j) um, VDD where i + j is even. Each bump lands on a 16 um
+square pad on M9, and the feed points are the M9 straps under the pad. A row
+of 1,100 x 100 um has 22 columns and 2 rows of bumps, 22 per rail. Each rail's
+bump thus serves 5,000 um².
+
+The tile's grid uses M1 to M5, from the cell rails up to vertical straps on M5
+that are its power pins. The row's grid uses M6 and M7 over everything, shared
+with top signals, and M8 and M9 for power alone. The tile is fed where the
+row's horizontal M6 straps cross its M5 pins.
+
+The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
+is linear in current, so that is 3% / 1.25 = 2.4% at the measured power. The
+levels' drops add, and the 2.4% is shared out as follows.
+
+=====  ===================  =================  ====================
+level  share at measured    at 0.63 V          at 1.25 x power
+       power
+=====  ===================  =================  ====================
+tile   0.8%                 5.0 mV             1.0%
+row    1.6%                 10.1 mV            2.0%
+sum    2.4%                 15.1 mV            3.0%
+=====  ===================  =================  ====================
+
+The row takes the larger share because each rail's bump serves 5,000 um²
+through thin M9, while the tile's current spreads over a dense grid of short
+straps. The split is reviewed after the first grid trial, with the sum held at
+2.4%. The power comes from the testbench's sustained run with ``u_tile_3`` as
+the power instance, and it is not yet measured.
+
+The eight tile placements see the bumps at eight different offsets, as the
+column x mod 100 um in the row table shows. Each placement therefore has its
+own IR result. A project script reads the row's drop at each tile's pins, adds
+the tile's own drop, and reports each placement at 1.25 times the power.
+
+Timing budgets
+--------------
+
+Row ports
+~~~~~~~~~
+
+The east, west, north and south links join copies of this row, so one copy's
+output path and the next copy's input path must fit in one cycle together. The
+inputs take the delays of the requirements. Each output to a copy takes
+952 - 30 ps less the neighbour's input delay, so the path inside the row is no
+longer than the neighbour's input delay.
+
+=============  =====  ======  ============  =============  ==========
+ports          input  output  inside, in    inside, out    load
+=============  =====  ======  ============  =============  ==========
+east, west     335    587     587           335            4 fF
+north, south   430    492     492           430            8 fF
+local          475    475     447           447            8 fF
+ring           4 ns   4 ns    3.97 ns       3.97 ns        4 fF
+=============  =====  ======  ============  =============  ==========
+
+Delays are in ps unless marked. "Inside" is 952 - 30 ps less the port's delay,
+before OCV. As a check, an east output path of 335 ps in one copy and a west
+input path of 587 ps in the next make 922 ps, the period less the setup
+uncertainty. The local ports face the cluster and not a copy of the row, so
+they keep the requirements' 475 ps both ways. The budgets assume a
+``BUFx2_ASAP7_75t_L`` driving each input and the load in the table on each
+output. The express ports are registered at the row's edge, so only the mesh
+ports use their budgets in full.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's budgets follow from the row's. A mesh port of ``u_tile_0`` or
+``u_tile_7`` reaches the row's edge through about 6 um of wire, and a north,
+south or local port crosses a 5 um strip. We allow 10 ps for up to 10 um of
+wire and the pin, and give each tile port the row's delay plus 10 ps.
+
+====================  =====  ======  ==========  ===========  ========================================
+tile ports            input  output  inside, in  inside, out  from
+====================  =====  ======  ==========  ===========  ========================================
+east, west mesh       345    597     577         325          row east and west ports
+north, south mesh     440    502     482         420          row north and south ports
+local                 485    485     437         437          row local ports
+east, west express    400    400     522         522          a 420 um segment to an express stage
+congestion            450    450     472         472          summary in the north strip, up to 480 um
+``core_rst``          600    -       322         -            distribution register in the north strip
+ring, row registers   4 ns   4 ns    3.97 ns     3.97 ns      ``ring_clk``
+====================  =====  ======  ==========  ===========  ========================================
+
+Between two tiles inside the row, a mesh output path of 325 ps, 10 ps across
+the channel and an input path of 577 ps make 912 ps, 10 ps inside 922 ps. At
+the row's edge, 325 ps plus the wire stays within the row's 335 ps.
+
+The express budgets are set for the longest segment, about 414 um from
+``u_tile_3`` or ``u_tile_4`` to the edge stage. We plan with about 70 ps per
+100 um of repeated M6 and M7 wire at the slow corner, which puts that segment
+near 300 ps and leaves the rest of the 400 ps for the stage's clock-to-output
+or setup. The internal segments of about 140 um take a third of that. The wire
+figure is an assumption until the first flat timing run across the hierarchy
+measures it.
+
+Hold is set by the shortest case, the 6 um from ``u_tile_0`` or ``u_tile_7``
+to its edge stage, and likewise the 10 um mesh channel between two tiles. The
+tile's outputs are checked for hold with no external wire at all, against the
+receiving register's hold time at the fast corner, the 8 ps uncertainty and
+the OCV difference between the tile's insertion delay and the top's matched
+branch. The tile thus carries its own hold margin to its pins, and the top
+adds no hold buffers on these nets.
+
+Crossings and asynchronous inputs are bounded by a maximum delay of one core
+period at both levels.
+
+Cells, Vt and the sizing parameter
+----------------------------------
+
+The tile is estimated at 41,000 cells and the top at 16,000, both as placed.
+The locked limits are twice these, because synthesis settings alone can move a
+count by half.
+
+Flops and clock buffers use LVT cells. SLVT cells are allowed on critical
+paths, under 28% of the cells of each level, and LVT is unrestricted. A
+project script counts the mix on the placed design. It has not been run yet.
+
+``BUFFER_DEPTH`` lives in ``rtl/rtr_pkg.sv``. The tile is synthesized and
+placed first at D = 4, and D is then set once to the value from 2 to 6 whose
+placed count comes nearest 41,000. One entry more per VC adds 1,512 flops with
+their read muxes and clock gates, a few thousand cells, and the steps between
+depths are wide. The first placed count is not yet measured. The testbench
+prints D, and status address ``0x22`` returns it, because the throughput goal
+scales with it.
+
+Verification figures
+--------------------
+
+The testbench works at the row level and tests each tile where it stands. Its
+models of the neighbouring rows and clusters return credits through a full
+receiving pipeline, so their loops are the real 8 and 12 cycles. Its workload
+run streams a permutation that keeps every port of each tile busy, then runs
+saturated uniform-random traffic with every VC occupied and random payloads,
+which is the power window. Each tile's per-output flit counters are
+snapshotted at the window's start and end and read over the ring.
+
+==============================  ===========================================  =================================
+figure                          meaning                                      goal
+==============================  ===========================================  =================================
+``tile_flits_per_cycle``        flits leaving a tile per cycle over a        at least 0.99 x 7 x min(D, 4) / 4
+                                steady window of 2,000 cycles, lowest of
+                                the eight tiles
+``buffer_depth``                D from the RTL package                       none
+``router_latency_cycles``       input port to output port at zero load,      at most 6
+                                worst probe
+``express_link_cycles``         cycles added by an express link at zero      2
+                                load
+==============================  ===========================================  =================================
+
+The credit and VC protocol is model-checked before its RTL, with one model of
+a five-tile row with express links and one of a tile's credit, RC and VA
+pipeline, cycle by cycle. The models and what they leave out are described in
+``doc/model.rst``. They have not been run yet.

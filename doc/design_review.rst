@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each case below was worked through the plan step by step until it failed, and
+the plan was then changed. Cases R1 to R12 came from the first reading, and S1
+to S4 from a second reading of the changed plan. A case is serious when a
+requirement cannot be met or data can be lost, and minor when only a margin or
+the bookkeeping is affected.
+
+The last column names the test or run that covers the case. None of them has
+run yet. Tests that do not exist yet are marked planned, and checks of the
+sign-off command are marked not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With class 1 kept inside its source row, the east express output of
+       ``u_tile_7`` carries classes 0 and 2 only. That is 8 credits over a
+       12-cycle loop, or 0.67 flit per cycle. Every tile has one such output,
+       so no tile can reach 6.67 flits per cycle.
+     - serious
+     - The Valiant intermediate is drawn within eight tiles in x and one row
+       in y, clipped to the wafer, so class 1 crosses the row's edges. A
+       cluster may also inject class 1 with its own intermediate.
+     - Permutation phase of the workload run with all three classes on the
+       edge express ports, and the goal ``tile_throughput_share`` (planned).
+   * - R2
+     - North, south and local inputs saw classes 0 and 2 only, and the edge
+       inputs never saw class 1. 34 of the row's 168 input VCs stayed empty,
+       so the power window was lighter than the peak workload and the IR
+       check ran at too little power.
+     - serious
+     - As for R1. Class 1 runs x then y to an intermediate that may lie in a
+       neighbouring row, and a cluster may inject class 1.
+     - The workload run checks from the per-VC write counters that each input
+       VC of each tile was written in the power window (planned).
+   * - R3
+     - A flit that waited for a credit had to pass RC and VA again once it
+       arrived. A head's entry was then held 10 cycles on a mesh link and 14
+       on an express link, and two VCs of four entries carried 0.8 flit per
+       cycle.
+     - serious
+     - SA reads the live credit counter. RC and VA of new heads read it in
+       the next cycle and the cycle after. The head loops are 8 and 12
+       cycles.
+     - Directed run with single-flit packets on two VCs of a mesh port and
+       three VCs of an express port, each at one flit per cycle (planned).
+       Model of the tile's credit pipeline (planned).
+   * - R4
+     - A first synthesis 5% over the estimate makes depth 3 the nearest
+       count. A tile then moves at most 5.25 flits per cycle, and a fixed goal
+       of 6.93 could never pass, although the requirements accept a
+       proportionally lower throughput below four entries.
+     - serious
+     - The locked goal is ``tile_throughput_share``, the measured flits per
+       cycle over 7 x min(D, 4) / 4, at least 0.99, with D printed by the
+       testbench. The depth is chosen from the placed count.
+     - The goal in each sign-off run of the row (not yet run).
+   * - R5
+     - A ring reset alone returned the update toggle to 0. The core saw an
+       edge and copied the reset values, and tile 3 took itself for (3, 0)
+       and misrouted. A core reset alone copied the ring-side set at its own
+       reset exit without a synchronizer, and a write in that cycle could be
+       torn.
+     - serious
+     - A committed set on the ring side that only an update changes. The ring
+       reset reaches the core through a synchronizer and re-arms the toggle
+       detector while asserted. After its own reset the core sends a reload
+       request that the ring side answers with an update.
+     - Reset runs with a ring reset alone in mid-traffic (no packet
+       misrouted) and with a core reset alone followed by traffic that needs
+       the reloaded set (planned). Sign-off crossing check (not yet run).
+   * - R6
+     - One die's routers reset while a neighbouring die runs on. The
+       neighbour holds credits for flits that were dropped and then receives
+       four more, so its counter reaches 5 on a four-entry VC or wraps, and a
+       half-sent packet holds its output VC permanently.
+     - serious
+     - The core reset covers the whole wafer within a release skew of 16
+       cycles and lasts at least 16 cycles. Initial credits wait 64 cycles.
+       Counters saturate at D, and an extra credit sets a sticky error bit.
+     - Reset runs in which the neighbour models leave reset at the worst
+       skew, in both orders, and the error bits stay clear (planned).
+   * - R7
+     - With 335 ps of input and output delay on both sides, each copy of the
+       row may use 587 ps inside. An output path of 500 ps in one copy and an
+       input path of 500 ps in the next make 1,000 ps against 922 ps. North
+       and south links came to 984 ps the same way.
+     - serious
+     - An output to a copy of the row takes 952 - 30 ps less the neighbour's
+       input delay, which is 587 ps east and west and 492 ps north and south.
+       The two halves then fit one cycle.
+     - Constraint and slack checks of ``rtr_row`` (not yet run).
+   * - R8
+     - Three of a tile's outputs are inside the row, and a packet's path
+       cannot be told from its head at the row's ports. A neighbour model
+       that returns credits early shortens the express loop from 12 to 7
+       cycles and reads full rate where a real neighbour gives 0.67.
+     - serious
+     - Per-output flit counters in each tile, snapshotted at the start and
+       end of the window and read over the ring. Neighbour models return
+       credits through a full receiving pipeline.
+     - The workload run, and a bench run that measures each neighbour
+       model's loop as 8 and 12 cycles (planned).
+   * - R9
+     - A first synthesis 5% over the estimate makes the row 1,122 um wide.
+       Rounded to the bump period and kept at 11:1, it becomes 109 um high,
+       and the copy above sits 9 um off the bump grid, in placements that the
+       eight IR runs do not cover.
+     - serious
+     - The row's width is a multiple of 100 um, and its pitch in y on the die
+       is a multiple of 100 um too (an integration note). Channels may be
+       narrower than 10 um to hold the width.
+     - Floorplan check of row width, channel width, tile aspect and
+       utilization (planned).
+   * - R10
+     - With one VDD bump per 5,000 um² through thin M9, a hand estimate put
+       the row's drop at about 1.2% at an assumed 0.75 W/mm², over a 1.0%
+       share, while the tile used far less than its 1.4%.
+     - serious
+     - The split is 0.8% for the tile and 1.6% for the row at measured power,
+       2.4% in all, which is 3% at 1.25 times the power. It is reviewed after
+       the first grid trial with the total held.
+     - Sign-off IR check at both levels (not yet run). Per-placement script
+       for the eight placements (planned).
+   * - R11
+     - The size check allows 1.5 times the locked cell count, so the real
+       ceiling is three times the estimate.
+     - minor
+     - None. The locked count is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. The README reports
+       the count against the estimate.
+     - Sign-off size check (not yet run) and the README's table of targets.
+   * - R12
+     - The segment from ``u_tile_3`` or ``u_tile_4`` to the row's edge stage
+       is about 420 um, three times an internal segment, and the tile is
+       hardened once for both.
+     - minor
+     - These segments are budgeted at 420 um with repeaters in the channels.
+       The tile's express port budgets are set for that case, and its hold
+       budget for the 6 um case next to the edge.
+     - Flat timing across the hierarchy at the slow and fast corners
+       (planned).
+   * - S1
+     - Initial credits waited only for the fixed wait. With tile A configured
+       and its neighbour B not, B returned credits, A sent into B, and B
+       dropped the flits because it had no valid configuration. Their
+       credits never came back, and A's VC stayed blocked.
+     - serious
+     - Initial credits need both the fixed wait and a valid shadow
+       configuration. An unconfigured tile returns no credits, so nothing is
+       sent into it.
+     - Bench run with an unconfigured tile or row that returns no credits
+       and is configured later (planned).
+   * - S2
+     - The choice between minimal and Valiant was frozen when a head
+       arrived. A head queued behind another packet was routed on credits
+       that were many cycles old, against the requirement that a credit
+       steers the choice in the next cycle.
+     - serious
+     - RC runs per VC in each cycle for the oldest head without an output
+       VC, from the live credit counters.
+     - Pipeline model of the tile (planned). Directed bench run (planned).
+   * - S3
+     - The core and ring domains captured on the same scan clock edge
+       through trees that are not balanced against each other, and no hold
+       check covered the paths between them.
+     - serious
+     - Separately enabled scan clocks at the clock muxes
+       (``scan_clk_en[1:0]``). One domain is pulsed per capture.
+     - Shift-mode timing and the scan shift simulation (planned).
+   * - S4
+     - Nothing made the east and west pins of abutting rows meet, so two
+       copies placed side by side left their links open.
+     - serious
+     - Each connecting pin pair is on the same layer, with the same width and
+       at the same y, and both pins reach the outline. North and south pairs
+       likewise match in x.
+     - Floorplan check that places two copies side by side (planned).

@@ -461,7 +461,8 @@ them west to east into eight row chains, with the top's own flops split
 between the two ends. A lockup latch is placed wherever a chain passes from
 one clock tree to another. A tile's tree counts as a tree of its own. Each
 tile chain therefore ends in a lockup latch, as do the passages between the
-core and ring domains.
+core and ring domains. The row chains end in one too, before ``scan_out``, so
+the chains of abutting rows can be joined directly.
 
 At D = 4 the buffers alone hold 6,048 flops (7 ports, 3 VCs, 4 entries, 72
 bits), the crossbar and output registers 1,022, and the status counters with
@@ -576,9 +577,10 @@ is placed so that the pair connects without a wire.
 
 - East and west: ``east_out_*`` with ``west_in_*``, ``east_in_*`` with
   ``west_out_*``, ``east_express_out_*[i]`` with ``west_express_in_*[i]``,
-  ``east_express_in_*[i]`` with ``west_express_out_*[i]``, and ``ring_out_*``
-  with ``ring_in_*``. Each pair is on the same layer, with the same width and
-  at the same y, and both pins reach the outline.
+  ``east_express_in_*[i]`` with ``west_express_out_*[i]``, ``ring_out_*`` with
+  ``ring_in_*``, and ``scan_out[i]`` with ``scan_in[i]``. Each pair is on the
+  same layer, with the same width and at the same y, and both pins reach the
+  outline.
 - North and south: ``north_out_*[i]`` with ``south_in_*[i]`` and
   ``north_in_*[i]`` with ``south_out_*[i]``, on the same layer, with the same
   width and at the same x.

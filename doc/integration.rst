@@ -1,0 +1,210 @@
+Integration notes
+=================
+
+The router row ``rtr_row`` is a hard block that die integration places 40
+times on each die. Copies abut east to west and form the east-west links of
+the wafer's network without any wire between them. The rows above and below
+are joined over the north and south links, and each tile's local port goes to
+its compute-core cluster. This page lists what the die must provide and what
+it may rely on. The ports and registers are specified in *Interface of the
+router row*, and the derivations behind the figures here are in *Specification
+of the router row*.
+
+Outline and abutment
+--------------------
+
+The row is 1,100 x 100 um at the estimate. Its final width is a multiple of
+100 um and follows from the first placed tile, which is not yet measured. The
+height stays 100 um.
+
+- The row is placed in orientation R0 only, because its east and west pins
+  pair by position and a mirrored copy would not meet its neighbours.
+- Abutting copies sit at a pitch in x equal to the row's width.
+- The row pitch in y on the die must be a multiple of 100 um, so that every
+  row sees the bumps at the same offsets as the IR results assume.
+- Nothing of the die routes over the row. The row uses M1 to M7 for signals
+  and M8 and M9 for power alone.
+
+Every pin that meets a pin of the abutting copy is on the same layer, with the
+same width and at the same y, and reaches the outline. North and south pins
+that meet the rows above and below are likewise matched in x.
+
+=============================  ==============================  ==========
+pin on the east or north edge  meets, in the next copy         matched in
+=============================  ==============================  ==========
+``east_out_*``                 ``west_in_*``                   y
+``east_in_*``                  ``west_out_*``                  y
+``east_express_out_*[i]``      ``west_express_in_*[i]``        y
+``east_express_in_*[i]``       ``west_express_out_*[i]``       y
+``ring_out_*``                 ``ring_in_*``                   y
+``scan_out[i]``                ``scan_in[i]``                  y
+``north_out_*[i]``             ``south_in_*[i]`` (row above)   x
+``north_in_*[i]``              ``south_out_*[i]`` (row above)  x
+=============================  ==============================  ==========
+
+Where a row port faces the edge of the network, its inputs must be tied off
+(``*_in_valid`` and ``*_out_credit`` low). Routing never sends toward such a
+port as long as ``EXTENT`` holds the wafer's true extent.
+
+Bumps and power
+---------------
+
+The row assumes the package's bump array at 50 um pitch over the whole block,
+with VDD and VSS alternating in a checkerboard and a 16 um pad on M9 at each
+bump. In row coordinates the bumps sit at (25 + 50i, 25 + 50j) um, and VDD is
+at i + j even, so the row's lower left corner must lie 25 um west and 25 um
+south of a VDD bump. The checkerboard repeats every 100 um, which is why the
+width and the pitch in y are multiples of 100 um.
+
+Static IR drop is limited to 3% per rail at 1.25 times the peak workload's
+power, in each of the eight tile placements, at the row's own bumps. The
+per-placement results are a hand-off item and are not yet measured.
+
+Port budgets
+------------
+
+All delays count from the mean arrival of ``clk`` at the row's registers in
+func mode. The budgets assume a ``BUFx2_ASAP7_75t_L`` driving each input and
+the load given on each output.
+
+=================================  ===========  ============  =======
+ports                              input delay  output delay  load
+=================================  ===========  ============  =======
+``west_*``, ``east_*``             335 ps       587 ps        4 fF
+``north_*``, ``south_*``           430 ps       492 ps        8 fF
+``local_*``                        475 ps       475 ps        8 fF
+``ring_in_*``, ``ring_out_*``      4 ns         4 ns          4 fF
+=================================  ===========  ============  =======
+
+For the east, west, north and south links the neighbour is another copy of the
+row, and the two copies fit one cycle between them by construction. The die's
+only part in that is the clock. The 30 ps setup and 8 ps hold uncertainty must
+cover the jitter and the skew of ``clk`` between neighbouring rows.
+
+A cluster's register-to-pin path into ``local_in_*`` must arrive within 475
+ps, and its path from ``local_out_*`` to its own register may take up to 475
+ps. A cluster must accept ``local_out`` flits and return their credits
+whatever the state of its own injection, because the network's freedom from
+deadlock rests on the local outputs draining.
+
+Clocks and resets
+-----------------
+
+=============  ==========  ==========================================
+port           period      notes
+=============  ==========  ==========================================
+``clk``        952 ps      core clock, middle of the north edge
+``ring_clk``   8 ns        configuration ring, asynchronous to clk
+``scan_clk``   10 ns       shift and capture in test mode
+=============  ==========  ==========================================
+
+The three clocks are asynchronous to each other. The row builds its own trees
+from its pins, and the Liberty view gives the insertion delay of ``clk``,
+which is not yet measured.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
+the row synchronizes them. Both clocks must run while a reset is asserted.
+
+===============  =======================  =====================================
+reset            minimum asserted length  scope
+===============  =======================  =====================================
+``rst_n``        16 ``clk`` cycles        the whole network of the wafer at once
+``ring_rst_n``   4 ``ring_clk`` cycles    may be applied to one row alone
+===============  =======================  =====================================
+
+The core reset must reach every row of the wafer's network within 16 ``clk``
+cycles, both when it is asserted and when it is released. No part of the
+network may be reset alone, because a neighbour that kept running would hold
+stale credits. A tile leaves reset 4 ``clk`` cycles after ``rst_n`` is first
+sampled high.
+
+Configuration bring-up
+----------------------
+
+The configuration is written over the ring, which runs from ``ring_in`` on the
+west edge through the ring master and the eight tiles to ``ring_out`` on the
+east edge. Abutting rows chain their rings, and the die connects the ends of
+each chain to its ring controller. A frame takes 9 ``ring_clk`` cycles through
+a row, and there is no back-pressure. A frame's row field counts the rows
+still to pass, so a chain can hold up to 63 rows.
+
+1. Start ``clk`` and ``ring_clk``, hold both resets for at least their
+   minimum lengths, and release them.
+2. Write the tile registers, to each tile or to all nodes of a row at once
+   (node 15): ``EXTENT`` with the wafer's extent, ``ADAPT`` if the reset
+   value does not suit, ``SEED``, and last ``CTRL`` with enable set and the
+   routing mode. We suggest a different seed per tile, so that neighbouring
+   tiles do not draw the same intermediates.
+3. In each row, write ``ROW_X_BASE``, ``ROW_Y`` and ``ROW_ID`` to the ring
+   master (node 0). This must come after any write to node 15, because a
+   write to node 15 reaches the ring master too, and its row registers share
+   the addresses ``0x00`` to ``0x02`` with the tile's ``CTRL``, ``ADAPT``
+   and ``EXTENT``.
+4. Send an update to node 15 of each row. It passes the ring master first,
+   so the tiles take the new row registers with their own. The response
+   comes from ``u_tile_7``.
+5. Wait until each tile has returned its initial credits. A tile does so
+   once 64 ``clk`` cycles have passed since reset and its configuration is
+   valid. This can be checked with a status read of address ``0x21`` (bit
+   3), by writing ``STATUS_CMD``, polling ``STATUS_STATE`` until done is set
+   and reading ``STATUS_DATA``.
+6. Start traffic. A cluster sends only while it holds credits on
+   ``local_in_credit``.
+
+Rows can be configured one at a time. A row that is not configured yet returns
+no credits, so its configured neighbours send nothing into it.
+
+Test mode and scan
+------------------
+
+=====================  ==========  =====  ============  ================
+port                   functional  shift  capture       edge
+=====================  ==========  =====  ============  ================
+``test_mode``          0           1      1             north, centre
+``scan_en``            0           1      0             north, centre
+``scan_clk_en[1:0]``   0           3      1 or 2        north, centre
+``scan_in[7:0]``       -           data   -             west
+``scan_out[7:0]``      -           data   -             east
+=====================  ==========  =====  ============  ================
+
+In test mode ``scan_clk`` clocks both domains through the row's clock muxes.
+Bit 0 of ``scan_clk_en`` passes it to the core domain and bit 1 to the ring
+domain. For a capture only one bit is set, so that a path between the domains
+is never launched and captured by the same pulse. The controls are static in
+each mode.
+
+The row has eight chains, each roughly 9,000 flops long at the estimate. Each
+chain ends in a lockup latch before ``scan_out``, so the chains of abutting
+rows can be joined directly or brought out to the die's test logic.
+
+Hand-off views
+--------------
+
+The views are built from a clean checkout by make targets that are planned and
+do not exist yet. They are build outputs and are not committed.
+
+=============  =====================================================
+view           contents
+=============  =====================================================
+GDS            the routed row, with the tiles merged in
+LEF            the row's abstract: outline, pins, blockages
+Liberty        timing of the row's ports at the SS, TT and FF corners
+netlist        the routed gate-level netlist of the row and the tile
+SPEF           parasitics of the row and the tile at each corner
+SDC            constraints of the row in func and shift mode
+=============  =====================================================
+
+What is not signed off
+----------------------
+
+Nothing has been synthesized, placed or signed off yet, and no figure on this
+page comes from a run. Open items before hand-off:
+
+- the value of ``BUFFER_DEPTH``, set once from the first placed tile;
+- the row's final width, which follows from the same count;
+- the insertion delay of ``clk`` and the port timing from layout;
+- the peak-workload power and the IR results of the eight placements;
+- a sign-off run of the tile and the row at every corner and mode.
+
+Any miss that remains is listed in ``signoff/pending`` with its figure, and
+the README states whether the design is signed off.

@@ -94,7 +94,7 @@ port                     width  clock      meaning
 ``ring_rst_n``           1      async      ring reset, active low
 ``test_mode``            1      static     1 selects ``scan_clk`` for every flop
 ``scan_en``              1      scan_clk   1 shifts the scan chains
-``scan_clk_en[1:0]``     1      static     in test mode, bit 0 passes ``scan_clk`` to the
+``scan_clk_en[1:0]``     2      static     in test mode, bit 0 passes ``scan_clk`` to the
                                            core domain and bit 1 to the ring domain
 ``scan_in[7:0]``         8      scan_clk   scan chain inputs, west edge
 ``scan_out[7:0]``        8      scan_clk   scan chain outputs, east edge
@@ -307,8 +307,10 @@ row > 0 with its row decremented. It takes a request with row = 0 itself:
   sends a response;
 - node 1 to 8: the addressed tile performs it and turns the frame into a
   response;
-- node 15: every node performs a write or update, and ``u_tile_7`` sends the
-  response; a read to node 15 is answered by the ring master;
+- node 15: every tile performs a write, every node including the ring master
+  performs an update, and ``u_tile_7`` sends the response; a read to node 15
+  is answered by the ring master. A broadcast write leaves the row registers
+  alone, because their addresses overlap the tile registers.
 - node 9 to 14: the ring master sends a response with data 0.
 
 A response carries op 3, row 0, the responding node (15 for a broadcast),
@@ -349,7 +351,8 @@ writes to read-only or unused addresses change nothing.
 A write to STATUS_CMD starts a status command in the core, unless one is busy,
 in which case the write is ignored. busy is set at once, and done is set with
 busy cleared within 8 ``ring_clk`` cycles. done is cleared by the next
-accepted command. The status ops are 0 read (STATUS_DATA takes the value at
+accepted command. A command that is busy when the core is reset completes
+during the reset with STATUS_DATA undefined, so busy never stays set. The status ops are 0 read (STATUS_DATA takes the value at
 the status address), 1 snapshot and 2 clear errors.
 
 Row registers (node 0)

@@ -1,0 +1,122 @@
+# rtr_tile, functional mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 952 [get_ports clk]
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# scan_en is 0 in functional mode, which puts every scan flop on its D leg
+# and leaves every clock gate to its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [get_ports {north_* south_* local_*} -filter "direction == output"]
+set_load 4 [get_ports {east_* west_* ring_out_* congestion_out* scan_out*} -filter "direction == output"]
+
+# port budgets count from the mean clock arrival at the tile's registers
+# Every output's -min of -25 ps is the receiving flop's hold time at the fast
+# corner (about 8 ps) and 10% of the tile's own insertion delay there (about
+# 150 ps), the OCV between the two unshared branches. The tile thus carries
+# the hold margin of its links, and the row adds no hold buffers on them.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# east and west mesh links
+# Tile to tile across a channel of at most 10 um, and at the row's edges the
+# row's 335 ps in and 587 ps out plus 30 ps for the row's port buffer and edge
+# strip. In a channel the pair adds up to 982 ps against 922 ps.
+set mesh_inputs [get_ports {east_in_valid east_in_flit* east_out_credit* west_in_valid west_in_flit* west_out_credit*}]
+set mesh_outputs [get_ports {east_out_valid east_out_flit* east_in_credit* west_out_valid west_out_flit* west_in_credit*}]
+set_input_delay {*}$core -max 365 $mesh_inputs
+set_input_delay {*}$core -min 0 $mesh_inputs
+set_output_delay {*}$core -max 617 $mesh_outputs
+set_output_delay {*}$core -min -25 $mesh_outputs
+
+# express links
+# Set for the longest segment, about 420 um from tile 3 or tile 4 to the
+# stage at the row's edge, repeated in the channels (about 265 ps at the slow
+# corner with BUFx12 every 105 um). Hold is set by the shortest, about 6 um to
+# the edge stage beside tile 7, which the outputs' -25 ps covers.
+set express_inputs [get_ports {east_express_in_valid east_express_in_flit* east_express_out_credit* west_express_in_valid west_express_in_flit* west_express_out_credit*}]
+set express_outputs [get_ports {east_express_out_valid east_express_out_flit* east_express_in_credit* west_express_out_valid west_express_out_flit* west_express_in_credit*}]
+set_input_delay {*}$core -max 400 $express_inputs
+set_input_delay {*}$core -min 0 $express_inputs
+set_output_delay {*}$core -max 400 $express_outputs
+set_output_delay {*}$core -min -25 $express_outputs
+
+# north and south mesh links
+# Straight to the row's ports: the row's 430 ps and 492 ps plus 30 ps
+set ns_inputs [get_ports {north_in_valid north_in_flit* north_out_credit* south_in_valid south_in_flit* south_out_credit*}]
+set ns_outputs [get_ports {north_out_valid north_out_flit* north_in_credit* south_out_valid south_out_flit* south_in_credit*}]
+set_input_delay {*}$core -max 460 $ns_inputs
+set_input_delay {*}$core -min 0 $ns_inputs
+set_output_delay {*}$core -max 522 $ns_outputs
+set_output_delay {*}$core -min -25 $ns_outputs
+
+# local port
+set local_inputs [get_ports {local_in_valid local_in_flit* local_out_credit*}]
+set local_outputs [get_ports {local_out_valid local_out_flit* local_in_credit*}]
+set_input_delay {*}$core -max 505 $local_inputs
+set_input_delay {*}$core -min 0 $local_inputs
+set_output_delay {*}$core -max 505 $local_outputs
+set_output_delay {*}$core -min -25 $local_outputs
+
+# core reset and row congestion
+# Both come from registers in the row's north strip that reach all eight
+# tiles, up to about 550 um away. The tile registers core_rst at its pin, so
+# it gets the larger share outside.
+set_input_delay {*}$core -max 600 [get_ports core_rst]
+set_input_delay {*}$core -min 0 [get_ports core_rst]
+set_input_delay {*}$core -max 450 [get_ports row_congestion*]
+set_input_delay {*}$core -min 0 [get_ports row_congestion*]
+set_output_delay {*}$core -max 500 [get_ports congestion_out*]
+set_output_delay {*}$core -min -25 [get_ports congestion_out*]
+
+# scan chain ends
+# scan_out of one tile drives scan_in of its east neighbour across a channel,
+# so the pair takes the mesh links' budget in this mode too.
+set_input_delay {*}$core -max 365 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 617 [get_ports scan_out*]
+set_output_delay {*}$core -min -25 [get_ports scan_out*]
+
+# configuration ring
+# Node to node across a channel. ring_out of tile 7 is the row's ring_out,
+# whose 4 ns outside gets 30 ps more here.
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4030 $ring_outputs
+set_output_delay {*}$ring -min -25 $ring_outputs
+
+# ring reset and row registers
+# Registers in the row that reach every tile, far within half a ring period
+set ring_controls [get_ports {ring_rst row_x_base* row_y*}]
+set_input_delay {*}$ring -max 4000 $ring_controls
+set_input_delay {*}$ring -min 0 $ring_controls
+
+# tile position
+# tile_index is tied in the row and never switches. It feeds both domains, so
+# it is bounded as an asynchronous input rather than timed against either clock.
+set_max_delay 952 -ignore_clock_latency -from [get_ports tile_index*]
+set_false_path -hold -from [get_ports tile_index*]
+
+# clock domain crossings
+# ring_clk and clk are asynchronous. Every crossing between them passes a
+# synchronizer or is held stable while a synchronized toggle qualifies it, so
+# each direction is bounded to one core period and has no hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

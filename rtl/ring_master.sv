@@ -53,7 +53,11 @@ module ring_master import rtr_pkg::*; (
 
   assign answer_here = for_this_row && (to_master || to_missing_node || (to_broadcast && (frame_op == RING_READ)));
   assign pass_to_tiles = for_this_row && (to_tile || (to_broadcast && (frame_op != RING_READ)));
-  assign do_write = for_this_row && (to_master || to_broadcast) && (frame_op == RING_WRITE);
+
+  // A broadcast write leaves the row registers alone, because their addresses
+  // overlap those of the tile registers. A broadcast update still commits them.
+  assign do_write = for_this_row && to_master && (frame_op == RING_WRITE);
+
   assign do_update = for_this_row && (to_master || to_broadcast) && (frame_op == RING_UPDATE);
 
   // row registers

@@ -276,7 +276,8 @@ clear does not stop the ports.
 A ring reset alone clears the ring side, including the committed set, and
 drops any frame in flight. The core keeps routing on its shadow copy, and does
 not copy the reset values. A core reset alone clears the core, which then asks
-the ring side to reload it, so that the core runs again on the committed set
+the ring side to reload it (one or two requests, each answered by an
+update), so that the core runs again on the committed set
 that was in place before the reset. Frames that reach a node while its ring
 side is in reset are dropped.
 
@@ -312,6 +313,10 @@ row > 0 with its row decremented. It takes a request with row = 0 itself:
   is answered by the ring master. A broadcast write leaves the row registers
   alone, because their addresses overlap the tile registers.
 - node 9 to 14: the ring master sends a response with data 0.
+
+A response that the ring master sends for node 9 to 14, or for a broadcast
+read, keeps the request's node field. A broadcast read returns the ring
+master's register at that address.
 
 A response carries op 3, row 0, the responding node (15 for a broadcast),
 the address and the data: the register's value for a read, its new value for
@@ -353,7 +358,8 @@ in which case the write is ignored. busy is set at once, and done is set with
 busy cleared within 8 ``ring_clk`` cycles. done is cleared by the next
 accepted command. A command that is busy when the core is reset completes
 during the reset with STATUS_DATA undefined, so busy never stays set. The status ops are 0 read (STATUS_DATA takes the value at
-the status address), 1 snapshot and 2 clear errors.
+the status address), 1 snapshot and 2 clear errors. Op 3 does nothing and
+completes like the others.
 
 Row registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -390,7 +396,8 @@ address      value
 0x22         [2:0] tile index, [15:8] D
 ===========  ======================================================  =======
 
-Other status addresses read 0.
+Other status addresses read 0. Snapshot registers are undefined until the
+first snapshot after power-up.
 
 Requests that meet
 ------------------
@@ -407,4 +414,6 @@ a status command while one is busy               the new command is ignored
 an update while a status command is busy         both complete, independently
 a snapshot in the cycle a flit leaves            the flit is counted in the
                                                  snapshot
+a clear errors op in the cycle of a new          the new error stays set
+credit error
 ===============================================  ================================

@@ -55,25 +55,24 @@ The row's ports are listed below. Buses of several links are packed with link
 i in bits ``[72*i+71 : 72*i]`` of a flit bus, bit i of a valid bus, and bits
 ``[3*i+2 : 3*i]`` of a credit bus. The direction is that of the flit.
 
-=============================  ======  =====================================  ====
-port group                     edge    joins                                  i
-=============================  ======  =====================================  ====
-``west_in_*``                  west    eastbound mesh into ``u_tile_0``        -
-``west_out_*``                 west    westbound mesh out of ``u_tile_0``      -
-``west_express_in_*[3:0]``     west    eastbound express into ``u_tile_i``     0-3
-``west_express_out_*[3:0]``    west    westbound express out of ``u_tile_i``   0-3
-``east_in_*``                  east    westbound mesh into ``u_tile_7``        -
-``east_out_*``                 east    eastbound mesh out of ``u_tile_7``      -
-``east_express_in_*[3:0]``     east    westbound express into ``u_tile_(4+i)`` 0-3
-``east_express_out_*[3:0]``    east    eastbound express out of               0-3
-                                       ``u_tile_(4+i)``
-``north_in_*[7:0]``            north   southbound mesh into ``u_tile_i``       0-7
-``north_out_*[7:0]``           north   northbound mesh out of ``u_tile_i``     0-7
-``south_in_*[7:0]``            south   northbound mesh into ``u_tile_i``       0-7
-``south_out_*[7:0]``           south   southbound mesh out of ``u_tile_i``     0-7
-``local_in_*[7:0]``            south   injection from cluster i               0-7
-``local_out_*[7:0]``           south   ejection to cluster i                  0-7
-=============================  ======  =====================================  ====
+===========================  =====  =========================================  ===
+port group                   edge   joins                                      i
+===========================  =====  =========================================  ===
+``west_in_*``                west   eastbound mesh into ``u_tile_0``           -
+``west_out_*``               west   westbound mesh out of ``u_tile_0``         -
+``west_express_in_*[3:0]``   west   eastbound express into ``u_tile_i``        0-3
+``west_express_out_*[3:0]``  west   westbound express out of ``u_tile_i``      0-3
+``east_in_*``                east   westbound mesh into ``u_tile_7``           -
+``east_out_*``               east   eastbound mesh out of ``u_tile_7``         -
+``east_express_in_*[3:0]``   east   westbound express into ``u_tile_(4+i)``    0-3
+``east_express_out_*[3:0]``  east   eastbound express out of ``u_tile_(4+i)``  0-3
+``north_in_*[7:0]``          north  southbound mesh into ``u_tile_i``          0-7
+``north_out_*[7:0]``         north  northbound mesh out of ``u_tile_i``        0-7
+``south_in_*[7:0]``          south  northbound mesh into ``u_tile_i``          0-7
+``south_out_*[7:0]``         south  southbound mesh out of ``u_tile_i``        0-7
+``local_in_*[7:0]``          south  injection from cluster i                   0-7
+``local_out_*[7:0]``         south  ejection to cluster i                      0-7
+===========================  =====  =========================================  ===
 
 An east or west link of the row joins the abutting copy of the row, so
 ``east_out_*`` of one copy drives ``west_in_*`` of the copy to its east, and

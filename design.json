@@ -1,0 +1,87 @@
+{
+  "top": "rtr_row",
+  "files": [
+    "rtl/rtr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/config_sync.sv",
+    "rtl/congestion_estimate.sv",
+    "rtl/congestion_summary.sv",
+    "rtl/crossbar.sv",
+    "rtl/dimension_route.sv",
+    "rtl/express_stage.sv",
+    "rtl/gated_register.sv",
+    "rtl/input_port.sv",
+    "rtl/lfsr.sv",
+    "rtl/output_port.sv",
+    "rtl/ring_master.sv",
+    "rtl/ring_node.sv",
+    "rtl/route_compute.sv",
+    "rtl/rr_arbiter.sv",
+    "rtl/rtr_row.sv",
+    "rtl/rtr_tile.sv",
+    "rtl/status_counters.sv",
+    "rtl/switch_allocator.sv",
+    "rtl/sync_cell.sv",
+    "rtl/valiant_candidate.sv",
+    "rtl/vc_allocator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtr_row_tb",
+    "files": [
+      "tb/rtr_row_tb_pkg.sv",
+      "tb/rtr_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/row/config.mk",
+    "sdc": [
+      "sdc/rtr_row_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,163 @@
+# Layout of the tile and the row with OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_BUILD := $(BUILD)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LAYOUT_VIEWER ?= openroad
+
+# kit views, LVT first so that flops and clock buffers are LVT
+kit_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Every flop must have a scan twin: DFFHQx4 and the negative-edge and
+# asynchronous flops have none, and scan flops and clock gates come only from
+# the layout's swap and the RTL's own gates. Flops are held to LVT, which
+# synthesis would otherwise trade for RVT to save leakage.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+	DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* \
+	SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+
+# A stage is redone when the content of its inputs changes, since build/
+# outlives checkouts and file dates say nothing there.
+content_key = $(firstword $(shell (cat $(sort $(1)) 2>&1; printf '%s\n' '$(2)') | sha256sum))
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	FLOW_ROOT=$(ROOT) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF=$(1) \
+	IMAGE_PNG=$(basename $(1)).png $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
+
+FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
+
+# tile
+TILE_DIR := $(FLOW_BUILD)/tile
+TILE_RESULTS := $(TILE_DIR)/results/asap7/rtr_tile/base
+TILE_LOGS := $(TILE_DIR)/logs/asap7/rtr_tile/base
+TILE_REPORTS := $(TILE_DIR)/reports/asap7/rtr_tile/base
+TILE_SDC ?= $(ROOT)/sdc/rtr_tile_func.sdc
+TILE_ROW_ONLY := rtr_pkg.sv rtr_row.sv ring_master.sv express_stage.sv congestion_summary.sv clock_mux.sv
+TILE_RTL := $(ROOT)/rtl/rtr_pkg.sv $(filter-out $(addprefix $(ROOT)/rtl/,$(TILE_ROW_ONLY)),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+TILE_SYNTH_KEY := $(call content_key,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE))
+TILE_FLOORPLAN_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk $(wildcard $(ROOT)/flow/tile/*.tcl) $(FLOW_SCRIPTS),$(TILE_SYNTH_KEY) $(PNR_DONT_USE))
+TILE_PLACE_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_FLOORPLAN_KEY))
+TILE_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(TILE_PLACE_KEY))
+
+TILE_ABSTRACT := $(TILE_DIR)/abstract
+TILE_LEF := $(TILE_ABSTRACT)/rtr_tile.lef
+TILE_LIB_SS := $(TILE_ABSTRACT)/rtr_tile_ss.lib
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+tile-synth: $(TILE_DIR)/stamps/synth.$(TILE_SYNTH_KEY)
+tile-floorplan: $(TILE_DIR)/stamps/floorplan.$(TILE_FLOORPLAN_KEY)
+tile-place: $(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY)
+tile-abstract: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY)
+
+$(TILE_DIR)/stamps/synth.$(TILE_SYNTH_KEY):
+	rm -f $(TILE_DIR)/stamps/*
+	mkdir -p $(TILE_DIR)/stamps $(TILE_RESULTS) $(TILE_LOGS) $(TILE_REPORTS)
+	SYNTH_TOP=rtr_tile SYNTH_RTL='$(TILE_RTL)' SYNTH_INCLUDE=$(ROOT)/rtl \
+	SYNTH_LIBS='$(call kit_libs,SS)' SYNTH_LEFS='$(KIT_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_SDC=$(TILE_SDC) SYNTH_STAGES=$(TILE_RESULTS)/synth_stages SYNTH_REPORTS=$(TILE_REPORTS) \
+	SYNTH_NETLIST=$(TILE_RESULTS)/1_2_yosys.v SYNTH_BLACKBOXES= NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_RUN) 2>&1 | tee $(TILE_LOGS)/1_2_synth.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call orfs,tile) do-1_synth
+	touch $@
+
+$(TILE_DIR)/stamps/floorplan.$(TILE_FLOORPLAN_KEY): $(TILE_DIR)/stamps/synth.$(TILE_SYNTH_KEY)
+	rm -f $(TILE_DIR)/stamps/floorplan.* $(TILE_DIR)/stamps/place.* $(TILE_DIR)/stamps/abstract.*
+	$(call orfs,tile) do-floorplan
+	$(call layout_image,$(TILE_RESULTS)/2_floorplan.def)
+	touch $@
+
+$(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY): $(TILE_DIR)/stamps/floorplan.$(TILE_FLOORPLAN_KEY)
+	rm -f $(TILE_DIR)/stamps/place.* $(TILE_DIR)/stamps/abstract.*
+	$(call orfs,tile) do-place
+	$(call layout_image,$(TILE_RESULTS)/3_place.def)
+	touch $@
+
+# Views for the row come from the tile's latest database, one session for each
+# corner, so that each view keeps its own corner's clock-to-output.
+TILE_ABSTRACT_SOURCE ?= 3_place
+$(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY): $(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY)
+	rm -f $(TILE_DIR)/stamps/abstract.*
+	mkdir -p $(TILE_ABSTRACT)
+	grep -v set_driving_cell $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_ABSTRACT)/rtr_tile_views.sdc
+	for corner in SS:ss TT:tt FF:ff; do \
+	  ABSTRACT_DB=$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(TILE_ABSTRACT)/rtr_tile_views.sdc \
+	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done)" \
+	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(TILE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl 2>&1 | tee $(TILE_LOGS)/abstract_$${corner#*:}.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	touch $@
+
+# later stages run as far as they go
+tile-cts: tile-place
+	$(call orfs,tile) do-cts
+tile-route: tile-cts
+	$(call orfs,tile) do-route
+tile-final: tile-route
+	$(call orfs,tile) do-final
+
+# row
+ROW_DIR := $(FLOW_BUILD)/row
+ROW_RESULTS := $(ROW_DIR)/results/asap7/rtr_row/base
+ROW_LOGS := $(ROW_DIR)/logs/asap7/rtr_row/base
+ROW_REPORTS := $(ROW_DIR)/reports/asap7/rtr_row/base
+ROW_SDC ?= $(ROOT)/sdc/rtr_row_func.sdc
+ROW_RTL := $(ROOT)/rtl/rtr_pkg.sv $(filter-out $(ROOT)/rtl/rtr_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+ROW_SYNTH_KEY := $(call content_key,$(ROW_RTL) $(ROW_SDC) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) $(TILE_ABSTRACT_KEY))
+ROW_FLOORPLAN_KEY := $(call content_key,$(ROOT)/flow/row/config.mk $(wildcard $(ROOT)/flow/row/*.tcl) $(FLOW_SCRIPTS),$(ROW_SYNTH_KEY) $(PNR_DONT_USE))
+ROW_PLACE_KEY := $(call content_key,$(ROOT)/flow/row/config.mk,$(ROW_FLOORPLAN_KEY))
+
+row_orfs = $(call orfs,row) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS)
+
+.PHONY: row-synth row-floorplan row-place row-cts row-route row-final
+row-synth: $(ROW_DIR)/stamps/synth.$(ROW_SYNTH_KEY)
+row-floorplan: $(ROW_DIR)/stamps/floorplan.$(ROW_FLOORPLAN_KEY)
+row-place: $(ROW_DIR)/stamps/place.$(ROW_PLACE_KEY)
+
+# the tile is a black box with its slow view
+$(ROW_DIR)/stamps/synth.$(ROW_SYNTH_KEY): $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY)
+	rm -f $(ROW_DIR)/stamps/*
+	mkdir -p $(ROW_DIR)/stamps $(ROW_RESULTS) $(ROW_LOGS) $(ROW_REPORTS)
+	SYNTH_TOP=rtr_row SYNTH_RTL='$(ROW_RTL)' SYNTH_INCLUDE=$(ROOT)/rtl \
+	SYNTH_LIBS='$(call kit_libs,SS) $(TILE_LIB_SS)' SYNTH_LEFS='$(KIT_LEFS) $(TILE_LEF)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_BLACKBOXES=rtr_tile \
+	SYNTH_SDC=$(ROW_SDC) SYNTH_STAGES=$(ROW_RESULTS)/synth_stages SYNTH_REPORTS=$(ROW_REPORTS) \
+	SYNTH_NETLIST=$(ROW_RESULTS)/1_2_yosys.v NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_RUN) 2>&1 | tee $(ROW_LOGS)/1_2_synth.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(ROW_SDC) $(ROW_RESULTS)/1_2_yosys.sdc
+	$(row_orfs) do-1_synth
+	touch $@
+
+$(ROW_DIR)/stamps/floorplan.$(ROW_FLOORPLAN_KEY): $(ROW_DIR)/stamps/synth.$(ROW_SYNTH_KEY)
+	rm -f $(ROW_DIR)/stamps/floorplan.* $(ROW_DIR)/stamps/place.*
+	$(row_orfs) do-floorplan
+	$(call layout_image,$(ROW_RESULTS)/2_floorplan.def,$(TILE_LEF))
+	touch $@
+
+$(ROW_DIR)/stamps/place.$(ROW_PLACE_KEY): $(ROW_DIR)/stamps/floorplan.$(ROW_FLOORPLAN_KEY)
+	rm -f $(ROW_DIR)/stamps/place.*
+	$(row_orfs) do-place
+	$(call layout_image,$(ROW_RESULTS)/3_place.def,$(TILE_LEF))
+	touch $@
+
+row-cts: row-place
+	$(row_orfs) do-cts
+row-route: row-cts
+	$(row_orfs) do-route
+row-final: row-route
+	$(row_orfs) do-final
+
+.PHONY: layout
+layout: tile-place row-place

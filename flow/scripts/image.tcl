@@ -1,0 +1,7 @@
+# Picture of a layout from its DEF: cells, pins and the upper grid
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -width 2000 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Instances/Physical/* false} $::env(IMAGE_PNG)

@@ -1,0 +1,24 @@
+# Tile scan stitch by location after global placement
+source $::env(FLOW_ROOT)/flow/scripts/scan.tcl
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set ::scan_lockups 0
+
+# the core clock's flops are the main domain
+set flops [lsort -integer -index 3 [scan_flops]]
+set count [llength $flops]
+
+# Chains take equal shares of the flops in bands from south to north, each in
+# on the west edge and out on the east edge.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set band [chain_order [lrange $flops $first $last] clk]
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_net [link_chain $band $in_net scan_$chain]
+  drive_scan_out "scan_out\[$chain\]" $out_net {*}[lrange [lindex $band end] 2 3]
+  utl::report "Scan chain $chain: [llength $band] flops"
+}
+utl::report "Scan: $count flops in $chains chains, $::scan_lockups lockup latches"
+utl::report "Scan enable tree: [scan_enable_tree scan_en]"

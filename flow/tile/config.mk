@@ -1,0 +1,34 @@
+# rtr_tile, hardened once and placed eight times in the row
+
+export PLATFORM = asap7
+export DESIGN_NAME = rtr_tile
+export DESIGN_NICKNAME = rtr_tile
+export VERILOG_FILES = $(WORK_HOME)/results/asap7/rtr_tile/base/1_2_yosys.v
+export SDC_FILE = $(FLOW_ROOT)/sdc/rtr_tile_func.sdc
+
+# slow corner, LVT first
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# floorplan
+export TILE_UTILIZATION = 0.62
+export TILE_ASPECT = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/tile/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/tile/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# power grid
+export PDN_TCL = $(FLOW_ROOT)/flow/tile/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_def.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_report.tcl
+export SCAN_CHAINS = 8
+export PLACE_UNITS = g_input[0]. g_input[1]. g_input[2]. g_input[3]. g_input[4]. g_input[5]. g_input[6]. \
+	g_output[0]. g_output[1]. g_output[2]. g_output[3]. g_output[4]. g_output[5]. g_output[6]. \
+	u_crossbar. u_vc_allocator. u_switch_allocator. u_ring_node. u_config_sync. u_status_counters.

@@ -214,8 +214,8 @@ used by the choice in cycle k+1 and by VC allocation in cycle k+2.
 
 The row summary counts the tiles whose free class 0 credits at east and east
 express together are fewer than D (congested eastbound), and likewise west.
-It reaches every tile 3 cycles after the credit counters that it is computed
-from.
+It reaches every tile's pins 3 cycles after the credit counters that it is
+computed from, and steers the choice one cycle later.
 
 The left-source-row bit is set in a head that leaves the row: through any
 north or south output, the east output of ``u_tile_7``, the west output of
@@ -338,7 +338,9 @@ address  name              fields                                       reset
 0x01     ADAPT             [3:0] valiant_bias, [7:4] row_threshold,      0x241
                            [11:8] row_penalty
 0x02     EXTENT            [7:0] wafer_x_max, [15:8] wafer_y_max         0xffff
-0x03     SEED              [15:0] random seed (0 is taken as 1)          0x0001
+0x03     SEED              [15:0] random seed (0 is taken as 1), used    0x0001
+                           from the first valid copy after a core
+                           reset
 0x08     COMMITTED_CTRL    committed copy of CTRL, read only             0
 0x09     COMMITTED_ADAPT   committed copy of ADAPT, read only            0x241
 0x0a     COMMITTED_EXTENT  committed copy of EXTENT, read only           0xffff

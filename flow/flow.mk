@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_ROOT=$(ROOT) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(PNR_DONT_USE)'
 
-layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF=$(1) \
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF=$(1) IMAGE_DETAIL='$(3)' \
 	IMAGE_PNG=$(basename $(1)).png $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
 
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
@@ -149,7 +149,7 @@ $(ROW_DIR)/stamps/floorplan.$(ROW_FLOORPLAN_KEY): $(ROW_DIR)/stamps/synth.$(ROW_
 $(ROW_DIR)/stamps/place.$(ROW_PLACE_KEY): $(ROW_DIR)/stamps/floorplan.$(ROW_FLOORPLAN_KEY)
 	rm -f $(ROW_DIR)/stamps/place.*
 	$(row_orfs) do-place
-	$(call layout_image,$(ROW_RESULTS)/3_place.def,$(TILE_LEF))
+	$(call layout_image,$(ROW_RESULTS)/3_place.def,$(TILE_LEF),0 0 320 100)
 	touch $@
 
 row-cts: row-place

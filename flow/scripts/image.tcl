@@ -5,3 +5,10 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 save_image -width 2000 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Instances/Physical/* false} $::env(IMAGE_PNG)
+
+# a closer view of one part, where the whole is too long to read
+if {[info exists ::env(IMAGE_DETAIL)] && $::env(IMAGE_DETAIL) ne ""} {
+  save_image -area $::env(IMAGE_DETAIL) -width 2000 -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} -display_option {Instances/Physical/* false} \
+    [file rootname $::env(IMAGE_PNG)]_detail.png
+}

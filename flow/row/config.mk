@@ -1,0 +1,37 @@
+# rtr_row: eight tiles in one line with the top's own logic around them
+
+export PLATFORM = asap7
+export DESIGN_NAME = rtr_row
+export DESIGN_NICKNAME = rtr_row
+export VERILOG_FILES = $(WORK_HOME)/results/asap7/rtr_row/base/1_2_yosys.v
+export SDC_FILE = $(FLOW_ROOT)/sdc/rtr_row_func.sdc
+
+# slow corner, LVT first; the tile by its abstract and slow view
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SS)
+
+# floorplan
+export ROW_CHANNEL = 10.0
+export ROW_END_MIN = 15.0
+export ROW_NORTH_STRIP = 5.0
+export ROW_PITCH = 100.0
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/row/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/row/footprint.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/row/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = $(FLOW_ROOT)/flow/row/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_def.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/row/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_report.tcl
+export SCAN_CHAINS = 8
+export PLACE_UNITS = u_ring_master. u_congestion_summary. u_core_clock_mux. u_ring_clock_mux. \
+	u_core_reset_sync. u_ring_reset_sync. u_west_express_ u_east_express_ u_express_

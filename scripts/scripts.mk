@@ -1,0 +1,32 @@
+# Project checks of the layout against the floorplan, scan and Vt targets
+
+CHECK_TILE_RESULTS ?= $(BUILD)/flow/tile/results/asap7/rtr_tile/base
+CHECK_ROW_RESULTS ?= $(BUILD)/flow/row/results/asap7/rtr_row/base
+CHECK_TILE_LEF ?= $(BUILD)/flow/tile/abstract/rtr_tile.lef
+
+# the furthest layout of a level, final or else placed; a missing one fails the check
+furthest = $(firstword $(wildcard $(1)/6_final.$(2) $(1)/3_place.$(2)) $(1)/3_place.$(2))
+furthest_netlist = $(firstword $(wildcard $(1)/6_final.v) $(1)/1_2_yosys.v)
+
+.PHONY: project-checks check-floorplan check-floorplan-tile check-floorplan-row check-vt
+
+project-checks: check-floorplan check-vt
+
+check-floorplan: check-floorplan-tile check-floorplan-row
+
+check-floorplan-tile:
+	python3 $(ROOT)/scripts/floorplan_check.py tile --scan \
+	  --synth $(CHECK_TILE_RESULTS)/1_2_yosys.v \
+	  --floorplan $(CHECK_TILE_RESULTS)/2_floorplan.def \
+	  --placed $(call furthest,$(CHECK_TILE_RESULTS),def) \
+	  --config $(ROOT)/flow/tile/config.mk
+
+check-floorplan-row:
+	python3 $(ROOT)/scripts/floorplan_check.py row --scan \
+	  --tile-lef $(CHECK_TILE_LEF) \
+	  --placed $(call furthest,$(CHECK_ROW_RESULTS),def) \
+	  --config $(ROOT)/flow/row/config.mk
+
+check-vt:
+	python3 $(ROOT)/scripts/vt_share.py $(call furthest_netlist,$(CHECK_TILE_RESULTS)) \
+	  $(call furthest_netlist,$(CHECK_ROW_RESULTS))

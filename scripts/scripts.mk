@@ -10,7 +10,7 @@ furthest_netlist = $(firstword $(wildcard $(1)/6_final.v) $(1)/1_2_yosys.v)
 
 .PHONY: project-checks check-floorplan check-floorplan-tile check-floorplan-row check-vt
 
-project-checks: check-floorplan check-vt
+project-checks: check-floorplan check-vt check-bumps
 
 check-floorplan: check-floorplan-tile check-floorplan-row
 
@@ -30,3 +30,14 @@ check-floorplan-row:
 check-vt:
 	python3 $(ROOT)/scripts/vt_share.py $(call furthest_netlist,$(CHECK_TILE_RESULTS)) \
 	  $(call furthest_netlist,$(CHECK_ROW_RESULTS))
+
+# The row's feed points follow its M9 pad patches: regenerate them after a
+# grid change, and check them against the furthest layout.
+.PHONY: bump-sources check-bumps
+bump-sources:
+	python3 $(ROOT)/scripts/bump_sources.py --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
+	  --config $(ROOT)/signoff/rtr_row.toml
+
+check-bumps:
+	python3 $(ROOT)/scripts/bump_sources.py --check --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
+	  --config $(ROOT)/signoff/rtr_row.toml

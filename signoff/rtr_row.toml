@@ -97,6 +97,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# lockup latches where a chain passes between the clk and ring_clk trees
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "DLLx1 lockup latches hold a bit for half a cycle across the skew between two clock trees"
+
 [power]
 mode = "func"
 workload = "test=workload"

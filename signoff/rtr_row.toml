@@ -76,14 +76,8 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# In shift mode the reset synchronizers are scan flops on scan_clk, and the
-# chain rather than the reset sets their state.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "shift mode loads the synchronizer flops through the scan chain"
-
+# Shift mode only shifts the chains and has no capture cycle, so the resets
+# need no entry of their own there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -99,13 +99,29 @@ $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY): $(TILE_DIR)/stamps/place.$(TIL
 	done
 	touch $@
 
-# later stages run as far as they go
-tile-cts: tile-place
+# Later stages run as far as they go. The flow's own targets are not used,
+# since they would rebuild the netlist from the synthesis results' dates.
+TILE_CTS_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_PLACE_KEY))
+TILE_ROUTE_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_CTS_KEY))
+TILE_FINAL_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_ROUTE_KEY))
+tile-cts: $(TILE_DIR)/stamps/cts.$(TILE_CTS_KEY)
+tile-route: $(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY)
+tile-final: $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
+
+$(TILE_DIR)/stamps/cts.$(TILE_CTS_KEY): $(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY)
+	rm -f $(TILE_DIR)/stamps/cts.* $(TILE_DIR)/stamps/route.* $(TILE_DIR)/stamps/final.*
 	$(call orfs,tile) do-cts
-tile-route: tile-cts
+	touch $@
+
+$(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY): $(TILE_DIR)/stamps/cts.$(TILE_CTS_KEY)
+	rm -f $(TILE_DIR)/stamps/route.* $(TILE_DIR)/stamps/final.*
 	$(call orfs,tile) do-route
-tile-final: tile-route
+	touch $@
+
+$(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY): $(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY)
+	rm -f $(TILE_DIR)/stamps/final.*
 	$(call orfs,tile) do-final
+	touch $@
 
 # row
 ROW_DIR := $(FLOW_BUILD)/row
@@ -152,12 +168,27 @@ $(ROW_DIR)/stamps/place.$(ROW_PLACE_KEY): $(ROW_DIR)/stamps/floorplan.$(ROW_FLOO
 	$(call layout_image,$(ROW_RESULTS)/3_place.def,$(TILE_LEF),0 0 320 100)
 	touch $@
 
-row-cts: row-place
+ROW_CTS_KEY := $(call content_key,$(ROOT)/flow/row/config.mk,$(ROW_PLACE_KEY))
+ROW_ROUTE_KEY := $(call content_key,$(ROOT)/flow/row/config.mk,$(ROW_CTS_KEY))
+ROW_FINAL_KEY := $(call content_key,$(ROOT)/flow/row/config.mk,$(ROW_ROUTE_KEY))
+row-cts: $(ROW_DIR)/stamps/cts.$(ROW_CTS_KEY)
+row-route: $(ROW_DIR)/stamps/route.$(ROW_ROUTE_KEY)
+row-final: $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY)
+
+$(ROW_DIR)/stamps/cts.$(ROW_CTS_KEY): $(ROW_DIR)/stamps/place.$(ROW_PLACE_KEY)
+	rm -f $(ROW_DIR)/stamps/cts.* $(ROW_DIR)/stamps/route.* $(ROW_DIR)/stamps/final.*
 	$(row_orfs) do-cts
-row-route: row-cts
+	touch $@
+
+$(ROW_DIR)/stamps/route.$(ROW_ROUTE_KEY): $(ROW_DIR)/stamps/cts.$(ROW_CTS_KEY)
+	rm -f $(ROW_DIR)/stamps/route.* $(ROW_DIR)/stamps/final.*
 	$(row_orfs) do-route
-row-final: row-route
+	touch $@
+
+$(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY): $(ROW_DIR)/stamps/route.$(ROW_ROUTE_KEY)
+	rm -f $(ROW_DIR)/stamps/final.*
 	$(row_orfs) do-final
+	touch $@
 
 .PHONY: layout
 layout: tile-place row-place

@@ -35,3 +35,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_report.tcl
 export SCAN_CHAINS = 8
 export PLACE_UNITS = u_ring_master. u_congestion_summary. u_core_clock_mux. u_ring_clock_mux. \
 	u_core_reset_sync. u_ring_reset_sync. u_west_express_ u_east_express_ u_express_
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)

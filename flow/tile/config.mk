@@ -32,3 +32,10 @@ export SCAN_CHAINS = 8
 export PLACE_UNITS = g_input[0]. g_input[1]. g_input[2]. g_input[3]. g_input[4]. g_input[5]. g_input[6]. \
 	g_output[0]. g_output[1]. g_output[2]. g_output[3]. g_output[4]. g_output[5]. g_output[6]. \
 	u_crossbar. u_vc_allocator. u_switch_allocator. u_ring_node. u_config_sync. u_status_counters.
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)

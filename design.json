@@ -66,12 +66,25 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=ports",
+      "+test=loops",
+      "+test=modes",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=sweep_update",
+      "+test=sweep_status",
+      "+test=test_mode",
+      "+test=random",
       "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "rtr_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/row/config.mk",

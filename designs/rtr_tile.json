@@ -62,6 +62,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_3",
     "plusargs": [
+      "+test=ports",
+      "+test=loops",
+      "+test=modes",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=sweep_update",
+      "+test=sweep_status",
+      "+test=test_mode",
+      "+test=random",
       "+test=workload"
     ]
   },

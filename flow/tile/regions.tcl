@@ -1,4 +1,4 @@
-# Placement regions: ports against their own edges
+# Placement regions: buffers and output registers against their own edges
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,15 +8,15 @@ set y0 [$core yMin]
 set x1 [$core xMax]
 set y1 [$core yMax]
 
-# Each input port and output port goes with the edge of its link. Port
-# numbers follow the package: 0 north, 1 south, 2 east, 3 west, 4 east
-# express, 5 west express, 6 local.
+# The cells that TILE_REGION_CELLS names go with the edge of their port's
+# link. Port numbers follow the package: 0 north, 1 south, 2 east, 3 west,
+# 4 east express, 5 west express, 6 local.
 set edge_ports {north {0} south {1 6} east {2 4} west {3 5}}
 set members {}
 set area {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^g_(input|output)\[(\d)\]\.} $name -> kind port]} {
+  if {[regexp $::env(TILE_REGION_CELLS) $name -> kind port]} {
     dict for {edge ports} $edge_ports {
       if {$port in $ports} {
         dict lappend members $edge $inst
@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
 # Strip depths from the cells they hold. The placer closes a region that
 # holds cells to every other cell, clock and repair buffers too, so the
 # strips are packed close to the placement density and the centre band that
-# they leave takes the crossbar, the allocators and all buffers. East and west
+# they leave takes the crossbar, the allocators, the rest of each port and
+# all buffers. East and west
 # strips run the full height, north and south ones between them.
-set density 0.75
+set density $::env(TILE_REGION_DENSITY)
 set row [expr {round(0.270 * $dbu)}]
 set site [expr {round(0.054 * $dbu)}]
 proc snapped {value step} {

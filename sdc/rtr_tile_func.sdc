@@ -34,7 +34,8 @@ set ring [at_mean_arrival ring_clk]
 # east and west mesh links
 # Tile to tile across a channel of at most 10 um, and at the row's edges the
 # row's 335 ps in and 587 ps out plus 30 ps for the row's port buffer and edge
-# strip. In a channel the pair adds up to 982 ps against 922 ps.
+# strip. Between two tiles the paths inside them then take at most 862 ps of
+# the 922 ps, which leaves 60 ps for the channel.
 set mesh_inputs [get_ports {east_in_valid east_in_flit* east_out_credit* west_in_valid west_in_flit* west_out_credit*}]
 set mesh_outputs [get_ports {east_out_valid east_out_flit* east_in_credit* west_out_valid west_out_flit* west_in_credit*}]
 set_input_delay {*}$core -max 365 $mesh_inputs
@@ -64,6 +65,7 @@ set_output_delay {*}$core -max 522 $ns_outputs
 set_output_delay {*}$core -min -25 $ns_outputs
 
 # local port
+# Straight to the row's ports: the row's 475 ps plus 30 ps
 set local_inputs [get_ports {local_in_valid local_in_flit* local_out_credit*}]
 set local_outputs [get_ports {local_out_valid local_out_flit* local_in_credit*}]
 set_input_delay {*}$core -max 505 $local_inputs

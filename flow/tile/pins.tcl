@@ -85,11 +85,46 @@ foreach name $west {
 place_on_edge west M4 $west 1.0 [expr {$height - 1.0}]
 place_on_edge east M4 $east 1.0 [expr {$height - 1.0}]
 
-# North: southbound link west of the clock, northbound east of it
+# North and south
+# Rows stack, so each north pin shares x with the south pin that carries the
+# same link of the row above: north_in over south_out, west of the clock,
+# and north_out over south_in, east of it. Local pins stand half a step
+# beside them on the south edge.
+proc spread {from to count} {
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [expr {$from + $index * $step}]
+  }
+  return $positions
+}
+
+proc place_at {name edge layer position} {
+  switch $edge {
+    south {set location [list $position 0]}
+    north {set location [list $position $::die_height]}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  dict set ::placed $name 1
+}
+
 set middle [expr {$width / 2}]
-place_on_edge north M5 [port_bits $ports {north_in_valid north_in_flit north_in_credit}] 2.0 [expr {$middle - 8.0}]
-place_on_edge north M5 [port_bits $ports {north_out_valid north_out_flit north_out_credit}] [expr {$middle + 8.0}] [expr {$width - 2.0}]
-place_on_edge north M5 clk $middle $middle
+foreach {direction partner local from to} [list \
+    in out local_in 2.0 [expr {$middle - 8.0}] \
+    out in local_out [expr {$middle + 8.0}] [expr {$width - 2.0}]] {
+  set names [port_bits $ports [list north_${direction}_valid north_${direction}_flit north_${direction}_credit]]
+  set positions [spread $from $to [llength $names]]
+  set half_step [expr {([lindex $positions 1] - [lindex $positions 0]) / 2}]
+  foreach name $names position $positions {
+    place_at $name north M5 $position
+    place_at [string map [list north_${direction}_ south_${partner}_] $name] south M5 $position
+  }
+  set locals [port_bits $ports [list ${local}_valid ${local}_flit ${local}_credit]]
+  foreach name $locals position [lrange $positions 0 [expr {[llength $locals] - 1}]] {
+    place_at $name south M5 [expr {$position + $half_step}]
+  }
+}
+place_at clk north M5 $middle
 
 # row-wide controls and status beside the clock
 set controls [port_bits $ports {ring_clk core_rst ring_rst scan_en tile_index row_congestion
@@ -97,9 +132,6 @@ set controls [port_bits $ports {ring_clk core_rst ring_rst scan_en tile_index ro
 set half [expr {[llength $controls] / 2}]
 place_on_edge north M5 [lrange $controls 0 [expr {$half - 1}]] [expr {$middle - 7.0}] [expr {$middle - 1.0}]
 place_on_edge north M5 [lrange $controls $half end] [expr {$middle + 1.0}] [expr {$middle + 7.0}]
-
-# South: mesh and local links
-place_on_edge south M5 [concat [link_ports $ports south] [link_ports $ports local]] 2.0 [expr {$width - 2.0}]
 
 foreach name [dict keys $ports] {
   if {![dict exists $::placed $name]} {

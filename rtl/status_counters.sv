@@ -26,6 +26,7 @@ module status_counters import rtr_pkg::*; (
   logic [31:0] cycles_snapshot;
   logic [NUM_INPUT_VCS-1:0][15:0] writes_live;
   logic [NUM_INPUT_VCS-1:0][15:0] writes_next;
+  logic [NUM_INPUT_VCS-1:0] vc_written_q;
   logic [NUM_INPUT_VCS-1:0][15:0] writes_snapshot;
   logic [NUM_INPUT_VCS-1:0] credit_error;
   logic take_snapshot;
@@ -42,9 +43,19 @@ module status_counters import rtr_pkg::*; (
       flits_next[p] = flits_live[p] + {31'b0, flit_sent[p]};
     end
     for (int v = 0; v < NUM_INPUT_VCS; v++) begin
-      writes_next[v] = writes_live[v] + {15'b0, vc_written[v]};
+      writes_next[v] = writes_live[v] + {15'b0, vc_written_q[v]};
     end
     cycles_next = cycles_live + 32'd1;
+  end
+
+  // Buffer writes are counted one cycle late, because the write strobe comes
+  // straight from the link inputs and the adder and snapshot would not fit behind it.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      vc_written_q <= '0;
+    end else begin
+      vc_written_q <= vc_written;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,2242 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the router row
+module rtr_row_tb;
+  import rtr_pkg::*;
+  import rtr_row_tb_pkg::*;
+
+  localparam int D = BUFFER_DEPTH;
+  localparam int MAX_PACKETS = 4096;
+  localparam int ID_BITS = 20;
+  localparam int SEND_FIFO = 64;
+  localparam int RECEIVE_FIFO = 16;
+  localparam int RING_HISTORY = 64;
+  localparam int RING_SLOTS = 1024;
+  localparam int RING_LATENCY = 10;
+  localparam int NEVER = 32'h7fffffff;
+
+  // clocks and static controls
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [1:0] scan_clk_en = 2'b00;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  wire core_domain_clock = test_mode ? scan_clk : clk;
+  wire ring_domain_clock = test_mode ? scan_clk : ring_clk;
+
+  real period_ns = 0.952;
+  string test_name = "ports";
+  int seed = 1;
+  bit clocks_started = 0;
+
+  // link arrays and the row's buses
+  logic in_valid [NUM_LINKS];
+  logic [FLIT_WIDTH-1:0] in_flit [NUM_LINKS];
+  wire [2:0] in_credit [NUM_LINKS];
+  wire out_valid [NUM_LINKS];
+  wire [FLIT_WIDTH-1:0] out_flit [NUM_LINKS];
+  logic [2:0] out_credit [NUM_LINKS];
+
+  logic west_in_valid, east_in_valid, west_out_valid, east_out_valid;
+  logic [71:0] west_in_flit, east_in_flit, west_out_flit, east_out_flit;
+  logic [2:0] west_in_credit, east_in_credit, west_out_credit, east_out_credit;
+  logic [3:0] west_express_in_valid, east_express_in_valid, west_express_out_valid, east_express_out_valid;
+  logic [287:0] west_express_in_flit, east_express_in_flit, west_express_out_flit, east_express_out_flit;
+  logic [11:0] west_express_in_credit, east_express_in_credit, west_express_out_credit, east_express_out_credit;
+  logic [7:0] north_in_valid, south_in_valid, local_in_valid;
+  logic [7:0] north_out_valid, south_out_valid, local_out_valid;
+  logic [575:0] north_in_flit, south_in_flit, local_in_flit;
+  logic [575:0] north_out_flit, south_out_flit, local_out_flit;
+  logic [23:0] north_in_credit, south_in_credit, local_in_credit;
+  logic [23:0] north_out_credit, south_out_credit, local_out_credit;
+  logic ring_in_valid = 0;
+  logic [RING_WIDTH-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [RING_WIDTH-1:0] ring_out_data;
+
+  for (genvar k = 0; k < 8; k++) begin : g_tile_links
+    assign north_in_valid[k] = in_valid[LINK_NORTH + k];
+    assign north_in_flit[72*k +: 72] = in_flit[LINK_NORTH + k];
+    assign in_credit[LINK_NORTH + k] = north_in_credit[3*k +: 3];
+    assign out_valid[LINK_NORTH + k] = north_out_valid[k];
+    assign out_flit[LINK_NORTH + k] = north_out_flit[72*k +: 72];
+    assign north_out_credit[3*k +: 3] = out_credit[LINK_NORTH + k];
+
+    assign south_in_valid[k] = in_valid[LINK_SOUTH + k];
+    assign south_in_flit[72*k +: 72] = in_flit[LINK_SOUTH + k];
+    assign in_credit[LINK_SOUTH + k] = south_in_credit[3*k +: 3];
+    assign out_valid[LINK_SOUTH + k] = south_out_valid[k];
+    assign out_flit[LINK_SOUTH + k] = south_out_flit[72*k +: 72];
+    assign south_out_credit[3*k +: 3] = out_credit[LINK_SOUTH + k];
+
+    assign local_in_valid[k] = in_valid[LINK_LOCAL + k];
+    assign local_in_flit[72*k +: 72] = in_flit[LINK_LOCAL + k];
+    assign in_credit[LINK_LOCAL + k] = local_in_credit[3*k +: 3];
+    assign out_valid[LINK_LOCAL + k] = local_out_valid[k];
+    assign out_flit[LINK_LOCAL + k] = local_out_flit[72*k +: 72];
+    assign local_out_credit[3*k +: 3] = out_credit[LINK_LOCAL + k];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_express_links
+    assign west_express_in_valid[i] = in_valid[LINK_WEST_EXPRESS + i];
+    assign west_express_in_flit[72*i +: 72] = in_flit[LINK_WEST_EXPRESS + i];
+    assign in_credit[LINK_WEST_EXPRESS + i] = west_express_in_credit[3*i +: 3];
+    assign out_valid[LINK_WEST_EXPRESS + i] = west_express_out_valid[i];
+    assign out_flit[LINK_WEST_EXPRESS + i] = west_express_out_flit[72*i +: 72];
+    assign west_express_out_credit[3*i +: 3] = out_credit[LINK_WEST_EXPRESS + i];
+
+    assign east_express_in_valid[i] = in_valid[LINK_EAST_EXPRESS + i];
+    assign east_express_in_flit[72*i +: 72] = in_flit[LINK_EAST_EXPRESS + i];
+    assign in_credit[LINK_EAST_EXPRESS + i] = east_express_in_credit[3*i +: 3];
+    assign out_valid[LINK_EAST_EXPRESS + i] = east_express_out_valid[i];
+    assign out_flit[LINK_EAST_EXPRESS + i] = east_express_out_flit[72*i +: 72];
+    assign east_express_out_credit[3*i +: 3] = out_credit[LINK_EAST_EXPRESS + i];
+  end
+
+  assign west_in_valid = in_valid[LINK_WEST];
+  assign west_in_flit = in_flit[LINK_WEST];
+  assign in_credit[LINK_WEST] = west_in_credit;
+  assign out_valid[LINK_WEST] = west_out_valid;
+  assign out_flit[LINK_WEST] = west_out_flit;
+  assign west_out_credit = out_credit[LINK_WEST];
+
+  assign east_in_valid = in_valid[LINK_EAST];
+  assign east_in_flit = in_flit[LINK_EAST];
+  assign in_credit[LINK_EAST] = east_in_credit;
+  assign out_valid[LINK_EAST] = east_out_valid;
+  assign out_flit[LINK_EAST] = east_out_flit;
+  assign east_out_credit = out_credit[LINK_EAST];
+
+  rtr_row dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_clk_en(scan_clk_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .west_in_valid(west_in_valid),
+    .west_in_flit(west_in_flit),
+    .west_in_credit(west_in_credit),
+    .west_out_valid(west_out_valid),
+    .west_out_flit(west_out_flit),
+    .west_out_credit(west_out_credit),
+    .west_express_in_valid(west_express_in_valid),
+    .west_express_in_flit(west_express_in_flit),
+    .west_express_in_credit(west_express_in_credit),
+    .west_express_out_valid(west_express_out_valid),
+    .west_express_out_flit(west_express_out_flit),
+    .west_express_out_credit(west_express_out_credit),
+    .east_in_valid(east_in_valid),
+    .east_in_flit(east_in_flit),
+    .east_in_credit(east_in_credit),
+    .east_out_valid(east_out_valid),
+    .east_out_flit(east_out_flit),
+    .east_out_credit(east_out_credit),
+    .east_express_in_valid(east_express_in_valid),
+    .east_express_in_flit(east_express_in_flit),
+    .east_express_in_credit(east_express_in_credit),
+    .east_express_out_valid(east_express_out_valid),
+    .east_express_out_flit(east_express_out_flit),
+    .east_express_out_credit(east_express_out_credit),
+    .north_in_valid(north_in_valid),
+    .north_in_flit(north_in_flit),
+    .north_in_credit(north_in_credit),
+    .north_out_valid(north_out_valid),
+    .north_out_flit(north_out_flit),
+    .north_out_credit(north_out_credit),
+    .south_in_valid(south_in_valid),
+    .south_in_flit(south_in_flit),
+    .south_in_credit(south_in_credit),
+    .south_out_valid(south_out_valid),
+    .south_out_flit(south_out_flit),
+    .south_out_credit(south_out_credit),
+    .local_in_valid(local_in_valid),
+    .local_in_flit(local_in_flit),
+    .local_in_credit(local_in_credit),
+    .local_out_valid(local_out_valid),
+    .local_out_flit(local_out_flit),
+    .local_out_credit(local_out_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------
+  // Loop bounds held in variables keep the simulator's compiler from
+  // unrolling the bench's loops, which would multiply its size many times.
+  int link_count = NUM_LINKS;
+  int tile_count = 8;
+  int vc_count = 3;
+  int port_count = NUM_PORTS;
+  int input_vc_count = NUM_INPUT_VCS;
+  int pipe_length = 8;
+
+  // ---------------------------------------------------------------------------
+  // errors and random numbers  // errors and random numbers
+
+  int errors = 0;
+  longint unsigned random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+    if (errors == 30) $display("BENCH FAIL further failures not printed");
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // configuration that the core is expected to route with
+
+  row_config_t config_set = '{x_base: 16, y: 4, x_max: 47, y_max: 9, mode: MODE_MINIMAL};
+  int tile_seed [8];
+
+  // ---------------------------------------------------------------------------
+  // cycle counters, advanced by nonblocking assignment so that every process
+  // reads the same value at an edge
+
+  int cycle = 0;
+  int ring_cycle = 0;
+
+  always @(posedge core_domain_clock) cycle <= cycle + 1;
+  always @(posedge ring_domain_clock) ring_cycle <= ring_cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // packet table
+
+  bit pkt_live [MAX_PACKETS];
+  int pkt_id [MAX_PACKETS];
+  int pkt_link [MAX_PACKETS];
+  int pkt_class [MAX_PACKETS];
+  int pkt_length [MAX_PACKETS];
+  logic [FLIT_WIDTH-1:0] pkt_flit [MAX_PACKETS][MAX_LENGTH];
+  bit pkt_adaptive [MAX_PACKETS];
+  int pkt_order_key [MAX_PACKETS];
+  int pkt_head_cycle [MAX_PACKETS];
+  int pkt_exit_link [MAX_PACKETS];
+  int pkt_exit_class [MAX_PACKETS];
+  int pkt_valiant_hop [MAX_PACKETS];
+  int pkt_valiant_x [MAX_PACKETS];
+  int pkt_valiant_y [MAX_PACKETS];
+  int pkt_latency [MAX_PACKETS];
+
+  int next_id = 1;
+  int live_packets = 0;
+  int packets_made = 0;
+  int packets_retired = 0;
+  int valiant_packets = 0;
+  int adaptive_packets = 0;
+  int last_latency = -1;
+  int last_exit_link = NO_LINK;
+  int order_last [int];
+
+  // flits through each tile output and into each tile input VC, from retired packets
+  int model_out_flits [8][NUM_PORTS];
+  int model_vc_writes [8][NUM_INPUT_VCS];
+
+  // ---------------------------------------------------------------------------
+  // neighbour state
+
+  // neighbour resets: a neighbour is in reset until its release cycle
+  bit neighbour_reset = 1;
+  int neighbour_release [NUM_LINKS];
+
+  // senders on the row's input links
+  int send_fifo [NUM_LINKS][3][SEND_FIFO];
+  int send_head [NUM_LINKS][3];
+  int send_count [NUM_LINKS][3];
+  int send_slot [NUM_LINKS][3];
+  int send_index [NUM_LINKS][3];
+  int send_credits [NUM_LINKS][3];
+  int send_credit_pipe [NUM_LINKS][3][8];
+  int send_pointer [NUM_LINKS];
+  bit send_enable [NUM_LINKS];
+  int send_lag [NUM_LINKS];
+  int send_total [NUM_LINKS];
+  int send_times [NUM_LINKS][3][8];
+  int send_vc_count [NUM_LINKS][3];
+  int send_min_spacing [NUM_LINKS][3];
+  int credits_returned [NUM_LINKS][3];
+  int sent_since_reset [NUM_LINKS][3];
+  int first_credit_cycle [NUM_LINKS];
+  int first_send_cycle [NUM_LINKS];
+  int credit_allowed_cycle = NEVER;
+  int config_valid_cycle = NEVER;
+  int zero_credit_run [NUM_LINKS];
+  int longest_zero_credit_run = 0;
+
+  // receivers on the row's output links
+  int receive_ready [NUM_LINKS][3][RECEIVE_FIFO];
+  int receive_head [NUM_LINKS][3];
+  int receive_count [NUM_LINKS][3];
+  int receive_available [NUM_LINKS][3];
+  logic [2:0] receive_pulse [NUM_LINKS];
+  int receive_initial [NUM_LINKS];
+  bit receive_stall [NUM_LINKS];
+  bit receive_fast [NUM_LINKS];
+  int receive_slot [NUM_LINKS][3];
+  int receive_index [NUM_LINKS][3];
+  int receive_total [NUM_LINKS];
+  int receive_times [NUM_LINKS][3][8];
+  int receive_vc_count [NUM_LINKS][3];
+  int receive_min_spacing [NUM_LINKS][3];
+
+  // one credit beyond the entries, which the row must drop and report
+  int extra_credit_link = NO_LINK;
+  int extra_credit_vc = 0;
+
+  // traffic generators
+  localparam int GENERATE_NONE = 0;
+  localparam int GENERATE_UNIFORM = 1;
+  localparam int GENERATE_STREAM = 2;
+  int generate_mode [NUM_LINKS];
+  int generate_rate [NUM_LINKS];
+  int generate_classes = 3'b111;
+  int generate_max_length = 4;
+  int stream_dest_x [NUM_LINKS];
+  int stream_dest_y [NUM_LINKS];
+  int stream_class_mask [NUM_LINKS];
+  int stream_length [NUM_LINKS];
+  int stream_turn [NUM_LINKS];
+
+  // the row's outputs are judged once its reset has acted
+  bit row_outputs_known = 0;
+  int core_release_cycle = 0;
+
+  // ---------------------------------------------------------------------------
+  // packet creation
+
+  function automatic int make_packet(input int link, input int packet_class,
+                                     input int dest_x, input int dest_y,
+                                     input int mid_x, input int mid_y, input int length);
+    int slot;
+    int id;
+    logic [FLIT_WIDTH-1:0] flit;
+    bit left;
+    int tail;
+
+    id = next_id;
+    slot = id % MAX_PACKETS;
+    if (pkt_live[slot]) begin
+      fail($sformatf("packet table full at id %0d", id));
+      return -1;
+    end
+    if (send_count[link][packet_class] >= SEND_FIFO) begin
+      fail($sformatf("send queue of %s full", link_name(link)));
+      return -1;
+    end
+    next_id = (next_id + 1) % (1 << ID_BITS);
+    if (next_id == 0) next_id = 1;
+
+    left = (link < LINK_LOCAL || link >= LINK_WEST);
+    for (int i = 0; i < length; i++) begin
+      flit = {random32(), random32(), random32()};
+      flit[SB_CLASS_LSB +: 2] = packet_class[1:0];
+      if (i == 0) begin
+        flit[SB_TYPE_LSB +: 2] = (length == 1) ? FLIT_SINGLE : FLIT_HEAD;
+        flit[HEAD_DEST_X_LSB +: 8] = dest_x[7:0];
+        flit[HEAD_DEST_Y_LSB +: 8] = dest_y[7:0];
+        flit[HEAD_MID_X_LSB +: 8] = mid_x[7:0];
+        flit[HEAD_MID_Y_LSB +: 8] = mid_y[7:0];
+        flit[HEAD_LEFT_ROW_BIT] = left;
+        flit[HEAD_PAYLOAD_LSB +: ID_BITS] = id[ID_BITS-1:0];
+      end else begin
+        tail = (i == length - 1);
+        flit[SB_TYPE_LSB +: 2] = tail ? FLIT_TAIL : FLIT_BODY;
+      end
+      pkt_flit[slot][i] = flit;
+    end
+
+    pkt_live[slot] = 1;
+    pkt_id[slot] = id;
+    pkt_link[slot] = link;
+    pkt_class[slot] = packet_class;
+    pkt_length[slot] = length;
+    pkt_adaptive[slot] = (packet_class == 0 && !left && config_set.mode != MODE_MINIMAL);
+    pkt_head_cycle[slot] = -1;
+    pkt_exit_link[slot] = NO_LINK;
+    pkt_valiant_hop[slot] = -1;
+    pkt_latency[slot] = -1;
+    pkt_order_key[slot] = -1;
+    if (packet_class == 2 && !left) pkt_order_key[slot] = (link << 16) | (dest_x << 8) | dest_y;
+    if (pkt_adaptive[slot]) adaptive_packets++;
+
+    send_fifo[link][packet_class][(send_head[link][packet_class] + send_count[link][packet_class]) % SEND_FIFO] = slot;
+    send_count[link][packet_class]++;
+    live_packets++;
+    packets_made++;
+    return slot;
+  endfunction
+
+  // Runs ask for packets through a queue that the neighbour process empties
+  // at its next edge, so that packet creation exists once in the bench.
+  int request_link [$];
+  int request_class [$];
+  int request_dest_x [$];
+  int request_dest_y [$];
+  int request_mid_x [$];
+  int request_mid_y [$];
+  int request_length [$];
+
+  function automatic void request_packet(input int link, input int packet_class, input int dest_x, input int dest_y,
+                                         input int mid_x, input int mid_y, input int length);
+    request_link.push_back(link);
+    request_class.push_back(packet_class);
+    request_dest_x.push_back(dest_x);
+    request_dest_y.push_back(dest_y);
+    request_mid_x.push_back(mid_x);
+    request_mid_y.push_back(mid_y);
+    request_length.push_back(length);
+  endfunction
+
+  // random target near the row, inside the wafer
+  function automatic int random_x();
+    return clip(config_set.x_base + random_range(-10, 17), 0, config_set.x_max);
+  endfunction
+
+  function automatic int random_y();
+    return clip(config_set.y + random_range(-2, 2), 0, config_set.y_max);
+  endfunction
+
+  function automatic void make_random_packet(input int link);
+    int packet_class;
+    int choices[3];
+    int count;
+    count = 0;
+    for (int c = 0; c < vc_count; c++) if (generate_classes[c]) choices[count++] = c;
+    packet_class = choices[random_below(count)];
+    void'(make_packet(link, packet_class, random_x(), random_y(), random_x(), random_y(),
+                      random_range(1, generate_max_length)));
+  endfunction
+
+  function automatic void make_stream_packet(input int link);
+    int packet_class;
+    do begin
+      packet_class = stream_turn[link] % 3;
+      stream_turn[link]++;
+    end while (!stream_class_mask[link][packet_class]);
+    void'(make_packet(link, packet_class, stream_dest_x[link], stream_dest_y[link],
+                      stream_dest_x[link], stream_dest_y[link], stream_length[link]));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // exit checks
+
+  function automatic void count_path(input int slot);
+    int out_link, out_class, out_mid_x, out_mid_y, hops;
+    bit out_left, taken;
+    int hop_tile[MAX_HOPS], hop_in_vc[MAX_HOPS], hop_out_port[MAX_HOPS];
+    logic [FLIT_WIDTH-1:0] head;
+    head = pkt_flit[slot][0];
+    walk(config_set, pkt_link[slot], pkt_class[slot], head[HEAD_DEST_X_LSB +: 8], head[HEAD_DEST_Y_LSB +: 8],
+         head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT],
+         pkt_valiant_hop[slot], pkt_valiant_x[slot], pkt_valiant_y[slot],
+         out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
+    for (int h = 0; h < hops; h++) begin
+      model_out_flits[hop_tile[h]][hop_out_port[h]] += pkt_length[slot];
+      model_vc_writes[hop_tile[h]][hop_in_vc[h]] += pkt_length[slot];
+    end
+  endfunction
+
+  // Find the path that explains a head at a row output: the minimal one, or
+  // for an adaptive packet one Valiant turn with a legal intermediate.
+  function automatic void check_exit(input int slot, input int link, input logic [FLIT_WIDTH-1:0] flit);
+    logic [FLIT_WIDTH-1:0] head;
+    int dest_x, dest_y;
+    int out_link, out_class, out_mid_x, out_mid_y, hops, minimal_hops;
+    bit out_left, taken;
+    int hop_tile[MAX_HOPS], hop_in_vc[MAX_HOPS], hop_out_port[MAX_HOPS];
+    int minimal_tile[MAX_HOPS];
+    int seen_mid_x, seen_mid_y;
+    bit found;
+
+    head = pkt_flit[slot][0];
+    dest_x = head[HEAD_DEST_X_LSB +: 8];
+    dest_y = head[HEAD_DEST_Y_LSB +: 8];
+    seen_mid_x = flit[HEAD_MID_X_LSB +: 8];
+    seen_mid_y = flit[HEAD_MID_Y_LSB +: 8];
+
+    if (flit[HEAD_DEST_X_LSB +: 16] !== head[HEAD_DEST_X_LSB +: 16] ||
+        flit[63:HEAD_PAYLOAD_LSB] !== head[63:HEAD_PAYLOAD_LSB] ||
+        flit[71:SB_TYPE_LSB] !== head[71:SB_TYPE_LSB])
+      fail($sformatf("packet %0d head changed: sent %h, left %s as %h", pkt_id[slot], head, link_name(link), flit));
+
+    walk(config_set, pkt_link[slot], pkt_class[slot], dest_x, dest_y,
+         head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT], -1, 0, 0,
+         out_link, out_class, out_mid_x, out_mid_y, out_left, minimal_hops, minimal_tile, hop_in_vc, hop_out_port, taken);
+    found = (link == out_link && flit[SB_CLASS_LSB +: 2] == out_class && seen_mid_x == out_mid_x &&
+             seen_mid_y == out_mid_y && flit[HEAD_LEFT_ROW_BIT] == out_left);
+    pkt_valiant_hop[slot] = -1;
+
+    if (!found && pkt_adaptive[slot]) begin
+      for (int j = 0; j < minimal_hops && !found; j++) begin
+        if (!valiant_legal(config_set, config_set.x_base + minimal_tile[j], config_set.y, dest_x, dest_y,
+                           seen_mid_x, seen_mid_y))
+          continue;
+        walk(config_set, pkt_link[slot], pkt_class[slot], dest_x, dest_y,
+             head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT], j, seen_mid_x, seen_mid_y,
+             out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
+        if (taken && link == out_link && flit[SB_CLASS_LSB +: 2] == out_class && seen_mid_x == out_mid_x &&
+            seen_mid_y == out_mid_y && flit[HEAD_LEFT_ROW_BIT] == out_left) begin
+          found = 1;
+          pkt_valiant_hop[slot] = j;
+          pkt_valiant_x[slot] = seen_mid_x;
+          pkt_valiant_y[slot] = seen_mid_y;
+          valiant_packets++;
+        end
+      end
+    end
+
+    if (!found) begin
+      walk(config_set, pkt_link[slot], pkt_class[slot], dest_x, dest_y,
+           head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT], -1, 0, 0,
+           out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
+      fail($sformatf("packet %0d from %s class %0d to (%0d,%0d) mid (%0d,%0d) left %s class %0d mid (%0d,%0d) row bit %0d; minimal exit is %s class %0d mid (%0d,%0d) row bit %0d",
+                     pkt_id[slot], link_name(pkt_link[slot]), pkt_class[slot], dest_x, dest_y,
+                     head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], link_name(link), flit[SB_CLASS_LSB +: 2],
+                     seen_mid_x, seen_mid_y, flit[HEAD_LEFT_ROW_BIT], link_name(out_link), out_class,
+                     out_mid_x, out_mid_y, out_left));
+    end
+    pkt_exit_link[slot] = link;
+    pkt_exit_class[slot] = flit[SB_CLASS_LSB +: 2];
+
+    if (pkt_order_key[slot] >= 0) begin
+      if (order_last.exists(pkt_order_key[slot]) && order_last[pkt_order_key[slot]] > pkt_id[slot])
+        fail($sformatf("class 2 packet %0d from %s left after packet %0d to the same destination",
+                       pkt_id[slot], link_name(pkt_link[slot]), order_last[pkt_order_key[slot]]));
+      else order_last[pkt_order_key[slot]] = pkt_id[slot];
+    end
+  endfunction
+
+  function automatic void retire(input int slot);
+    count_path(slot);
+    pkt_live[slot] = 0;
+    live_packets--;
+    packets_retired++;
+  endfunction
+
+  // a flit at a row output, from the cycle before this edge
+  function automatic void receive_flit(input int link, input logic [FLIT_WIDTH-1:0] flit);
+    int vc;
+    int kind;
+    int slot;
+    int id;
+    logic [FLIT_WIDTH-1:0] expected;
+
+    vc = flit[SB_CLASS_LSB +: 2];
+    kind = flit[SB_TYPE_LSB +: 2];
+    if ($isunknown(flit[SB_TYPE_LSB +: 4])) begin
+      fail($sformatf("%s out: unknown sideband %h", link_name(link), flit));
+      return;
+    end
+    if (vc == 3) begin
+      fail($sformatf("%s out: flit in class 3", link_name(link)));
+      return;
+    end
+
+    if (kind == FLIT_HEAD || kind == FLIT_SINGLE) begin
+      if (receive_slot[link][vc] >= 0) begin
+        fail($sformatf("%s out VC %0d: head of a new packet inside packet %0d", link_name(link), vc,
+                       pkt_id[receive_slot[link][vc]]));
+        receive_slot[link][vc] = -1;
+      end
+      id = flit[HEAD_PAYLOAD_LSB +: ID_BITS];
+      slot = id % MAX_PACKETS;
+      if (!pkt_live[slot] || pkt_id[slot] != id || pkt_exit_link[slot] != NO_LINK) begin
+        fail($sformatf("%s out: head of packet %0d that is not in flight (lost, duplicated or corrupted) %h",
+                       link_name(link), id, flit));
+        return;
+      end
+      if (pkt_head_cycle[slot] < 0) fail($sformatf("packet %0d left %s before it was sent", id, link_name(link)));
+      check_exit(slot, link, flit);
+      pkt_latency[slot] = cycle - 1 - pkt_head_cycle[slot];
+      last_latency = pkt_latency[slot];
+      last_exit_link = link;
+      if (kind == FLIT_SINGLE) begin
+        if (pkt_length[slot] != 1) fail($sformatf("packet %0d of %0d flits ended at its head", id, pkt_length[slot]));
+        retire(slot);
+      end else begin
+        receive_slot[link][vc] = slot;
+        receive_index[link][vc] = 1;
+      end
+      return;
+    end
+
+    slot = receive_slot[link][vc];
+    if (slot < 0) begin
+      fail($sformatf("%s out VC %0d: %s flit outside a packet %h", link_name(link), vc,
+                     kind == FLIT_BODY ? "body" : "tail", flit));
+      return;
+    end
+    if (receive_index[link][vc] >= pkt_length[slot]) begin
+      fail($sformatf("packet %0d longer than %0d flits at %s", pkt_id[slot], pkt_length[slot], link_name(link)));
+      receive_slot[link][vc] = -1;
+      return;
+    end
+    expected = pkt_flit[slot][receive_index[link][vc]];
+    expected[SB_CLASS_LSB +: 2] = pkt_exit_class[slot][1:0];
+    if (flit !== expected)
+      fail($sformatf("packet %0d flit %0d at %s: expected %h, got %h", pkt_id[slot], receive_index[link][vc],
+                     link_name(link), expected, flit));
+    receive_index[link][vc]++;
+    if (kind == FLIT_TAIL) begin
+      if (receive_index[link][vc] != pkt_length[slot])
+        fail($sformatf("packet %0d ended after %0d of %0d flits", pkt_id[slot], receive_index[link][vc],
+                       pkt_length[slot]));
+      retire(slot);
+      receive_slot[link][vc] = -1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // neighbour models, one step per core clock edge
+
+  function automatic void clear_links();
+    for (int link = 0; link < link_count; link++) begin
+      for (int vc = 0; vc < vc_count; vc++) begin
+        send_head[link][vc] = 0;
+        send_count[link][vc] = 0;
+        send_slot[link][vc] = -1;
+        send_index[link][vc] = 0;
+        send_credits[link][vc] = 0;
+        for (int i = 0; i < pipe_length; i++) send_credit_pipe[link][vc][i] = 0;
+        credits_returned[link][vc] = 0;
+        sent_since_reset[link][vc] = 0;
+        receive_head[link][vc] = 0;
+        receive_count[link][vc] = 0;
+        receive_available[link][vc] = 0;
+        receive_slot[link][vc] = -1;
+        receive_index[link][vc] = 0;
+      end
+      receive_pulse[link] = 3'b000;
+      receive_initial[link] = D;
+      first_credit_cycle[link] = NEVER;
+      first_send_cycle[link] = NEVER;
+      zero_credit_run[link] = 0;
+    end
+  endfunction
+
+  function automatic void clear_packets();
+    for (int slot = 0; slot < MAX_PACKETS; slot++) pkt_live[slot] = 0;
+    live_packets = 0;
+    order_last.delete();
+    for (int tile = 0; tile < tile_count; tile++) begin
+      for (int p = 0; p < port_count; p++) model_out_flits[tile][p] = 0;
+      for (int v = 0; v < input_vc_count; v++) model_vc_writes[tile][v] = 0;
+    end
+  endfunction
+
+  function automatic void clear_measurements();
+    for (int link = 0; link < link_count; link++) begin
+      send_total[link] = 0;
+      receive_total[link] = 0;
+      for (int vc = 0; vc < vc_count; vc++) begin
+        send_vc_count[link][vc] = 0;
+        receive_vc_count[link][vc] = 0;
+        send_min_spacing[link][vc] = NEVER;
+        receive_min_spacing[link][vc] = NEVER;
+      end
+    end
+    longest_zero_credit_run = 0;
+  endfunction
+
+  // cycles from a flit's arrival to its credit on the wire: a tile frees a
+  // head after RC, VA and SA and a body one cycle after it was written, and a
+  // neighbouring row adds its edge stage on both paths of an express link
+  function automatic int free_delay(input int link, input int kind);
+    int delay;
+    if (receive_fast[link]) return 0;
+    delay = (kind == FLIT_HEAD || kind == FLIT_SINGLE) ? 3 : 1;
+    if (link_is_express(link)) delay += 2;
+    return delay;
+  endfunction
+
+  always @(posedge core_domain_clock) begin
+    int link;
+    int chosen;
+    int slot;
+    int kind;
+    int vc;
+    int oldest;
+    bit active;
+    logic [2:0] credit;
+    logic [2:0] pulse;
+    logic [FLIT_WIDTH-1:0] flit;
+
+    while (request_link.size() > 0)
+      void'(make_packet(request_link.pop_front(), request_class.pop_front(), request_dest_x.pop_front(),
+                        request_dest_y.pop_front(), request_mid_x.pop_front(), request_mid_y.pop_front(),
+                        request_length.pop_front()));
+
+    for (link = 0; link < link_count; link++) begin
+      active = !neighbour_reset && cycle >= neighbour_release[link];
+
+      // receiver of a row output
+      if (!active) begin
+        for (vc = 0; vc < vc_count; vc++) begin
+          receive_count[link][vc] = 0;
+          receive_head[link][vc] = 0;
+          receive_available[link][vc] = 0;
+          receive_slot[link][vc] = -1;
+        end
+        receive_pulse[link] = 3'b000;
+        receive_initial[link] = D;
+        out_credit[link] <= 3'b000;
+      end else begin
+        if (row_outputs_known && out_valid[link] === 1'b1) begin
+          flit = out_flit[link];
+          vc = flit[SB_CLASS_LSB +: 2];
+          kind = flit[SB_TYPE_LSB +: 2];
+          if (vc < 3) begin
+            if (receive_available[link][vc] <= 0)
+              fail($sformatf("%s out: flit on VC %0d without a credit", link_name(link), vc));
+            else receive_available[link][vc]--;
+            if (receive_count[link][vc] < RECEIVE_FIFO) begin
+              receive_ready[link][vc][(receive_head[link][vc] + receive_count[link][vc]) % RECEIVE_FIFO] =
+                  cycle + free_delay(link, kind);
+              receive_count[link][vc]++;
+            end
+            receive_times[link][vc][receive_vc_count[link][vc] % 8] = cycle;
+            if (receive_vc_count[link][vc] >= D &&
+                cycle - receive_times[link][vc][(receive_vc_count[link][vc] - D) % 8] < receive_min_spacing[link][vc])
+              receive_min_spacing[link][vc] = cycle - receive_times[link][vc][(receive_vc_count[link][vc] - D) % 8];
+            receive_vc_count[link][vc]++;
+          end
+          receive_total[link]++;
+          receive_flit(link, flit);
+        end else if (row_outputs_known && out_valid[link] !== 1'b0) begin
+          fail($sformatf("%s out: valid is unknown", link_name(link)));
+        end
+
+        for (vc = 0; vc < vc_count; vc++) if (receive_pulse[link][vc]) receive_available[link][vc]++;
+
+        pulse = 3'b000;
+        if (receive_initial[link] > 0) begin
+          if (cycle >= neighbour_release[link] + 4 + INITIAL_CREDIT_WAIT) begin
+            pulse = 3'b111;
+            receive_initial[link]--;
+          end
+        end else if (!receive_stall[link]) begin
+          oldest = -1;
+          for (vc = 0; vc < vc_count; vc++)
+            if (receive_count[link][vc] > 0 && receive_ready[link][vc][receive_head[link][vc]] <= cycle &&
+                (oldest < 0 ||
+                 receive_ready[link][vc][receive_head[link][vc]] < receive_ready[link][oldest][receive_head[link][oldest]]))
+              oldest = vc;
+          if (oldest >= 0) begin
+            pulse[oldest] = 1'b1;
+            receive_head[link][oldest] = (receive_head[link][oldest] + 1) % RECEIVE_FIFO;
+            receive_count[link][oldest]--;
+          end
+        end
+        receive_pulse[link] = pulse;
+        if (extra_credit_link == link) begin
+          pulse[extra_credit_vc] = 1'b1;
+          extra_credit_link = NO_LINK;
+        end
+        out_credit[link] <= pulse;
+      end
+
+      // sender on a row input
+      if (!active) begin
+        for (vc = 0; vc < vc_count; vc++) begin
+          send_credits[link][vc] = 0;
+          for (int i = 0; i < pipe_length; i++) send_credit_pipe[link][vc][i] = 0;
+          if (send_slot[link][vc] >= 0) send_slot[link][vc] = -1;
+        end
+        in_valid[link] <= 1'b0;
+        in_flit[link] <= '0;
+      end else begin
+        credit = in_credit[link];
+        if (row_outputs_known && $isunknown(credit)) begin
+          fail($sformatf("%s in: credit is unknown", link_name(link)));
+          credit = 3'b000;
+        end else if (!row_outputs_known) begin
+          credit = 3'b000;
+        end
+        if (credit != 3'b000) begin
+          if (cycle < credit_allowed_cycle)
+            fail($sformatf("%s in: credit %b at cycle %0d, before the row may return credits (cycle %0d)",
+                           link_name(link), credit, cycle, credit_allowed_cycle));
+          if (first_credit_cycle[link] == NEVER) first_credit_cycle[link] = cycle;
+        end
+        for (vc = 0; vc < vc_count; vc++) begin
+          if (credit[vc]) begin
+            credits_returned[link][vc]++;
+            send_credit_pipe[link][vc][(cycle + send_lag[link]) % 8]++;
+            if (credits_returned[link][vc] > sent_since_reset[link][vc] + D)
+              fail($sformatf("%s in VC %0d: %0d credits returned for %0d flits and %0d entries", link_name(link), vc,
+                             credits_returned[link][vc], sent_since_reset[link][vc], D));
+          end
+          send_credits[link][vc] += send_credit_pipe[link][vc][cycle % 8];
+          send_credit_pipe[link][vc][cycle % 8] = 0;
+        end
+
+        // one flit a cycle, round robin over the VCs that hold a credit
+        chosen = -1;
+        if (send_enable[link]) begin
+          for (int i = 1; i <= vc_count; i++) begin
+            vc = (send_pointer[link] + i) % 3;
+            if (send_credits[link][vc] > 0 && (send_slot[link][vc] >= 0 || send_count[link][vc] > 0)) begin
+              chosen = vc;
+              break;
+            end
+          end
+        end
+        if (chosen >= 0) begin
+          vc = chosen;
+          send_pointer[link] = vc;
+          if (send_slot[link][vc] < 0) begin
+            send_slot[link][vc] = send_fifo[link][vc][send_head[link][vc]];
+            send_head[link][vc] = (send_head[link][vc] + 1) % SEND_FIFO;
+            send_count[link][vc]--;
+            send_index[link][vc] = 0;
+          end
+          slot = send_slot[link][vc];
+          if (send_index[link][vc] == 0) pkt_head_cycle[slot] = cycle;
+          if (first_send_cycle[link] == NEVER) first_send_cycle[link] = cycle;
+          in_valid[link] <= 1'b1;
+          in_flit[link] <= pkt_flit[slot][send_index[link][vc]];
+          send_credits[link][vc]--;
+          send_index[link][vc]++;
+          if (send_index[link][vc] == pkt_length[slot]) send_slot[link][vc] = -1;
+          send_times[link][vc][send_vc_count[link][vc] % 8] = cycle;
+          if (send_vc_count[link][vc] >= D &&
+              cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8] < send_min_spacing[link][vc])
+            send_min_spacing[link][vc] = cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8];
+          send_vc_count[link][vc]++;
+          sent_since_reset[link][vc]++;
+          send_total[link]++;
+        end else begin
+          in_valid[link] <= 1'b0;
+          in_flit[link] <= '0;
+        end
+
+        if (send_credits[link][0] + send_credits[link][1] + send_credits[link][2] == 0 &&
+            (send_count[link][0] + send_count[link][1] + send_count[link][2] > 0)) begin
+          zero_credit_run[link]++;
+          if (zero_credit_run[link] > longest_zero_credit_run) longest_zero_credit_run = zero_credit_run[link];
+        end else begin
+          zero_credit_run[link] = 0;
+        end
+
+        // keep the generators' queues topped up
+        if (generate_mode[link] != GENERATE_NONE && send_enable[link] &&
+            send_count[link][0] + send_count[link][1] + send_count[link][2] < 3 &&
+            random_below(256) < generate_rate[link]) begin
+          if (generate_mode[link] == GENERATE_UNIFORM) make_random_packet(link);
+          else make_stream_packet(link);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ring driver, monitor and register model
+
+  logic [RING_WIDTH-1:0] ring_queue [$];
+  int ring_queue_seq [$];
+  int ring_next_seq = 0;
+
+  bit ring_sent_valid [RING_HISTORY];
+  int ring_sent_cycle [RING_HISTORY];
+  int ring_sent_seq [RING_HISTORY];
+
+  logic [RING_WIDTH-1:0] ring_expect [RING_SLOTS];
+  logic [RING_WIDTH-1:0] ring_expect_mask [RING_SLOTS];
+  bit ring_droppable [RING_SLOTS];
+  bit ring_done [RING_SLOTS];
+  logic [RING_WIDTH-1:0] ring_response [RING_SLOTS];
+  int ring_send_cycle [RING_SLOTS];
+
+  bit ring_outputs_known = 0;
+  int ring_drop_from = NEVER;
+  int ring_drop_until = -1;
+  int ring_dropped = 0;
+
+  logic [31:0] master_staged [3];
+  logic [31:0] master_committed [3];
+  logic [31:0] tile_staged [8][4];
+  logic [31:0] tile_committed [8][4];
+  logic [31:0] tile_committed_row [8];
+
+  function automatic void reset_register_model();
+    for (int r = 0; r < vc_count; r++) begin
+      master_staged[r] = 0;
+      master_committed[r] = 0;
+    end
+    for (int k = 0; k < tile_count; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        tile_staged[k][r] = tile_register_reset(r);
+        tile_committed[k][r] = tile_register_reset(r);
+      end
+      tile_committed_row[k] = 0;
+    end
+  endfunction
+
+  function automatic logic [31:0] master_read(input int address);
+    if (address < 3) return master_staged[address];
+    if (address >= 8 && address < 11) return master_committed[address - 8];
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] tile_read(input int k, input int address);
+    if (address < 4) return tile_staged[k][address];
+    if (address >= 8 && address < 12) return tile_committed[k][address - 8];
+    if (address == 12) return tile_committed_row[k];
+    return 0;
+  endfunction
+
+  function automatic void tile_update(input int k);
+    for (int r = 0; r < 4; r++) tile_committed[k][r] = tile_staged[k][r];
+    tile_committed_row[k] = {16'h0, master_committed[1][7:0], master_committed[0][7:0]};
+  endfunction
+
+  // expected output of a frame, following the model in ring order
+  function automatic void ring_predict(input logic [RING_WIDTH-1:0] frame, output logic [RING_WIDTH-1:0] expect_frame,
+                                       output logic [RING_WIDTH-1:0] expect_mask);
+    int op, row, node, address, k;
+    logic [31:0] data;
+    logic [31:0] result;
+    bit data_known;
+
+    op = frame[RING_OP_LSB +: 2];
+    row = frame[RING_ROW_LSB +: 6];
+    node = frame[RING_NODE_LSB +: 4];
+    address = frame[RING_ADDR_LSB +: 8];
+    data = frame[RING_DATA_LSB +: 32];
+    expect_mask = '1;
+
+    if (op == RING_RESPONSE) begin
+      expect_frame = frame;
+      return;
+    end
+    if (row > 0) begin
+      expect_frame = frame;
+      expect_frame[RING_ROW_LSB +: 6] = row - 1;
+      return;
+    end
+
+    result = 0;
+    data_known = 1;
+    if (node == 0) begin
+      if (op == RING_WRITE && address < 3) master_staged[address] = data & 32'hff;
+      if (op == RING_UPDATE) for (int r = 0; r < vc_count; r++) master_committed[r] = master_staged[r];
+      if (op != RING_UPDATE) result = master_read(address);
+    end else if (node <= 8) begin
+      k = node - 1;
+      if (op == RING_WRITE && address < 4) tile_staged[k][address] = data & tile_register_mask(address);
+      if (op == RING_UPDATE) tile_update(k);
+      if (op != RING_UPDATE) result = tile_read(k, address);
+      if (address >= REG_STATUS_CMD && address <= REG_STATUS_STATE && op != RING_UPDATE) data_known = 0;
+    end else if (node == 15) begin
+      if (op == RING_WRITE) begin
+        if (address < 3) master_staged[address] = data & 32'hff;
+        for (k = 0; k < tile_count; k++) if (address < 4) tile_staged[k][address] = data & tile_register_mask(address);
+        result = tile_read(7, address);
+        if (address >= REG_STATUS_CMD && address <= REG_STATUS_STATE) data_known = 0;
+      end else if (op == RING_UPDATE) begin
+        for (int r = 0; r < vc_count; r++) master_committed[r] = master_staged[r];
+        for (k = 0; k < tile_count; k++) tile_update(k);
+      end else begin
+        // the ring master answers a broadcast read, with no stated data
+        data_known = 0;
+        expect_mask[RING_NODE_LSB +: 4] = 4'h0;
+      end
+    end else begin
+      // nodes 9 to 14: the ring master answers with data 0
+      expect_mask[RING_NODE_LSB +: 4] = 4'h0;
+    end
+
+    expect_frame = ring_frame(RING_RESPONSE, 0, node, address, result);
+    if (!data_known) expect_mask[RING_DATA_LSB +: 32] = '0;
+  endfunction
+
+  function automatic int ring_post(input logic [RING_WIDTH-1:0] frame);
+    int seq;
+    seq = ring_next_seq++;
+    ring_done[seq % RING_SLOTS] = 0;
+    ring_droppable[seq % RING_SLOTS] = 0;
+    ring_queue.push_back(frame);
+    ring_queue_seq.push_back(seq);
+    return seq;
+  endfunction
+
+  always @(posedge ring_domain_clock) begin
+    int index;
+    int seq;
+    bit expected;
+    logic [RING_WIDTH-1:0] frame, expect_frame, expect_mask;
+
+    // output of the frame sent RING_LATENCY edges ago
+    index = (ring_cycle - RING_LATENCY) % RING_HISTORY;
+    expected = ring_cycle >= RING_LATENCY && ring_sent_valid[index] && ring_sent_cycle[index] == ring_cycle - RING_LATENCY;
+    seq = expected ? ring_sent_seq[index] : -1;
+    if (ring_outputs_known && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail("ring_out_valid is unknown");
+    end else if (ring_outputs_known && ring_out_valid === 1'b1) begin
+      if (!expected) begin
+        if (ring_cycle < ring_drop_from || ring_cycle > ring_drop_until + RING_LATENCY)
+          fail($sformatf("ring out: frame %h with no frame sent %0d cycles before", ring_out_data, RING_LATENCY));
+      end else begin
+        ring_response[seq % RING_SLOTS] = ring_out_data;
+        ring_done[seq % RING_SLOTS] = 1;
+        if (!ring_droppable[seq % RING_SLOTS] &&
+            ((ring_out_data ^ ring_expect[seq % RING_SLOTS]) & ring_expect_mask[seq % RING_SLOTS]) != 0)
+          fail($sformatf("ring frame %0d out: expected %h (mask %h), got %h", seq, ring_expect[seq % RING_SLOTS],
+                         ring_expect_mask[seq % RING_SLOTS], ring_out_data));
+      end
+    end else if (expected) begin
+      if (ring_droppable[seq % RING_SLOTS]) begin
+        ring_dropped++;
+        ring_done[seq % RING_SLOTS] = 1;
+        ring_response[seq % RING_SLOTS] = '0;
+      end else if (ring_outputs_known) begin
+        fail($sformatf("ring frame %0d lost: no output %0d cycles after it was sent", seq, RING_LATENCY));
+        ring_done[seq % RING_SLOTS] = 1;
+        ring_response[seq % RING_SLOTS] = '0;
+      end
+    end
+
+    // next frame in
+    index = ring_cycle % RING_HISTORY;
+    ring_sent_valid[index] = 0;
+    if (ring_queue.size() > 0) begin
+      seq = ring_queue_seq.pop_front();
+      frame = ring_queue.pop_front();
+      ring_predict(frame, expect_frame, expect_mask);
+      ring_expect[seq % RING_SLOTS] = expect_frame;
+      ring_expect_mask[seq % RING_SLOTS] = expect_mask;
+      ring_in_data <= frame;
+      ring_in_valid <= 1'b1;
+      ring_sent_valid[index] = 1;
+      ring_sent_cycle[index] = ring_cycle;
+      ring_sent_seq[index] = seq;
+      ring_send_cycle[seq % RING_SLOTS] = ring_cycle;
+      if (ring_cycle >= ring_drop_from && ring_cycle <= ring_drop_until) ring_droppable[seq % RING_SLOTS] = 1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+    end
+  end
+
+  task automatic ring_wait(input int seq);
+    int start;
+    start = ring_cycle;
+    while (!ring_done[seq % RING_SLOTS]) begin
+      @(posedge ring_domain_clock);
+      if (ring_cycle - start > 400) begin
+        fail($sformatf("ring frame %0d: no answer", seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_access(input int op, input int node, input int address, input logic [31:0] data,
+                             output logic [31:0] result);
+    int seq;
+    seq = ring_post(ring_frame(op, 0, node, address, data));
+    ring_wait(seq);
+    result = ring_response[seq % RING_SLOTS][31:0];
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [31:0] data);
+    logic [31:0] result;
+    ring_access(RING_WRITE, node, address, data, result);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output logic [31:0] result);
+    ring_access(RING_READ, node, address, 0, result);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_domain_clock);
+  endtask
+
+  task automatic wait_ring(input int count);
+    repeat (count) @(posedge ring_domain_clock);
+  endtask
+
+  // A status command goes to every tile in one broadcast write, and each
+  // tile's result is read ten ring cycles later, past the stated eight. Ring
+  // order keeps a read ahead of the next command at every node, so commands
+  // for consecutive addresses overlap with the reads before them.
+  logic [31:0] status_value [8][64];
+
+  task automatic ring_drain();
+    while (ring_queue.size() > 0) @(posedge ring_domain_clock);
+  endtask
+
+  task automatic status_bulk(input int op, input int first_address, input int count, input bit check_state = 0);
+    int seq_command [64];
+    int seq_data [8][64];
+    int seq_state [8][64];
+    logic [31:0] state;
+    for (int a = 0; a < count; a++) begin
+      seq_command[a] = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD,
+                                            {22'h0, op[1:0], 8'(first_address + a)}));
+      ring_drain();
+      wait_ring(10);
+      for (int k = 0; k < tile_count; k++) begin
+        if (check_state) seq_state[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_STATE, 0));
+        if (op == STATUS_READ) seq_data[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_DATA, 0));
+      end
+    end
+    ring_drain();
+    for (int a = 0; a < count; a++) begin
+      for (int k = 0; k < tile_count; k++) begin
+        if (op == STATUS_READ) begin
+          ring_wait(seq_data[k][a]);
+          status_value[k][a] = ring_response[seq_data[k][a] % RING_SLOTS][31:0];
+        end
+        if (check_state) begin
+          ring_wait(seq_state[k][a]);
+          state = ring_response[seq_state[k][a] % RING_SLOTS][31:0];
+          if (state[1:0] !== 2'b10)
+            fail($sformatf("tile %0d: STATUS_STATE %h, not done, %0d ring cycles after the command", k, state,
+                           ring_send_cycle[seq_state[k][a] % RING_SLOTS] - ring_send_cycle[seq_command[a] % RING_SLOTS]));
+        end
+      end
+    end
+    ring_wait(seq_command[count - 1]);
+  endtask
+
+  task automatic status_snapshot();
+    status_bulk(STATUS_SNAPSHOT, 0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  int neighbour_skew [NUM_LINKS];
+  int ring_release_cycle = 0;
+
+  function automatic bit committed_enable();
+    return tile_committed[0][REG_CTRL][0];
+  endfunction
+
+  task automatic assert_core_reset();
+    rst_n <= 1'b0;
+    neighbour_reset = 1;
+    for (int link = 0; link < link_count; link++) neighbour_release[link] = NEVER;
+    clear_links();
+    clear_packets();
+    credit_allowed_cycle = NEVER;
+  endtask
+
+  // The network's core reset: the row and every neighbour model. A neighbour
+  // leaves reset neighbour_skew cycles after the row, before it when negative.
+  task automatic core_reset_part(input int length);
+    @(posedge core_domain_clock);
+    assert_core_reset();
+    row_outputs_known = 0;
+    wait_cycles(8);
+    row_outputs_known = 1;
+    wait_cycles(length - 8);
+    rst_n <= 1'b1;
+    core_release_cycle = cycle + 1;
+    for (int link = 0; link < link_count; link++) neighbour_release[link] = core_release_cycle + neighbour_skew[link];
+    neighbour_reset = 0;
+    credit_allowed_cycle = core_release_cycle + INITIAL_CREDIT_WAIT + 2;
+    if (!committed_enable()) credit_allowed_cycle = NEVER;
+  endtask
+
+  task automatic ring_reset_part(input int length);
+    @(posedge ring_domain_clock);
+    ring_rst_n <= 1'b0;
+    for (int seq = ring_next_seq - 64; seq < ring_next_seq; seq++)
+      if (seq >= 0 && !ring_done[seq % RING_SLOTS]) ring_droppable[seq % RING_SLOTS] = 1;
+    ring_drop_from = ring_cycle;
+    ring_drop_until = NEVER - 2 * RING_LATENCY;
+    reset_register_model();
+    wait_ring(4);
+    ring_outputs_known = 1;
+    wait_ring(length - 4);
+    ring_rst_n <= 1'b1;
+    ring_release_cycle = ring_cycle;
+    ring_drop_until = ring_cycle + 4;
+  endtask
+
+  task automatic set_skew(input int skew);
+    for (int link = 0; link < link_count; link++) neighbour_skew[link] = skew;
+  endtask
+
+  task automatic set_random_skew();
+    for (int link = 0; link < link_count; link++) neighbour_skew[link] = random_range(-RESET_RELEASE_SKEW, RESET_RELEASE_SKEW);
+  endtask
+
+  task automatic core_reset(input int length = 16);
+    core_reset_part(length);
+  endtask
+
+  task automatic ring_reset(input int length = 4);
+    ring_reset_part(length);
+    wait_ring(6);
+  endtask
+
+  task automatic both_resets(input int core_length = 16, input int ring_length = 4);
+    fork
+      core_reset_part(core_length);
+      ring_reset_part(ring_length);
+    join
+    wait_ring(6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // configuration
+
+  int adapt_value = 32'h241;
+
+  task automatic configure(input int x_base, input int y, input int x_max, input int y_max, input int mode,
+                           input bit enable = 1);
+    int seq;
+    seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_EXTENT, {16'h0, y_max[7:0], x_max[7:0]}));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_ADAPT, adapt_value));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], enable}));
+    for (int k = 0; k < tile_count; k++) begin
+      tile_seed[k] = random_range(1, 65535);
+      seq = ring_post(ring_frame(RING_WRITE, 0, k + 1, REG_SEED, tile_seed[k]));
+    end
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_base));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_ID, random_range(0, 255)));
+    if (enable && config_valid_cycle == NEVER) config_valid_cycle = cycle;
+    if (enable && credit_allowed_cycle == NEVER) credit_allowed_cycle = cycle > core_release_cycle + INITIAL_CREDIT_WAIT + 2 ?
+                                                                     cycle : core_release_cycle + INITIAL_CREDIT_WAIT + 2;
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+    ring_wait(seq);
+    wait_ring(5);
+    config_set.x_base = x_base;
+    config_set.y = y;
+    config_set.x_max = x_max;
+    config_set.y_max = y_max;
+    config_set.mode = mode;
+  endtask
+
+  task automatic configure_default(input int mode = MODE_MINIMAL);
+    configure(16, 4, 47, 9, mode);
+  endtask
+
+  // every sender holds all of the row's entries
+  task automatic wait_credits(input int limit = 600);
+    int start;
+    bit complete;
+    start = cycle;
+    do begin
+      @(posedge core_domain_clock);
+      complete = 1;
+      for (int link = 0; link < link_count; link++)
+        for (int vc = 0; vc < vc_count; vc++)
+          if (credits_returned[link][vc] - sent_since_reset[link][vc] != D) complete = 0;
+    end while (!complete && cycle - start < limit);
+    if (!complete)
+      for (int link = 0; link < link_count; link++)
+        for (int vc = 0; vc < vc_count; vc++)
+          if (credits_returned[link][vc] - sent_since_reset[link][vc] != D)
+            fail($sformatf("%s in VC %0d: the row holds %0d of %0d entries %0d cycles on", link_name(link), vc,
+                           credits_returned[link][vc] - sent_since_reset[link][vc], D, cycle - start));
+  endtask
+
+  // reset from the start state, then configuration and initial credits
+  task automatic bring_up(input bit configure_row = 1, input int mode = MODE_MINIMAL);
+    set_skew(0);
+    both_resets(20, 5);
+    if (configure_row) begin
+      configure_default(mode);
+      wait_credits();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // traffic
+
+  task automatic traffic_all(input int mode, input int rate);
+    for (int link = 0; link < link_count; link++) begin
+      generate_mode[link] = mode;
+      generate_rate[link] = rate;
+    end
+  endtask
+
+  task automatic traffic_stop();
+    traffic_all(GENERATE_NONE, 0);
+  endtask
+
+  task automatic set_stream(input int link, input int dest_x, input int dest_y, input int class_mask,
+                            input int length);
+    stream_dest_x[link] = dest_x;
+    stream_dest_y[link] = dest_y;
+    stream_class_mask[link] = class_mask;
+    stream_length[link] = length;
+    stream_turn[link] = random_below(3);
+    generate_mode[link] = GENERATE_STREAM;
+    generate_rate[link] = 256;
+  endtask
+
+  task automatic drain(input int limit = 4000);
+    int start;
+    int shown;
+    start = cycle;
+    traffic_stop();
+    while ((live_packets > 0 || request_link.size() > 0) && cycle - start < limit) @(posedge core_domain_clock);
+    if (live_packets > 0) begin
+      fail($sformatf("%0d packets still in the row %0d cycles after traffic stopped", live_packets, limit));
+      shown = 0;
+      for (int slot = 0; slot < MAX_PACKETS && shown < 8; slot++)
+        if (pkt_live[slot]) begin
+          $display("  packet %0d from %s class %0d to (%0d,%0d), %0d flits, head sent at %0d, exit %s",
+                   pkt_id[slot], link_name(pkt_link[slot]), pkt_class[slot], pkt_flit[slot][0][7:0],
+                   pkt_flit[slot][0][15:8], pkt_length[slot], pkt_head_cycle[slot],
+                   pkt_exit_link[slot] == NO_LINK ? "none" : link_name(pkt_exit_link[slot]));
+          shown++;
+        end
+    end
+    wait_cycles(20);
+  endtask
+
+  // after a drain the row holds no flit, so every entry's credit is back
+  task automatic check_idle_credits();
+    wait_credits(100);
+  endtask
+
+  // one packet at zero load and its head's latency
+  task automatic probe(input int link, input int packet_class, input int dest_x, input int dest_y,
+                       input int expected_link, input int expected_cycles, output int latency);
+    int start;
+    request_packet(link, packet_class, dest_x, dest_y, dest_x, dest_y, 1);
+    last_latency = -1;
+    wait_cycles(1);
+    start = cycle;
+    while (live_packets > 0 && cycle - start < 200) @(posedge core_domain_clock);
+    latency = last_latency;
+    if (live_packets > 0) fail($sformatf("probe from %s to (%0d,%0d) did not arrive", link_name(link), dest_x, dest_y));
+    else if (last_exit_link != expected_link)
+      fail($sformatf("probe from %s left by %s, expected %s", link_name(link), link_name(last_exit_link),
+                     link_name(expected_link)));
+    else if (latency != expected_cycles)
+      fail($sformatf("probe from %s to %s: head took %0d cycles, expected %0d", link_name(link),
+                     link_name(expected_link), latency, expected_cycles));
+    wait_cycles(12);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // status checks
+
+  // counters and identity of every tile against the packets retired so far
+  task automatic check_status_counters(input bit with_vc_writes = 1);
+    int first_cycle;
+    int last_cycle;
+    int lower;
+    int upper;
+    logic [31:0] value;
+    first_cycle = cycle;
+    status_snapshot();
+    last_cycle = cycle;
+    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    for (int k = 0; k < tile_count; k++) begin
+      for (int p = 0; p < port_count; p++)
+        if (status_value[k][p] !== model_out_flits[k][p])
+          fail($sformatf("tile %0d: flits sent on port %0d read %0d, expected %0d", k, p, status_value[k][p],
+                         model_out_flits[k][p]));
+      lower = first_cycle - (core_release_cycle + 4) - 4;
+      upper = last_cycle - (core_release_cycle + 4) + 4;
+      value = status_value[k][STATUS_CYCLES];
+      if ($isunknown(value) || int'(value) < lower || int'(value) > upper)
+        fail($sformatf("tile %0d: cycle count %0d, expected %0d to %0d", k, value, lower, upper));
+    end
+    if (with_vc_writes) begin
+      status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+      for (int k = 0; k < tile_count; k++)
+        for (int v = 0; v < input_vc_count; v++)
+          if (status_value[k][v] !== (model_vc_writes[k][v] & 32'hffff))
+            fail($sformatf("tile %0d: writes into input VC %0d read %0d, expected %0d", k, v, status_value[k][v],
+                           model_vc_writes[k][v] & 32'hffff));
+    end
+  endtask
+
+  task automatic check_identity(input bit shadow_valid, input bit credits_out, input int mode, input int x_base,
+                                input int y);
+    logic [31:0] expected;
+    status_bulk(STATUS_READ, STATUS_SHADOW, 2, 1);
+    for (int k = 0; k < tile_count; k++) begin
+      expected = {8'h0, y[7:0], 8'(x_base + k), 4'h0, credits_out, mode[1:0], shadow_valid};
+      if (!shadow_valid) expected = {24'h0, 4'h0, credits_out, 3'b000};
+      if (shadow_valid && status_value[k][0] !== expected)
+        fail($sformatf("tile %0d: shadow status %h, expected %h", k, status_value[k][0], expected));
+      if (!shadow_valid && (status_value[k][0][0] !== 1'b0 || status_value[k][0][3] !== credits_out))
+        fail($sformatf("tile %0d: shadow status %h, expected no valid copy", k, status_value[k][0]));
+      if (status_value[k][1] !== {16'h0, 8'(D), 5'h0, 3'(k)})
+        fail($sformatf("tile %0d: identity %h, expected %h", k, status_value[k][1], {16'h0, 8'(D), 5'h0, 3'(k)}));
+    end
+  endtask
+
+  task automatic check_no_credit_errors();
+    status_bulk(STATUS_READ, STATUS_CREDIT_ERROR, 1);
+    for (int k = 0; k < tile_count; k++)
+      if (status_value[k][0] !== 0) fail($sformatf("tile %0d: credit error bits %h", k, status_value[k][0]));
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  function automatic int tile_x(input int k);
+    return config_set.x_base + k;
+  endfunction
+
+  // link that brings a packet into tile k's port, with the row's own
+  // neighbour tile standing in for inner ports
+  function automatic int source_for_port(input int k, input int port);
+    case (port)
+      PORT_NORTH: return LINK_NORTH + k;
+      PORT_SOUTH: return LINK_SOUTH + k;
+      PORT_WEST: return k == 0 ? LINK_WEST : LINK_LOCAL + k - 1;
+      PORT_EAST: return k == 7 ? LINK_EAST : LINK_LOCAL + k + 1;
+      PORT_WEST_EXPRESS: return k < 4 ? LINK_WEST_EXPRESS + k : LINK_LOCAL + k - 4;
+      PORT_EAST_EXPRESS: return k >= 4 ? LINK_EAST_EXPRESS + k - 4 : LINK_LOCAL + k + 4;
+      default: return LINK_LOCAL + k;
+    endcase
+  endfunction
+
+  // every input port to every output port of every tile, by a class 1
+  // packet whose intermediate is that tile
+  task automatic run_ports();
+    int dest_x;
+    int dest_y;
+    int spread;
+    bring_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < tile_count; k++)
+        for (int p = 0; p < port_count; p++)
+          for (int q = 0; q < port_count; q++) begin
+            spread = random_below(3);
+            dest_x = tile_x(k);
+            dest_y = config_set.y;
+            case (q)
+              PORT_NORTH: dest_y = config_set.y + 1 + round;
+              PORT_SOUTH: dest_y = config_set.y - 1 - round;
+              PORT_EAST: dest_x = tile_x(k) + 1 + spread;
+              PORT_WEST: dest_x = tile_x(k) - 1 - spread;
+              PORT_EAST_EXPRESS: dest_x = tile_x(k) + 4 + spread;
+              PORT_WEST_EXPRESS: dest_x = tile_x(k) - 4 - spread;
+              default: ;
+            endcase
+            request_packet(source_for_port(k, p), 1, dest_x, dest_y, tile_x(k), config_set.y,
+                           1 + (k + p + q + round) % 4);
+          end
+      drain();
+    end
+    check_idle_credits();
+
+    // plain classes on dimension-ordered paths between every pair of links
+    for (int link = 0; link < link_count; link++)
+      for (int target = 0; target < link_count; target++) begin
+        dest_x = link_tile(target) + config_set.x_base;
+        dest_y = config_set.y;
+        case (link_port(target))
+          PORT_NORTH: dest_y++;
+          PORT_SOUTH: dest_y--;
+          PORT_EAST: dest_x = tile_x(8);
+          PORT_WEST: dest_x = tile_x(-1);
+          PORT_EAST_EXPRESS: dest_x = tile_x(link_tile(target) + 4);
+          PORT_WEST_EXPRESS: dest_x = tile_x(link_tile(target) - 4);
+          default: ;
+        endcase
+        request_packet(link, random_below(2) * 2, dest_x, dest_y, random_x(), random_y(), random_range(1, 4));
+      end
+    drain();
+    check_idle_credits();
+    check_status_counters();
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    check_no_credit_errors();
+  endtask
+
+  // credit loops and one-flit-a-cycle streams
+  task automatic check_spacing(input string side, input int link, input int vc, input int measured, input int expected);
+    $display("loop %s %s VC %0d: %0d cycles for %0d entries", side, link_name(link), vc, measured, D);
+    if (measured != expected)
+      fail($sformatf("%s loop of %s VC %0d is %0d cycles, expected %0d", side, link_name(link), vc, measured, expected));
+  endtask
+
+  task automatic check_rate(input int link, input int window, input real expected);
+    real rate;
+    rate = real'(receive_total[link]) / window;
+    $display("rate %s: %0.3f flits per cycle", link_name(link), rate);
+    if (rate < 0.99 * expected)
+      fail($sformatf("%s carried %0.3f flits per cycle, expected %0.3f", link_name(link), rate, expected));
+  endtask
+
+  task automatic run_loops();
+    real mesh_rate;
+    real express_rate;
+    bring_up();
+
+    // two sources into one output VC: the output's loop limits the VC
+    set_stream(LINK_LOCAL + 3, tile_x(3), config_set.y + 1, 3'b001, 1);
+    set_stream(LINK_SOUTH + 3, tile_x(3), config_set.y + 1, 3'b001, 1);
+    set_stream(LINK_NORTH + 5, tile_x(5), config_set.y, 3'b001, 1);
+    set_stream(LINK_SOUTH + 5, tile_x(5), config_set.y, 3'b001, 1);
+    set_stream(LINK_LOCAL + 4, tile_x(8), config_set.y, 3'b001, 1);
+    set_stream(LINK_NORTH + 4, tile_x(8), config_set.y, 3'b001, 1);
+    set_stream(LINK_LOCAL + 1, tile_x(-1), config_set.y, 3'b100, 1);
+    set_stream(LINK_NORTH + 0, tile_x(-1), config_set.y, 3'b100, 1);
+
+    // one source VC split over two outputs: the input's loop limits the VC
+    set_stream(LINK_NORTH + 2, tile_x(2), config_set.y, 3'b001, 1);
+    set_stream(LINK_LOCAL + 6, tile_x(6), config_set.y + 1, 3'b100, 1);
+    set_stream(LINK_WEST_EXPRESS + 0, tile_x(0), config_set.y + 1, 3'b001, 1);
+    set_stream(LINK_EAST_EXPRESS + 3, tile_x(7), config_set.y - 1, 3'b010, 1);
+    wait_cycles(200);
+    clear_measurements();
+    wait_cycles(300);
+    check_spacing("output", LINK_NORTH + 3, 0, receive_min_spacing[LINK_NORTH + 3][0], 8);
+    check_spacing("output", LINK_LOCAL + 5, 0, receive_min_spacing[LINK_LOCAL + 5][0], 8);
+    check_spacing("output", LINK_EAST_EXPRESS + 0, 0, receive_min_spacing[LINK_EAST_EXPRESS + 0][0], 12);
+    check_spacing("output", LINK_WEST, 2, receive_min_spacing[LINK_WEST][2], 8);
+    check_spacing("input", LINK_NORTH + 2, 0, send_min_spacing[LINK_NORTH + 2][0], 8);
+    check_spacing("input", LINK_LOCAL + 6, 2, send_min_spacing[LINK_LOCAL + 6][2], 8);
+    check_spacing("input", LINK_WEST_EXPRESS + 0, 0, send_min_spacing[LINK_WEST_EXPRESS + 0][0], 12);
+    check_spacing("input", LINK_EAST_EXPRESS + 3, 1, send_min_spacing[LINK_EAST_EXPRESS + 3][1], 12);
+    drain();
+
+    // one flit a cycle with two VCs of a mesh link and three of an express link
+    mesh_rate = (2.0 * D / 8.0 > 1.0) ? 1.0 : 2.0 * D / 8.0;
+    express_rate = (3.0 * D / 12.0 > 1.0) ? 1.0 : 3.0 * D / 12.0;
+    set_stream(LINK_LOCAL + 2, tile_x(3), config_set.y + 1, 3'b101, 1);
+    set_stream(LINK_WEST_EXPRESS + 1, tile_x(9), config_set.y, 3'b111, 1);
+    set_stream(LINK_EAST, tile_x(4), config_set.y - 1, 3'b011, 1);
+    wait_cycles(200);
+    clear_measurements();
+    wait_cycles(400);
+    check_rate(LINK_NORTH + 3, 400, mesh_rate);
+    check_rate(LINK_EAST_EXPRESS + 1, 400, express_rate);
+    check_rate(LINK_SOUTH + 4, 400, mesh_rate);
+    drain();
+    check_idle_credits();
+  endtask
+
+  // minimal, Valiant and adaptive routing under random traffic
+  task automatic random_phase(input int cycles, input int rate);
+    traffic_all(GENERATE_UNIFORM, rate);
+    wait_cycles(cycles);
+    drain();
+    check_idle_credits();
+  endtask
+
+  task automatic run_modes();
+    int valiant_before;
+    int adaptive_before;
+    bring_up();
+    random_phase(1500, 40);
+
+    configure_default(MODE_VALIANT);
+    valiant_before = valiant_packets;
+    adaptive_before = adaptive_packets;
+    random_phase(1500, 40);
+    $display("Valiant mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
+             valiant_packets - valiant_before, adaptive_packets - adaptive_before);
+    if (2 * (valiant_packets - valiant_before) < adaptive_packets - adaptive_before)
+      fail("Valiant mode sent fewer than half of the class 0 packets on a Valiant path");
+
+    // adaptive mode with a low bias and row penalty, under heavy load
+    adapt_value = {20'h0, 4'd3, 4'd1, 4'd0};
+    configure_default(MODE_ADAPTIVE);
+    valiant_before = valiant_packets;
+    adaptive_before = adaptive_packets;
+    random_phase(2000, 160);
+    $display("adaptive mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
+             valiant_packets - valiant_before, adaptive_packets - adaptive_before);
+    if (valiant_packets == valiant_before) fail("adaptive mode under load never took a Valiant path");
+
+    configure_default(MODE_ADAPTIVE_ALT);
+    random_phase(800, 100);
+
+    // a row at the wafer's corner clips the intermediates
+    adapt_value = 32'h241;
+    configure(0, 0, 11, 1, MODE_VALIANT);
+    random_phase(1000, 40);
+
+    // a later copy with enable clear keeps the ports running
+    configure(16, 4, 47, 9, MODE_MINIMAL, 0);
+    random_phase(600, 60);
+    check_no_credit_errors();
+  endtask
+
+  // full buffers and back-pressure from the clusters and neighbours
+  task automatic run_backpressure();
+    bring_up();
+    traffic_all(GENERATE_UNIFORM, 256);
+    for (int link = LINK_LOCAL; link < LINK_LOCAL + 8; link++) receive_stall[link] = 1;
+    wait_cycles(600);
+    for (int step = 0; step < 30; step++) begin
+      for (int link = 0; link < link_count; link++) begin
+        receive_stall[link] = random_below(100) < (link >= LINK_LOCAL && link < LINK_WEST ? 60 : 25);
+        receive_fast[link] = random_below(4) == 0;
+      end
+      wait_cycles(100);
+    end
+    $display("longest run of a blocked sender: %0d cycles", longest_zero_credit_run);
+    if (longest_zero_credit_run < 200) fail("no input buffer stayed full under back-pressure");
+    for (int link = 0; link < link_count; link++) begin
+      receive_stall[link] = 0;
+      receive_fast[link] = 0;
+    end
+    drain(8000);
+    check_idle_credits();
+    check_no_credit_errors();
+  endtask
+
+  // configuration ring: registers, updates, forwarding, broadcast and status
+  task automatic run_ring();
+    logic [31:0] value;
+    int seq;
+    int seq_second;
+    bring_up(0);
+
+    // reset values and unused nodes
+    for (int node = 0; node < 16; node++)
+      for (int address = 0; address < 16; address++) seq = ring_post(ring_frame(RING_READ, 0, node, address, 0));
+    ring_wait(seq);
+
+    // writes change the staged set only, an update to one tile commits it
+    for (int k = 0; k < tile_count; k++)
+      for (int address = 0; address < 4; address++)
+        seq = ring_post(ring_frame(RING_WRITE, 0, k + 1, address, random32()));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, random32()));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, random32()));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_ID, random32()));
+    for (int address = 0; address < 16; address++) seq = ring_post(ring_frame(RING_READ, 0, 4, address, 0));
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 4, 0, 0));
+    for (int address = 0; address < 16; address++) seq = ring_post(ring_frame(RING_READ, 0, 4, address, 0));
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 0, 0, 0));
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 6, 0, 0));
+    for (int address = 8; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, 6, address, 0));
+
+    // writes to read-only and unused addresses, and a write then an update in consecutive frames
+    seq = ring_post(ring_frame(RING_WRITE, 0, 2, 8'h08, 32'h5));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 2, 8'h0c, 32'h1234));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 2, 8'h30, 32'h77));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 0, 8'h09, 32'h9));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 7, REG_ADAPT, 32'h123));
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 7, 0, 0));
+    for (int address = 0; address < 16; address++) seq = ring_post(ring_frame(RING_READ, 0, 2, address, 0));
+    seq = ring_post(ring_frame(RING_READ, 0, 7, 8'h09, 0));
+
+    // frames for rows further east, and responses from rows to the west
+    for (int i = 0; i < 12; i++)
+      seq = ring_post(ring_frame(random_below(3), random_range(1, 62), random_below(16), random_below(256), random32()));
+    for (int i = 0; i < 6; i++)
+      seq = ring_post(ring_frame(RING_RESPONSE, random_below(2), random_below(16), random_below(256), random32()));
+
+    // broadcast writes, reads and nodes without a register set
+    seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_SEED, 32'h4321));
+    seq = ring_post(ring_frame(RING_READ, 0, 15, REG_SEED, 0));
+    for (int node = 9; node < 15; node++) begin
+      seq = ring_post(ring_frame(RING_WRITE, 0, node, REG_CTRL, 32'h7));
+      seq = ring_post(ring_frame(RING_UPDATE, 0, node, 0, 0));
+    end
+    ring_wait(seq);
+
+    // the working set, then traffic
+    configure_default();
+    wait_credits();
+    for (int k = 0; k < tile_count; k++)
+      for (int address = 8; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
+    for (int address = 8; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
+    ring_wait(seq);
+    random_phase(800, 60);
+    check_status_counters(0);
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+
+    // status handshake: busy at once, done later, a command while busy is ignored
+    seq = ring_post(ring_frame(RING_WRITE, 0, 3, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
+    seq_second = ring_post(ring_frame(RING_READ, 0, 3, REG_STATUS_STATE, 0));
+    seq = ring_post(ring_frame(RING_WRITE, 0, 3, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_SHADOW}));
+    ring_wait(seq);
+    value = ring_response[seq_second % RING_SLOTS][31:0];
+    if (value[0] !== 1'b1 || value[1] !== 1'b0) fail($sformatf("STATUS_STATE %h in the frame after a command", value));
+    wait_ring(10);
+    ring_read(3, REG_STATUS_STATE, value);
+    if (value[1:0] !== 2'b10) fail($sformatf("STATUS_STATE %h ten ring cycles after a command", value));
+    ring_read(3, REG_STATUS_DATA, value);
+    if (value !== {16'h0, 8'(D), 5'h0, 3'd2})
+      fail($sformatf("STATUS_DATA %h: the command written while busy was not ignored", value));
+
+    // an update while a status command is busy, both complete
+    seq = ring_post(ring_frame(RING_WRITE, 0, 5, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_SHADOW}));
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 5, 0, 0));
+    ring_wait(seq);
+    wait_ring(10);
+    ring_read(5, REG_STATUS_STATE, value);
+    if (value[1:0] !== 2'b10) fail($sformatf("STATUS_STATE %h after an update during a command", value));
+    ring_read(5, REG_STATUS_DATA, value);
+    if (value[15:8] !== 8'(config_set.x_base + 4)) fail($sformatf("tile 4 shadow status %h", value));
+
+    // an extra credit is dropped, reported and cleared
+    extra_credit_link = LINK_NORTH + 2;
+    extra_credit_vc = 1;
+    wait_cycles(10);
+    status_bulk(STATUS_READ, STATUS_CREDIT_ERROR, 1);
+    for (int k = 0; k < tile_count; k++)
+      if (status_value[k][0] !== (k == 2 ? 32'h2 : 32'h0))
+        fail($sformatf("tile %0d: credit error bits %h after an extra credit on north[2] VC 1", k, status_value[k][0]));
+    extra_credit_link = LINK_EAST_EXPRESS + 3;
+    extra_credit_vc = 2;
+    wait_cycles(10);
+    status_bulk(STATUS_READ, STATUS_CREDIT_ERROR, 1);
+    if (status_value[7][0] !== 32'h00006002)
+      fail($sformatf("tile 7: credit error bits %h, expected 6002", status_value[7][0]));
+    status_bulk(STATUS_CLEAR_ERRORS, 0, 1);
+    check_no_credit_errors();
+    set_stream(LINK_LOCAL + 2, tile_x(2), config_set.y + 1, 3'b010, 2);
+    set_stream(LINK_SOUTH + 2, tile_x(2), config_set.y + 1, 3'b010, 1);
+    set_stream(LINK_LOCAL + 7, tile_x(11), config_set.y, 3'b100, 3);
+    wait_cycles(300);
+    drain();
+    check_idle_credits();
+    check_no_credit_errors();
+  endtask
+
+  // ports accept in the first cycle after their initial credits
+  task automatic check_first_access();
+    for (int link = 0; link < link_count; link++)
+      if (first_send_cycle[link] != first_credit_cycle[link])
+        fail($sformatf("%s in: first credit at %0d but first flit at %0d", link_name(link), first_credit_cycle[link],
+                       first_send_cycle[link]));
+  endtask
+
+  task automatic preload_one_per_vc();
+    for (int link = 0; link < link_count; link++) begin
+      send_lag[link] = 0;
+      for (int vc = 0; vc < vc_count; vc++) request_packet(link, vc, random_x(), random_y(), random_x(), random_y(), 2);
+    end
+  endtask
+
+  task automatic restore_lags();
+    for (int link = 0; link < link_count; link++) send_lag[link] = link_is_express(link) ? 5 : 3;
+  endtask
+
+  task automatic core_reset_in_traffic(input int skew, input bit random_skew);
+    traffic_all(GENERATE_UNIFORM, 120);
+    wait_cycles(300);
+    traffic_stop();
+    if (random_skew) set_random_skew();
+    else set_skew(skew);
+    core_reset();
+    preload_one_per_vc();
+    wait_credits();
+    check_first_access();
+    restore_lags();
+    random_phase(500, 80);
+    check_no_credit_errors();
+  endtask
+
+  task automatic run_core_reset();
+    int first;
+    bring_up(0);
+
+    // a row left unconfigured returns no credit
+    wait_cycles(300);
+    first = NEVER;
+    for (int link = 0; link < link_count; link++) if (first_credit_cycle[link] < first) first = first_credit_cycle[link];
+    if (first != NEVER) fail("an unconfigured row returned credits");
+    check_identity(0, 0, 0, 0, 0);
+    configure_default();
+    wait_credits();
+    random_phase(300, 80);
+
+    // core reset alone in mid-traffic, neighbours late, early and spread
+    core_reset_in_traffic(RESET_RELEASE_SKEW, 0);
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    core_reset_in_traffic(-RESET_RELEASE_SKEW, 0);
+    core_reset_in_traffic(0, 1);
+
+    // the reloaded set is the committed one, not the staged one
+    configure(40, 7, 60, 9, MODE_MINIMAL);
+    wait_credits();
+    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, 3)));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, 32'h4)));
+    ring_drain();
+    wait_ring(12);
+    core_reset_in_traffic(0, 1);
+    check_identity(1, 1, MODE_MINIMAL, 40, 7);
+    check_status_counters();
+  endtask
+
+  task automatic run_ring_reset();
+    int seq;
+    int first_answered;
+    logic [31:0] value;
+    bring_up();
+    check_status_counters(0);
+
+    // ring reset alone with traffic and frames in flight
+    traffic_all(GENERATE_UNIFORM, 100);
+    wait_cycles(300);
+    for (int i = 0; i < 6; i++) seq = ring_post(ring_frame(RING_READ, 0, random_below(9), random_below(4), 0));
+    wait_ring(3);
+    ring_reset_part(4);
+
+    // frames in each cycle after the release
+    first_answered = -1;
+    for (int i = 0; i < 10; i++) seq = ring_post(ring_frame(RING_READ, 0, 1 + i % 8, REG_COMMITTED, 0));
+    ring_wait(seq);
+    for (int i = seq - 9; i <= seq; i++) begin
+      if (ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] == RING_RESPONSE && first_answered < 0)
+        first_answered = ring_send_cycle[i % RING_SLOTS] - ring_release_cycle;
+      if (first_answered >= 0 && ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] != RING_RESPONSE)
+        fail($sformatf("ring frame sent %0d cycles after the ring reset was dropped after an earlier one was answered",
+                       ring_send_cycle[i % RING_SLOTS] - ring_release_cycle));
+    end
+    $display("ring: first frame answered was sent %0d ring cycles after ring_rst_n rose", first_answered);
+    if (first_answered < 0 || first_answered > 5) fail("the ring took no frame 5 cycles after its reset");
+
+    // committed registers back at reset, the core still on its shadow copy
+    for (int k = 0; k < tile_count; k++)
+      for (int address = 0; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
+    for (int address = 0; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
+    ring_wait(seq);
+    wait_cycles(400);
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    drain();
+    check_idle_credits();
+
+    // a second ring reset during an update, then a new set
+    traffic_all(GENERATE_UNIFORM, 60);
+    seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+    wait_ring(4);
+    ring_reset();
+    wait_cycles(300);
+    drain();
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    configure(24, 2, 40, 5, MODE_MINIMAL);
+    random_phase(600, 80);
+    check_identity(1, 1, MODE_MINIMAL, 24, 2);
+    check_no_credit_errors();
+  endtask
+
+  // The reset sweeps start each reset in a different cycle of an update or
+  // status transfer. Sets A and B differ in every field that the shadow
+  // status shows, so a torn or reset copy cannot pass.
+  task automatic check_shadow_either(input int mode_a, input int x_a, input int y_a, input int mode_b, input int x_b,
+                                     input int y_b);
+    logic [31:0] value;
+    status_bulk(STATUS_READ, STATUS_SHADOW, 1, 1);
+    for (int k = 0; k < tile_count; k++) begin
+      value = status_value[k][0];
+      if (value !== {8'h0, y_a[7:0], 8'(x_a + k), 4'h1, 2'(mode_a), 1'b1} &&
+          value !== {8'h0, y_b[7:0], 8'(x_b + k), 4'h1, 2'(mode_b), 1'b1})
+        fail($sformatf("tile %0d: shadow status %h is neither set", k, value));
+    end
+  endtask
+
+  task automatic stage_set(input int mode, input int x_base, input int y);
+    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], 1'b1})));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_base)));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y)));
+    ring_drain();
+  endtask
+
+  task automatic run_sweep_update();
+    int seq;
+    int offset;
+    int set;
+    int x_set [2];
+    int y_set [2];
+    int mode_set [2];
+    x_set = '{16, 33};
+    y_set = '{4, 6};
+    mode_set = '{MODE_MINIMAL, MODE_VALIANT};
+
+    // both resets at their minimum lengths from the start state
+    set_random_skew();
+    both_resets(16, 4);
+    wait_cycles(250);
+    check_identity(0, 0, 0, 0, 0);
+    configure(x_set[0], y_set[0], 47, 9, mode_set[0]);
+    wait_credits();
+
+    // ring reset started in each ring cycle of an update
+    for (offset = 0; offset < 12; offset++) begin
+      stage_set(mode_set[1], x_set[1], y_set[1]);
+      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+      ring_drain();
+      wait_ring(offset);
+      ring_reset(4);
+      wait_ring(6);
+      check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
+      configure(x_set[0], y_set[0], 47, 9, mode_set[0]);
+    end
+    random_phase(300, 60);
+
+    // core reset started in each core cycle around the tiles' copies
+    set = 0;
+    for (offset = 0; offset < 26; offset++) begin
+      set = 1 - set;
+      stage_set(mode_set[set], x_set[set], y_set[set]);
+      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+      ring_drain();
+      wait_cycles(8 + offset);
+      set_random_skew();
+      core_reset();
+      wait_credits();
+      config_set.x_base = x_set[set];
+      config_set.y = y_set[set];
+      config_set.mode = mode_set[set];
+      check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set]);
+    end
+    random_phase(300, 60);
+
+    // both resets together during an update, from a running state
+    for (offset = 0; offset < 4; offset++) begin
+      traffic_all(GENERATE_UNIFORM, 100);
+      wait_cycles(100 + random_below(50));
+      stage_set(mode_set[offset % 2], x_set[offset % 2], y_set[offset % 2]);
+      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+      ring_drain();
+      wait_cycles(random_below(60));
+      traffic_stop();
+      set_random_skew();
+      both_resets(16, 4);
+      wait_cycles(200);
+      check_identity(0, 0, 0, 0, 0);
+      configure(x_set[offset % 2], y_set[offset % 2], 47, 9, MODE_MINIMAL);
+      wait_credits();
+      random_phase(200, 80);
+    end
+  endtask
+
+  task automatic run_sweep_status();
+    int seq;
+    logic [31:0] value;
+    bring_up();
+
+    // ring reset started in each ring cycle of a status command
+    for (int offset = 0; offset < 14; offset++) begin
+      seq = ring_post(ring_frame(RING_WRITE, 0, 1 + offset % 8, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
+      ring_drain();
+      wait_ring(offset);
+      ring_reset(4);
+      wait_ring(10);
+      for (int k = 0; k < tile_count; k++) begin
+        ring_read(k + 1, REG_STATUS_STATE, value);
+        if (value[0] !== 1'b0) fail($sformatf("tile %0d: STATUS_STATE %h stuck after a ring reset", k, value));
+      end
+      check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    end
+    configure_default();
+
+    // core reset started in each core cycle of a status command
+    for (int offset = 0; offset < 40; offset++) begin
+      traffic_all(GENERATE_UNIFORM, 40);
+      seq = ring_post(ring_frame(RING_WRITE, 0, 1, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
+      ring_drain();
+      wait_cycles(offset);
+      traffic_stop();
+      set_random_skew();
+      core_reset();
+      wait_ring(16);
+      ring_read(1, REG_STATUS_STATE, value);
+      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h stuck after a core reset", value));
+      wait_credits();
+      check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    end
+    random_phase(400, 80);
+
+    // both together at their minimum lengths during a snapshot
+    for (int offset = 0; offset < vc_count; offset++) begin
+      seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD, {22'h0, 2'(STATUS_SNAPSHOT), 8'h0}));
+      ring_drain();
+      wait_cycles(random_below(80));
+      set_random_skew();
+      both_resets(16, 4);
+      wait_cycles(150);
+      check_identity(0, 0, 0, 0, 0);
+      configure_default();
+      wait_credits();
+    end
+    random_phase(300, 80);
+    check_status_counters();
+  endtask
+
+  // functional traffic with every flop on the scan clock
+  task automatic run_test_mode();
+    bring_up();
+    random_phase(600, 80);
+    check_status_counters();
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+  endtask
+
+  task automatic run_random();
+    int x_base;
+    int y;
+    for (int round = 0; round < vc_count; round++) begin
+      x_base = random_range(0, 60);
+      y = random_range(0, 9);
+      set_random_skew();
+      both_resets(random_range(16, 40), random_range(4, 8));
+      adapt_value = {20'h0, 4'(random_below(4)), 4'(random_range(1, 6)), 4'(random_below(3))};
+      configure(x_base, y, x_base + random_range(8, 40), y + random_range(0, 3), random_below(4));
+      wait_credits();
+      traffic_all(GENERATE_UNIFORM, random_range(20, 256));
+      generate_max_length = random_range(1, MAX_LENGTH);
+      for (int step = 0; step < 12; step++) begin
+        for (int link = 0; link < link_count; link++) begin
+          receive_stall[link] = random_below(100) < 10;
+          receive_fast[link] = random_below(3) == 0;
+        end
+        wait_cycles(100);
+      end
+      for (int link = 0; link < link_count; link++) receive_stall[link] = 0;
+      drain(8000);
+      check_idle_credits();
+      check_status_counters(round == 0);
+      generate_max_length = 4;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: a permutation at full rate, then saturated random traffic
+
+  task automatic permutation_streams();
+    int xb;
+    int y;
+    xb = config_set.x_base;
+    y = config_set.y;
+
+    // eastbound
+    set_stream(LINK_WEST, xb + 0, y, 3'b101, 4);
+    set_stream(LINK_WEST_EXPRESS + 0, xb + 2, y - 1, 3'b111, 4);
+    set_stream(LINK_WEST_EXPRESS + 1, xb + 9, y, 3'b111, 4);
+    set_stream(LINK_WEST_EXPRESS + 2, xb + 4, y - 1, 3'b111, 4);
+    set_stream(LINK_WEST_EXPRESS + 3, xb + 11, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 0, xb + 8, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 2, xb + 10, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 4, xb + 6, y, 3'b101, 4);
+    set_stream(LINK_LOCAL + 6, xb + 8, y, 3'b111, 4);
+
+    // westbound, the mirror image
+    set_stream(LINK_EAST, xb + 7, y, 3'b101, 4);
+    set_stream(LINK_EAST_EXPRESS + 3, xb + 5, y - 1, 3'b111, 4);
+    set_stream(LINK_EAST_EXPRESS + 2, xb - 2, y, 3'b111, 4);
+    set_stream(LINK_EAST_EXPRESS + 1, xb + 3, y - 1, 3'b111, 4);
+    set_stream(LINK_EAST_EXPRESS + 0, xb - 4, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 7, xb - 1, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 5, xb - 3, y, 3'b111, 4);
+    set_stream(LINK_LOCAL + 3, xb + 1, y, 3'b101, 4);
+    set_stream(LINK_LOCAL + 1, xb - 1, y, 3'b111, 4);
+
+    // north and south, straight through or to the cluster where a turn took the south output
+    for (int k = 0; k < tile_count; k++) begin
+      if (k >= 2 && k <= 5) set_stream(LINK_NORTH + k, xb + k, y, 3'b101, 4);
+      else set_stream(LINK_NORTH + k, xb + k, y - 1, 3'b111, 4);
+      set_stream(LINK_SOUTH + k, xb + k, y + 1, 3'b111, 4);
+    end
+  endtask
+
+  task automatic run_workload();
+    int latency;
+    int worst_router;
+    int worst_express;
+    int xb;
+    int y;
+    logic [31:0] start_flits [8][8];
+    logic [31:0] start_writes [8][NUM_INPUT_VCS];
+    real tile_rate;
+    real lowest_rate;
+    int flits;
+    int cycles;
+    int unwritten;
+    int window_start;
+
+    bring_up();
+    xb = config_set.x_base;
+    y = config_set.y;
+
+    // zero-load probes through one tile, then two tiles over mesh and express links
+    worst_router = 0;
+    for (int k = 0; k < tile_count; k++) begin
+      probe(LINK_NORTH + k, k % 3, xb + k, y - 1, LINK_SOUTH + k, 6, latency);
+      worst_router = latency > worst_router ? latency : worst_router;
+      probe(LINK_SOUTH + k, k % 3, xb + k, y + 1, LINK_NORTH + k, 6, latency);
+      worst_router = latency > worst_router ? latency : worst_router;
+      probe(LINK_LOCAL + k, 2, xb + k, y, LINK_LOCAL + k, 6, latency);
+      worst_router = latency > worst_router ? latency : worst_router;
+      probe(LINK_NORTH + k, 0, xb + k, y, LINK_LOCAL + k, 6, latency);
+      worst_router = latency > worst_router ? latency : worst_router;
+    end
+    probe(LINK_WEST, 0, xb, y + 1, LINK_NORTH + 0, 6, latency);
+    worst_router = latency > worst_router ? latency : worst_router;
+    probe(LINK_EAST, 2, xb + 7, y - 1, LINK_SOUTH + 7, 6, latency);
+    worst_router = latency > worst_router ? latency : worst_router;
+    probe(LINK_LOCAL + 0, 0, xb - 1, y, LINK_WEST, 6, latency);
+    worst_router = latency > worst_router ? latency : worst_router;
+    probe(LINK_LOCAL + 7, 1, xb + 9, y, LINK_EAST, 6, latency);
+    worst_router = latency > worst_router ? latency : worst_router;
+    for (int i = 0; i < 4; i++) begin
+      probe(LINK_WEST_EXPRESS + i, i % 3, xb + i, y, LINK_LOCAL + i, 7, latency);
+      worst_router = latency - 1 > worst_router ? latency - 1 : worst_router;
+      probe(LINK_LOCAL + 4 + i, i % 3, xb + 8 + i, y, LINK_EAST_EXPRESS + i, 7, latency);
+      worst_router = latency - 1 > worst_router ? latency - 1 : worst_router;
+    end
+    worst_express = 0;
+    for (int k = 0; k < 7; k++) probe(LINK_LOCAL + k, 0, xb + k + 1, y, LINK_LOCAL + k + 1, 12, latency);
+    for (int k = 0; k < 4; k++) begin
+      probe(LINK_LOCAL + k, 2, xb + k + 4, y, LINK_LOCAL + k + 4, 14, latency);
+      worst_express = latency - 12 > worst_express ? latency - 12 : worst_express;
+      probe(LINK_LOCAL + k + 4, 0, xb + k, y, LINK_LOCAL + k, 14, latency);
+      worst_express = latency - 12 > worst_express ? latency - 12 : worst_express;
+    end
+
+    // permutation: every output of every tile carries one stream
+    permutation_streams();
+    wait_cycles(300);
+    window_start = cycle;
+    status_snapshot();
+    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    for (int k = 0; k < tile_count; k++) for (int a = 0; a < tile_count; a++) start_flits[k][a] = status_value[k][a];
+    while (cycle < window_start + 2050) @(posedge core_domain_clock);
+    status_snapshot();
+    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    lowest_rate = 1.0e9;
+    for (int k = 0; k < tile_count; k++) begin
+      flits = 0;
+      for (int p = 0; p < port_count; p++) flits += int'(status_value[k][p] - start_flits[k][p]);
+      cycles = int'(status_value[k][STATUS_CYCLES] - start_flits[k][STATUS_CYCLES]);
+      tile_rate = cycles > 0 ? real'(flits) / cycles : 0.0;
+      $display("tile %0d: %0d flits in %0d cycles, %0.3f per cycle", k, flits, cycles, tile_rate);
+      if (cycles < 2000) fail($sformatf("tile %0d: steady window of %0d cycles, shorter than 2000", k, cycles));
+      if (tile_rate < lowest_rate) lowest_rate = tile_rate;
+    end
+    drain();
+
+    // saturated uniform random traffic in adaptive mode is the power window
+    configure_default(MODE_ADAPTIVE);
+    generate_classes = 3'b111;
+    traffic_all(GENERATE_UNIFORM, 256);
+    wait_cycles(400);
+    $display("FIGURE power_start_ns %0d", $rtoi($realtime));
+    status_snapshot();
+    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+    for (int k = 0; k < tile_count; k++) for (int v = 0; v < input_vc_count; v++) start_writes[k][v] = status_value[k][v];
+    status_snapshot();
+    $display("FIGURE power_end_ns %0d", $rtoi($realtime));
+    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+    unwritten = 0;
+    for (int k = 0; k < tile_count; k++)
+      for (int v = 0; v < input_vc_count; v++)
+        if (status_value[k][v][15:0] == start_writes[k][v][15:0]) begin
+          unwritten++;
+          if (unwritten <= 8) fail($sformatf("tile %0d: input VC %0d (port %0d class %0d) not written in the power window",
+                                             k, v, v / 3, v % 3));
+        end
+    $display("power window: %0d of %0d input VCs written", 8 * NUM_INPUT_VCS - unwritten, 8 * NUM_INPUT_VCS);
+    drain(8000);
+    check_idle_credits();
+    check_no_credit_errors();
+
+    $display("FIGURE tile_flits_per_cycle %0.3f", lowest_rate);
+    $display("FIGURE buffer_depth %0d", D);
+    $display("FIGURE router_latency_cycles %0d", worst_router);
+    $display("FIGURE express_link_cycles %0d", worst_express);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run selection, clocks and watchdog
+
+  task automatic finish_run();
+    $display("run %s: %0d packets, %0d Valiant, %0d ring frames, %0d cycles", test_name, packets_retired,
+             valiant_packets, ring_next_seq, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    int watchdog_us;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9e3779b97f4a7c15 ^ (longint'(seed) * 64'h2545f4914f6cdd1d);
+    if (test_name == "test_mode") begin
+      test_mode = 1;
+      scan_clk_en = 2'b11;
+    end
+
+    for (int link = 0; link < link_count; link++) begin
+      in_valid[link] = 0;
+      in_flit[link] = '0;
+      out_credit[link] = 3'b000;
+      send_enable[link] = 1;
+      neighbour_release[link] = NEVER;
+      neighbour_skew[link] = 0;
+      generate_mode[link] = GENERATE_NONE;
+      receive_stall[link] = 0;
+      receive_fast[link] = 0;
+    end
+    restore_lags();
+    clear_links();
+    clear_packets();
+    clear_measurements();
+    reset_register_model();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      forever #4 ring_clk = ~ring_clk;
+      if (test_mode) forever #5 scan_clk = ~scan_clk;
+    join_none
+
+    watchdog_us = 200;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "ports": run_ports();
+      "loops": run_loops();
+      "modes": run_modes();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "sweep_update": run_sweep_update();
+      "sweep_status": run_sweep_status();
+      "test_mode": run_test_mode();
+      "random": run_random();
+      "workload": run_workload();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

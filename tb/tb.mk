@@ -1,0 +1,51 @@
+# Row testbench: Verilator builds and runs every run, the simulator repeats them in four states
+
+TB_BUILD := $(BUILD)/tb
+TB_TOP := rtr_row_tb
+TB_THREADS ?= 4
+TB_SEED ?= 1
+
+# one entry per run, as the bench list in design.json gives them
+TB_RUNS := ports loops modes backpressure ring core_reset ring_reset sweep_update sweep_status test_mode random workload
+tb_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=$(TB_SEED))
+
+TB_DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+TB_CELLS := $(wildcard $(ROOT)/tb/cells/*.v)
+TB_PERIOD_NS := 0.952
+
+.PHONY: bench bench-build bench-four-state $(addprefix bench-,$(TB_RUNS))
+
+bench-build: $(TB_BUILD)/verilator/$(TB_TOP)
+
+$(TB_BUILD)/verilator/$(TB_TOP): $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/tb/*.sv) $(TB_CELLS) $(ROOT)/design.json
+	mkdir -p $(TB_BUILD)/verilator
+	cd $(ROOT) && verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) $(TB_CELLS) $(TB_DESIGN_FILES) \
+	  > $(TB_BUILD)/verilator/build.log 2>&1 || (tail -30 $(TB_BUILD)/verilator/build.log; exit 1)
+
+# a run passes when its last line is BENCH PASS
+$(addprefix bench-,$(TB_RUNS)): bench-%: bench-build
+	@mkdir -p $(TB_BUILD)/logs
+	@cd $(ROOT) && start=$$(date +%s.%N) && \
+	  $(TB_BUILD)/verilator/$(TB_TOP) $(call tb_plusargs,$*) +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/logs/$*.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(TB_BUILD)/logs/$*.log | tail -1); \
+	  printf '%-14s %6.1f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$last"; \
+	  [ "$$last" = "BENCH PASS" ]
+
+bench: bench-build
+	@status=0; for run in $(TB_RUNS); do $(MAKE) --no-print-directory bench-$$run || status=1; done; exit $$status
+
+# The same runs in the team's simulator, which is four-state. SIM_BENCH comes
+# from tools/tools.mk and takes a file list, the top and the plusargs.
+bench-four-state:
+	@test -n "$(SIM_BENCH)" || (echo "tools/tools.mk defines no SIM_BENCH for the four-state runs"; exit 1)
+	mkdir -p $(TB_BUILD)/four_state
+	printf '%s\n' $(TB_CELLS) $(addprefix $(ROOT)/,$(TB_DESIGN_FILES)) > $(TB_BUILD)/four_state/files.f
+	@status=0; cd $(ROOT) && for run in $(TB_RUNS); do \
+	  args="+test=$$run"; [ $$run = random ] && args="$$args +seed=$(TB_SEED)"; \
+	  $(call SIM_BENCH,$(TB_BUILD)/four_state/files.f,$(TB_TOP),$$args +period_ns=$(TB_PERIOD_NS)) \
+	    > $(TB_BUILD)/four_state/$$run.log 2>&1; \
+	  last=$$(tail -1 $(TB_BUILD)/four_state/$$run.log); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status

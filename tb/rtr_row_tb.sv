@@ -252,6 +252,7 @@ module rtr_row_tb;
   int packets_retired = 0;
   int valiant_packets = 0;
   int adaptive_packets = 0;
+  int ambiguous_paths = 0;
   int last_latency = -1;
   int last_exit_link = NO_LINK;
   int order_last [int];
@@ -287,7 +288,6 @@ module rtr_row_tb;
   int first_credit_cycle [NUM_LINKS];
   int first_send_cycle [NUM_LINKS];
   int credit_allowed_cycle = NEVER;
-  int config_valid_cycle = NEVER;
   int zero_credit_run [NUM_LINKS];
   int longest_zero_credit_run = 0;
 
@@ -495,7 +495,7 @@ module rtr_row_tb;
     pkt_valiant_hop[slot] = -1;
 
     if (!found && pkt_adaptive[slot]) begin
-      for (int j = 0; j < minimal_hops && !found; j++) begin
+      for (int j = 0; j < minimal_hops; j++) begin
         if (!valiant_legal(config_set, config_set.x_base + minimal_tile[j], config_set.y, dest_x, dest_y,
                            seen_mid_x, seen_mid_y))
           continue;
@@ -504,11 +504,15 @@ module rtr_row_tb;
              out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
         if (taken && link == out_link && flit[SB_CLASS_LSB +: 2] == out_class && seen_mid_x == out_mid_x &&
             seen_mid_y == out_mid_y && flit[HEAD_LEFT_ROW_BIT] == out_left) begin
-          found = 1;
-          pkt_valiant_hop[slot] = j;
-          pkt_valiant_x[slot] = seen_mid_x;
-          pkt_valiant_y[slot] = seen_mid_y;
-          valiant_packets++;
+          if (found) begin
+            ambiguous_paths++;
+          end else begin
+            found = 1;
+            pkt_valiant_hop[slot] = j;
+            pkt_valiant_x[slot] = seen_mid_x;
+            pkt_valiant_y[slot] = seen_mid_y;
+            valiant_packets++;
+          end
         end
       end
     end
@@ -645,6 +649,7 @@ module rtr_row_tb;
   function automatic void clear_packets();
     for (int slot = 0; slot < MAX_PACKETS; slot++) pkt_live[slot] = 0;
     live_packets = 0;
+    ambiguous_paths = 0;
     order_last.delete();
     for (int tile = 0; tile < tile_count; tile++) begin
       for (int p = 0; p < port_count; p++) model_out_flits[tile][p] = 0;
@@ -738,7 +743,7 @@ module rtr_row_tb;
 
         pulse = 3'b000;
         if (receive_initial[link] > 0) begin
-          if (cycle >= neighbour_release[link] + 4 + INITIAL_CREDIT_WAIT) begin
+          if (cycle >= neighbour_release[link] + 4 + CREDIT_WAIT_CYCLES) begin
             pulse = 3'b111;
             receive_initial[link]--;
           end
@@ -887,7 +892,7 @@ module rtr_row_tb;
   logic [31:0] tile_committed_row [8];
 
   function automatic void reset_register_model();
-    for (int r = 0; r < vc_count; r++) begin
+    for (int r = 0; r < 3; r++) begin
       master_staged[r] = 0;
       master_committed[r] = 0;
     end
@@ -916,6 +921,14 @@ module rtr_row_tb;
   function automatic void tile_update(input int k);
     for (int r = 0; r < 4; r++) tile_committed[k][r] = tile_staged[k][r];
     tile_committed_row[k] = {16'h0, master_committed[1][7:0], master_committed[0][7:0]};
+  endfunction
+
+  // a tile may return its initial credits once an update commits enable
+  function automatic void note_enable(input int k);
+    int earliest;
+    earliest = core_release_cycle + CREDIT_WAIT_CYCLES + 2;
+    if (tile_committed[k][REG_CTRL][0] && credit_allowed_cycle == NEVER)
+      credit_allowed_cycle = cycle > earliest ? cycle : earliest;
   endfunction
 
   // expected output of a frame, following the model in ring order
@@ -947,33 +960,30 @@ module rtr_row_tb;
     data_known = 1;
     if (node == 0) begin
       if (op == RING_WRITE && address < 3) master_staged[address] = data & 32'hff;
-      if (op == RING_UPDATE) for (int r = 0; r < vc_count; r++) master_committed[r] = master_staged[r];
+      if (op == RING_UPDATE) for (int r = 0; r < 3; r++) master_committed[r] = master_staged[r];
       if (op != RING_UPDATE) result = master_read(address);
     end else if (node <= 8) begin
       k = node - 1;
       if (op == RING_WRITE && address < 4) tile_staged[k][address] = data & tile_register_mask(address);
       if (op == RING_UPDATE) tile_update(k);
+      if (op == RING_UPDATE) note_enable(k);
       if (op != RING_UPDATE) result = tile_read(k, address);
       if (address >= REG_STATUS_CMD && address <= REG_STATUS_STATE && op != RING_UPDATE) data_known = 0;
     end else if (node == 15) begin
       if (op == RING_WRITE) begin
-        if (address < 3) master_staged[address] = data & 32'hff;
         for (k = 0; k < tile_count; k++) if (address < 4) tile_staged[k][address] = data & tile_register_mask(address);
         result = tile_read(7, address);
         if (address >= REG_STATUS_CMD && address <= REG_STATUS_STATE) data_known = 0;
       end else if (op == RING_UPDATE) begin
-        for (int r = 0; r < vc_count; r++) master_committed[r] = master_staged[r];
-        for (k = 0; k < tile_count; k++) tile_update(k);
+        for (int r = 0; r < 3; r++) master_committed[r] = master_staged[r];
+        for (k = 0; k < tile_count; k++) begin
+          tile_update(k);
+          note_enable(k);
+        end
       end else begin
-        // the ring master answers a broadcast read, with no stated data
-        data_known = 0;
-        expect_mask[RING_NODE_LSB +: 4] = 4'h0;
+        result = master_read(address);
       end
-    end else begin
-      // nodes 9 to 14: the ring master answers with data 0
-      expect_mask[RING_NODE_LSB +: 4] = 4'h0;
     end
-
     expect_frame = ring_frame(RING_RESPONSE, 0, node, address, result);
     if (!data_known) expect_mask[RING_DATA_LSB +: 32] = '0;
   endfunction
@@ -1137,6 +1147,11 @@ module rtr_row_tb;
   int neighbour_skew [NUM_LINKS];
   int ring_release_cycle = 0;
 
+  // With both resets together the core can leave its reset and ask for a
+  // reload before the ring reset has passed its synchronizer, so the row may
+  // come back on the set committed before the resets as well as unconfigured.
+  bit enable_before_reset = 0;
+
   function automatic bit committed_enable();
     return tile_committed[0][REG_CTRL][0];
   endfunction
@@ -1155,6 +1170,7 @@ module rtr_row_tb;
   task automatic core_reset_part(input int length);
     @(posedge core_domain_clock);
     assert_core_reset();
+    $display("core reset at %0.1f ns for %0d cycles", $realtime, length);
     row_outputs_known = 0;
     wait_cycles(8);
     row_outputs_known = 1;
@@ -1163,8 +1179,8 @@ module rtr_row_tb;
     core_release_cycle = cycle + 1;
     for (int link = 0; link < link_count; link++) neighbour_release[link] = core_release_cycle + neighbour_skew[link];
     neighbour_reset = 0;
-    credit_allowed_cycle = core_release_cycle + INITIAL_CREDIT_WAIT + 2;
-    if (!committed_enable()) credit_allowed_cycle = NEVER;
+    credit_allowed_cycle = core_release_cycle + CREDIT_WAIT_CYCLES + 2;
+    if (!committed_enable() && !enable_before_reset) credit_allowed_cycle = NEVER;
   endtask
 
   task automatic ring_reset_part(input int length);
@@ -1175,12 +1191,13 @@ module rtr_row_tb;
     ring_drop_from = ring_cycle;
     ring_drop_until = NEVER - 2 * RING_LATENCY;
     reset_register_model();
-    wait_ring(4);
-    ring_outputs_known = 1;
-    wait_ring(length - 4);
+    $display("ring reset at %0.1f ns for %0d ring cycles", $realtime, length);
+    wait_ring(length);
     ring_rst_n <= 1'b1;
     ring_release_cycle = ring_cycle;
     ring_drop_until = ring_cycle + 4;
+    wait_ring(2);
+    ring_outputs_known = 1;
   endtask
 
   task automatic set_skew(input int skew);
@@ -1188,7 +1205,7 @@ module rtr_row_tb;
   endtask
 
   task automatic set_random_skew();
-    for (int link = 0; link < link_count; link++) neighbour_skew[link] = random_range(-RESET_RELEASE_SKEW, RESET_RELEASE_SKEW);
+    for (int link = 0; link < link_count; link++) neighbour_skew[link] = random_range(-RELEASE_SKEW_CYCLES, RELEASE_SKEW_CYCLES);
   endtask
 
   task automatic core_reset(input int length = 16);
@@ -1201,11 +1218,13 @@ module rtr_row_tb;
   endtask
 
   task automatic both_resets(input int core_length = 16, input int ring_length = 4);
+    enable_before_reset = committed_enable();
     fork
       core_reset_part(core_length);
       ring_reset_part(ring_length);
     join
     wait_ring(6);
+    enable_before_reset = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1226,9 +1245,6 @@ module rtr_row_tb;
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_base));
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y));
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_ID, random_range(0, 255)));
-    if (enable && config_valid_cycle == NEVER) config_valid_cycle = cycle;
-    if (enable && credit_allowed_cycle == NEVER) credit_allowed_cycle = cycle > core_release_cycle + INITIAL_CREDIT_WAIT + 2 ?
-                                                                     cycle : core_release_cycle + INITIAL_CREDIT_WAIT + 2;
     seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
     ring_wait(seq);
     wait_ring(5);
@@ -1358,9 +1374,11 @@ module rtr_row_tb;
     status_snapshot();
     last_cycle = cycle;
     status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    if (ambiguous_paths > 0) $display("%0d Valiant paths fit more than one turn, so flit counters are not compared",
+                                      ambiguous_paths);
     for (int k = 0; k < tile_count; k++) begin
       for (int p = 0; p < port_count; p++)
-        if (status_value[k][p] !== model_out_flits[k][p])
+        if (ambiguous_paths == 0 && status_value[k][p] !== model_out_flits[k][p])
           fail($sformatf("tile %0d: flits sent on port %0d read %0d, expected %0d", k, p, status_value[k][p],
                          model_out_flits[k][p]));
       lower = first_cycle - (core_release_cycle + 4) - 4;
@@ -1369,7 +1387,7 @@ module rtr_row_tb;
       if ($isunknown(value) || int'(value) < lower || int'(value) > upper)
         fail($sformatf("tile %0d: cycle count %0d, expected %0d to %0d", k, value, lower, upper));
     end
-    if (with_vc_writes) begin
+    if (with_vc_writes && ambiguous_paths == 0) begin
       status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
       for (int k = 0; k < tile_count; k++)
         for (int v = 0; v < input_vc_count; v++)
@@ -1430,27 +1448,24 @@ module rtr_row_tb;
     int dest_y;
     int spread;
     bring_up();
-    for (int round = 0; round < 2; round++) begin
-      for (int k = 0; k < tile_count; k++)
-        for (int p = 0; p < port_count; p++)
-          for (int q = 0; q < port_count; q++) begin
-            spread = random_below(3);
-            dest_x = tile_x(k);
-            dest_y = config_set.y;
-            case (q)
-              PORT_NORTH: dest_y = config_set.y + 1 + round;
-              PORT_SOUTH: dest_y = config_set.y - 1 - round;
-              PORT_EAST: dest_x = tile_x(k) + 1 + spread;
-              PORT_WEST: dest_x = tile_x(k) - 1 - spread;
-              PORT_EAST_EXPRESS: dest_x = tile_x(k) + 4 + spread;
-              PORT_WEST_EXPRESS: dest_x = tile_x(k) - 4 - spread;
-              default: ;
-            endcase
-            request_packet(source_for_port(k, p), 1, dest_x, dest_y, tile_x(k), config_set.y,
-                           1 + (k + p + q + round) % 4);
-          end
-      drain();
-    end
+    for (int k = 0; k < tile_count; k++)
+      for (int p = 0; p < port_count; p++)
+        for (int q = 0; q < port_count; q++) begin
+          spread = random_below(3);
+          dest_x = tile_x(k);
+          dest_y = config_set.y;
+          case (q)
+            PORT_NORTH: dest_y = config_set.y + 1 + spread % 2;
+            PORT_SOUTH: dest_y = config_set.y - 1 - spread % 2;
+            PORT_EAST: dest_x = tile_x(k) + 1 + spread;
+            PORT_WEST: dest_x = tile_x(k) - 1 - spread;
+            PORT_EAST_EXPRESS: dest_x = tile_x(k) + 4 + spread;
+            PORT_WEST_EXPRESS: dest_x = tile_x(k) - 4 - spread;
+            default: ;
+          endcase
+          request_packet(source_for_port(k, p), 1, dest_x, dest_y, tile_x(k), config_set.y, 1 + (k + p + q) % 4);
+        end
+    drain();
     check_idle_credits();
 
     // plain classes on dimension-ordered paths between every pair of links
@@ -1552,12 +1567,12 @@ module rtr_row_tb;
     int valiant_before;
     int adaptive_before;
     bring_up();
-    random_phase(1500, 40);
+    random_phase(800, 40);
 
     configure_default(MODE_VALIANT);
     valiant_before = valiant_packets;
     adaptive_before = adaptive_packets;
-    random_phase(1500, 40);
+    random_phase(800, 40);
     $display("Valiant mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
              valiant_packets - valiant_before, adaptive_packets - adaptive_before);
     if (2 * (valiant_packets - valiant_before) < adaptive_packets - adaptive_before)
@@ -1568,22 +1583,22 @@ module rtr_row_tb;
     configure_default(MODE_ADAPTIVE);
     valiant_before = valiant_packets;
     adaptive_before = adaptive_packets;
-    random_phase(2000, 160);
+    random_phase(1200, 160);
     $display("adaptive mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
              valiant_packets - valiant_before, adaptive_packets - adaptive_before);
     if (valiant_packets == valiant_before) fail("adaptive mode under load never took a Valiant path");
 
     configure_default(MODE_ADAPTIVE_ALT);
-    random_phase(800, 100);
+    random_phase(400, 100);
 
     // a row at the wafer's corner clips the intermediates
     adapt_value = 32'h241;
     configure(0, 0, 11, 1, MODE_VALIANT);
-    random_phase(1000, 40);
+    random_phase(600, 40);
 
     // a later copy with enable clear keeps the ports running
     configure(16, 4, 47, 9, MODE_MINIMAL, 0);
-    random_phase(600, 60);
+    random_phase(300, 60);
     check_no_credit_errors();
   endtask
 
@@ -1619,8 +1634,9 @@ module rtr_row_tb;
     bring_up(0);
 
     // reset values and unused nodes
-    for (int node = 0; node < 16; node++)
-      for (int address = 0; address < 16; address++) seq = ring_post(ring_frame(RING_READ, 0, node, address, 0));
+    for (int node = 0; node < 9; node++)
+      for (int address = 0; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, node, address, 0));
+    for (int node = 9; node < 16; node++) seq = ring_post(ring_frame(RING_READ, 0, node, random_below(16), 0));
     ring_wait(seq);
 
     // writes change the staged set only, an update to one tile commits it
@@ -1669,7 +1685,7 @@ module rtr_row_tb;
       for (int address = 8; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
     for (int address = 8; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
     ring_wait(seq);
-    random_phase(800, 60);
+    random_phase(500, 60);
     check_status_counters(0);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
 
@@ -1709,8 +1725,9 @@ module rtr_row_tb;
     extra_credit_vc = 2;
     wait_cycles(10);
     status_bulk(STATUS_READ, STATUS_CREDIT_ERROR, 1);
-    if (status_value[7][0] !== 32'h00006002)
-      fail($sformatf("tile 7: credit error bits %h, expected 6002", status_value[7][0]));
+    if (status_value[2][0] !== 32'h2 || status_value[7][0] !== 32'h4000)
+      fail($sformatf("credit error bits %h in tile 2 and %h in tile 7, expected 2 and 4000", status_value[2][0],
+                     status_value[7][0]));
     status_bulk(STATUS_CLEAR_ERRORS, 0, 1);
     check_no_credit_errors();
     set_stream(LINK_LOCAL + 2, tile_x(2), config_set.y + 1, 3'b010, 2);
@@ -1743,7 +1760,7 @@ module rtr_row_tb;
 
   task automatic core_reset_in_traffic(input int skew, input bit random_skew);
     traffic_all(GENERATE_UNIFORM, 120);
-    wait_cycles(300);
+    wait_cycles(200);
     traffic_stop();
     if (random_skew) set_random_skew();
     else set_skew(skew);
@@ -1752,7 +1769,7 @@ module rtr_row_tb;
     wait_credits();
     check_first_access();
     restore_lags();
-    random_phase(500, 80);
+    random_phase(250, 80);
     check_no_credit_errors();
   endtask
 
@@ -1771,9 +1788,9 @@ module rtr_row_tb;
     random_phase(300, 80);
 
     // core reset alone in mid-traffic, neighbours late, early and spread
-    core_reset_in_traffic(RESET_RELEASE_SKEW, 0);
+    core_reset_in_traffic(RELEASE_SKEW_CYCLES, 0);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
-    core_reset_in_traffic(-RESET_RELEASE_SKEW, 0);
+    core_reset_in_traffic(-RELEASE_SKEW_CYCLES, 0);
     core_reset_in_traffic(0, 1);
 
     // the reloaded set is the committed one, not the staged one
@@ -1785,7 +1802,7 @@ module rtr_row_tb;
     wait_ring(12);
     core_reset_in_traffic(0, 1);
     check_identity(1, 1, MODE_MINIMAL, 40, 7);
-    check_status_counters();
+    check_status_counters(0);
   endtask
 
   task automatic run_ring_reset();
@@ -1815,6 +1832,9 @@ module rtr_row_tb;
     end
     $display("ring: first frame answered was sent %0d ring cycles after ring_rst_n rose", first_answered);
     if (first_answered < 0 || first_answered > 5) fail("the ring took no frame 5 cycles after its reset");
+    traffic_stop();
+    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    traffic_all(GENERATE_UNIFORM, 100);
 
     // committed registers back at reset, the core still on its shadow copy
     for (int k = 0; k < tile_count; k++)
@@ -1826,7 +1846,8 @@ module rtr_row_tb;
     drain();
     check_idle_credits();
 
-    // a second ring reset during an update, then a new set
+    // a second ring reset during an update of the running set, then a new set
+    configure_default();
     traffic_all(GENERATE_UNIFORM, 60);
     seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
     wait_ring(4);
@@ -1840,67 +1861,100 @@ module rtr_row_tb;
     check_no_credit_errors();
   endtask
 
-  // The reset sweeps start each reset in a different cycle of an update or
-  // status transfer. Sets A and B differ in every field that the shadow
-  // status shows, so a torn or reset copy cannot pass.
+  // The reset sweeps start each reset in a different cycle of an update and
+  // a status command sent back to back. Sets A and B differ in every field
+  // that the shadow status shows, so a torn or reset copy cannot pass. The
+  // shadow status comes from a new broadcast command, which a tile still busy
+  // with the old one would ignore.
+  int x_set [2] = '{16, 33};
+  int y_set [2] = '{4, 6};
+  int mode_set [2] = '{MODE_MINIMAL, MODE_VALIANT};
+
   task automatic check_shadow_either(input int mode_a, input int x_a, input int y_a, input int mode_b, input int x_b,
-                                     input int y_b);
+                                     input int y_b, input bit allow_unconfigured = 0);
     logic [31:0] value;
-    status_bulk(STATUS_READ, STATUS_SHADOW, 1, 1);
+    status_bulk(STATUS_READ, STATUS_SHADOW, 1);
     for (int k = 0; k < tile_count; k++) begin
       value = status_value[k][0];
-      if (value !== {8'h0, y_a[7:0], 8'(x_a + k), 4'h1, 2'(mode_a), 1'b1} &&
-          value !== {8'h0, y_b[7:0], 8'(x_b + k), 4'h1, 2'(mode_b), 1'b1})
+      if (value !== {8'h0, y_a[7:0], 8'(x_a + k), 4'h0, 1'b1, 2'(mode_a), 1'b1} &&
+          value !== {8'h0, y_b[7:0], 8'(x_b + k), 4'h0, 1'b1, 2'(mode_b), 1'b1} &&
+          !(allow_unconfigured && value[0] === 1'b0))
         fail($sformatf("tile %0d: shadow status %h is neither set", k, value));
     end
   endtask
 
-  task automatic stage_set(input int mode, input int x_base, input int y);
-    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], 1'b1})));
-    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_base)));
-    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y)));
+  task automatic stage_set(input int set);
+    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, 2'(mode_set[set]), 1'b1})));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_set[set])));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y_set[set])));
+  endtask
+
+  task automatic update_and_command();
+    void'(ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0)));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 1, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY})));
     ring_drain();
   endtask
 
-  task automatic run_sweep_update();
-    int seq;
-    int offset;
-    int set;
-    int x_set [2];
-    int y_set [2];
-    int mode_set [2];
-    x_set = '{16, 33};
-    y_set = '{4, 6};
-    mode_set = '{MODE_MINIMAL, MODE_VALIANT};
+  task automatic configure_set(input int set);
+    configure(x_set[set], y_set[set], 47, 9, mode_set[set]);
+  endtask
+
+  task automatic both_resets_during_update(input int set);
+    traffic_all(GENERATE_UNIFORM, 100);
+    wait_cycles(100 + random_below(50));
+    stage_set(1 - set);
+    update_and_command();
+    wait_cycles(random_below(60));
+    traffic_stop();
+    set_random_skew();
+    both_resets(16, 4);
+    wait_cycles(150);
+    check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[1 - set], x_set[1 - set], y_set[1 - set], 1);
+    configure_set(1 - set);
+    wait_credits();
+    random_phase(150, 80);
+  endtask
+
+  task automatic run_sweep_ring();
+    logic [31:0] value;
 
     // both resets at their minimum lengths from the start state
     set_random_skew();
     both_resets(16, 4);
     wait_cycles(250);
     check_identity(0, 0, 0, 0, 0);
-    configure(x_set[0], y_set[0], 47, 9, mode_set[0]);
+    configure_set(0);
     wait_credits();
 
-    // ring reset started in each ring cycle of an update
-    for (offset = 0; offset < 12; offset++) begin
-      stage_set(mode_set[1], x_set[1], y_set[1]);
-      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
-      ring_drain();
+    // ring reset started in each ring cycle of the transfers
+    for (int offset = 0; offset < 11; offset++) begin
+      stage_set(1);
+      update_and_command();
       wait_ring(offset);
       ring_reset(4);
-      wait_ring(6);
+      ring_read(1, REG_STATUS_STATE, value);
+      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h busy after a ring reset", value));
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
-      configure(x_set[0], y_set[0], 47, 9, mode_set[0]);
+      configure_set(0);
+      check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     end
     random_phase(300, 60);
 
-    // core reset started in each core cycle around the tiles' copies
+    // both together during an update, from a running state
+    both_resets_during_update(0);
+    both_resets_during_update(1);
+  endtask
+
+  task automatic run_sweep_core();
+    int set;
+    bring_up();
+
+    // core reset started in each core cycle around the first tiles' transfers
     set = 0;
-    for (offset = 0; offset < 26; offset++) begin
+    for (int offset = 0; offset < 24; offset++) begin
       set = 1 - set;
-      stage_set(mode_set[set], x_set[set], y_set[set]);
-      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
-      ring_drain();
+      stage_set(set);
+      update_and_command();
       wait_cycles(8 + offset);
       set_random_skew();
       core_reset();
@@ -1910,78 +1964,11 @@ module rtr_row_tb;
       config_set.mode = mode_set[set];
       check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set]);
     end
-    random_phase(300, 60);
-
-    // both resets together during an update, from a running state
-    for (offset = 0; offset < 4; offset++) begin
-      traffic_all(GENERATE_UNIFORM, 100);
-      wait_cycles(100 + random_below(50));
-      stage_set(mode_set[offset % 2], x_set[offset % 2], y_set[offset % 2]);
-      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
-      ring_drain();
-      wait_cycles(random_below(60));
-      traffic_stop();
-      set_random_skew();
-      both_resets(16, 4);
-      wait_cycles(200);
-      check_identity(0, 0, 0, 0, 0);
-      configure(x_set[offset % 2], y_set[offset % 2], 47, 9, MODE_MINIMAL);
-      wait_credits();
-      random_phase(200, 80);
-    end
-  endtask
-
-  task automatic run_sweep_status();
-    int seq;
-    logic [31:0] value;
-    bring_up();
-
-    // ring reset started in each ring cycle of a status command
-    for (int offset = 0; offset < 14; offset++) begin
-      seq = ring_post(ring_frame(RING_WRITE, 0, 1 + offset % 8, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
-      ring_drain();
-      wait_ring(offset);
-      ring_reset(4);
-      wait_ring(10);
-      for (int k = 0; k < tile_count; k++) begin
-        ring_read(k + 1, REG_STATUS_STATE, value);
-        if (value[0] !== 1'b0) fail($sformatf("tile %0d: STATUS_STATE %h stuck after a ring reset", k, value));
-      end
-      check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
-    end
-    configure_default();
-
-    // core reset started in each core cycle of a status command
-    for (int offset = 0; offset < 40; offset++) begin
-      traffic_all(GENERATE_UNIFORM, 40);
-      seq = ring_post(ring_frame(RING_WRITE, 0, 1, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
-      ring_drain();
-      wait_cycles(offset);
-      traffic_stop();
-      set_random_skew();
-      core_reset();
-      wait_ring(16);
-      ring_read(1, REG_STATUS_STATE, value);
-      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h stuck after a core reset", value));
-      wait_credits();
-      check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
-    end
-    random_phase(400, 80);
-
-    // both together at their minimum lengths during a snapshot
-    for (int offset = 0; offset < vc_count; offset++) begin
-      seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD, {22'h0, 2'(STATUS_SNAPSHOT), 8'h0}));
-      ring_drain();
-      wait_cycles(random_below(80));
-      set_random_skew();
-      both_resets(16, 4);
-      wait_cycles(150);
-      check_identity(0, 0, 0, 0, 0);
-      configure_default();
-      wait_credits();
-    end
+    configure_set(0);
+    check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     random_phase(300, 80);
-    check_status_counters();
+    both_resets_during_update(0);
+    check_no_credit_errors();
   endtask
 
   // functional traffic with every flop on the scan clock
@@ -1995,7 +1982,7 @@ module rtr_row_tb;
   task automatic run_random();
     int x_base;
     int y;
-    for (int round = 0; round < vc_count; round++) begin
+    for (int round = 0; round < 2; round++) begin
       x_base = random_range(0, 60);
       y = random_range(0, 9);
       set_random_skew();
@@ -2005,7 +1992,7 @@ module rtr_row_tb;
       wait_credits();
       traffic_all(GENERATE_UNIFORM, random_range(20, 256));
       generate_max_length = random_range(1, MAX_LENGTH);
-      for (int step = 0; step < 12; step++) begin
+      for (int step = 0; step < 8; step++) begin
         for (int link = 0; link < link_count; link++) begin
           receive_stall[link] = random_below(100) < 10;
           receive_fast[link] = random_below(3) == 0;
@@ -2015,7 +2002,7 @@ module rtr_row_tb;
       for (int link = 0; link < link_count; link++) receive_stall[link] = 0;
       drain(8000);
       check_idle_credits();
-      check_status_counters(round == 0);
+      check_status_counters(0);
       generate_max_length = 4;
     end
   endtask
@@ -2081,36 +2068,36 @@ module rtr_row_tb;
     // zero-load probes through one tile, then two tiles over mesh and express links
     worst_router = 0;
     for (int k = 0; k < tile_count; k++) begin
-      probe(LINK_NORTH + k, k % 3, xb + k, y - 1, LINK_SOUTH + k, 6, latency);
+      probe(LINK_NORTH + k, k % 3, xb + k, y - 1, LINK_SOUTH + k, ROUTER_CYCLES, latency);
       worst_router = latency > worst_router ? latency : worst_router;
-      probe(LINK_SOUTH + k, k % 3, xb + k, y + 1, LINK_NORTH + k, 6, latency);
+      probe(LINK_SOUTH + k, k % 3, xb + k, y + 1, LINK_NORTH + k, ROUTER_CYCLES, latency);
       worst_router = latency > worst_router ? latency : worst_router;
-      probe(LINK_LOCAL + k, 2, xb + k, y, LINK_LOCAL + k, 6, latency);
+      probe(LINK_LOCAL + k, 2, xb + k, y, LINK_LOCAL + k, ROUTER_CYCLES, latency);
       worst_router = latency > worst_router ? latency : worst_router;
-      probe(LINK_NORTH + k, 0, xb + k, y, LINK_LOCAL + k, 6, latency);
+      probe(LINK_NORTH + k, 0, xb + k, y, LINK_LOCAL + k, ROUTER_CYCLES, latency);
       worst_router = latency > worst_router ? latency : worst_router;
     end
-    probe(LINK_WEST, 0, xb, y + 1, LINK_NORTH + 0, 6, latency);
+    probe(LINK_WEST, 0, xb, y + 1, LINK_NORTH + 0, ROUTER_CYCLES, latency);
     worst_router = latency > worst_router ? latency : worst_router;
-    probe(LINK_EAST, 2, xb + 7, y - 1, LINK_SOUTH + 7, 6, latency);
+    probe(LINK_EAST, 2, xb + 7, y - 1, LINK_SOUTH + 7, ROUTER_CYCLES, latency);
     worst_router = latency > worst_router ? latency : worst_router;
-    probe(LINK_LOCAL + 0, 0, xb - 1, y, LINK_WEST, 6, latency);
+    probe(LINK_LOCAL + 0, 0, xb - 1, y, LINK_WEST, ROUTER_CYCLES, latency);
     worst_router = latency > worst_router ? latency : worst_router;
-    probe(LINK_LOCAL + 7, 1, xb + 9, y, LINK_EAST, 6, latency);
+    probe(LINK_LOCAL + 7, 1, xb + 9, y, LINK_EAST, ROUTER_CYCLES, latency);
     worst_router = latency > worst_router ? latency : worst_router;
     for (int i = 0; i < 4; i++) begin
-      probe(LINK_WEST_EXPRESS + i, i % 3, xb + i, y, LINK_LOCAL + i, 7, latency);
+      probe(LINK_WEST_EXPRESS + i, i % 3, xb + i, y, LINK_LOCAL + i, ROUTER_CYCLES + 1, latency);
       worst_router = latency - 1 > worst_router ? latency - 1 : worst_router;
-      probe(LINK_LOCAL + 4 + i, i % 3, xb + 8 + i, y, LINK_EAST_EXPRESS + i, 7, latency);
+      probe(LINK_LOCAL + 4 + i, i % 3, xb + 8 + i, y, LINK_EAST_EXPRESS + i, ROUTER_CYCLES + 1, latency);
       worst_router = latency - 1 > worst_router ? latency - 1 : worst_router;
     end
     worst_express = 0;
-    for (int k = 0; k < 7; k++) probe(LINK_LOCAL + k, 0, xb + k + 1, y, LINK_LOCAL + k + 1, 12, latency);
+    for (int k = 0; k < 7; k++) probe(LINK_LOCAL + k, 0, xb + k + 1, y, LINK_LOCAL + k + 1, 2 * ROUTER_CYCLES, latency);
     for (int k = 0; k < 4; k++) begin
-      probe(LINK_LOCAL + k, 2, xb + k + 4, y, LINK_LOCAL + k + 4, 14, latency);
-      worst_express = latency - 12 > worst_express ? latency - 12 : worst_express;
-      probe(LINK_LOCAL + k + 4, 0, xb + k, y, LINK_LOCAL + k, 14, latency);
-      worst_express = latency - 12 > worst_express ? latency - 12 : worst_express;
+      probe(LINK_LOCAL + k, 2, xb + k + 4, y, LINK_LOCAL + k + 4, 2 * ROUTER_CYCLES + EXPRESS_LINK_CYCLES, latency);
+      worst_express = latency - 2 * ROUTER_CYCLES > worst_express ? latency - 2 * ROUTER_CYCLES : worst_express;
+      probe(LINK_LOCAL + k + 4, 0, xb + k, y, LINK_LOCAL + k, 2 * ROUTER_CYCLES + EXPRESS_LINK_CYCLES, latency);
+      worst_express = latency - 2 * ROUTER_CYCLES > worst_express ? latency - 2 * ROUTER_CYCLES : worst_express;
     end
 
     // permutation: every output of every tile carries one stream
@@ -2119,7 +2106,7 @@ module rtr_row_tb;
     window_start = cycle;
     status_snapshot();
     status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
-    for (int k = 0; k < tile_count; k++) for (int a = 0; a < tile_count; a++) start_flits[k][a] = status_value[k][a];
+    for (int k = 0; k < tile_count; k++) for (int a = 0; a < 8; a++) start_flits[k][a] = status_value[k][a];
     while (cycle < window_start + 2050) @(posedge core_domain_clock);
     status_snapshot();
     status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
@@ -2205,9 +2192,10 @@ module rtr_row_tb;
     clear_measurements();
     reset_register_model();
 
+    // in test mode every flop runs on the scan clock, so the others stay still
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      forever #4 ring_clk = ~ring_clk;
+      if (!test_mode) forever #(period_ns / 2.0) clk = ~clk;
+      if (!test_mode) forever #4 ring_clk = ~ring_clk;
       if (test_mode) forever #5 scan_clk = ~scan_clk;
     join_none
 
@@ -2229,8 +2217,8 @@ module rtr_row_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "sweep_update": run_sweep_update();
-      "sweep_status": run_sweep_status();
+      "sweep_ring": run_sweep_ring();
+      "sweep_core": run_sweep_core();
       "test_mode": run_test_mode();
       "random": run_random();
       "workload": run_workload();

@@ -13,6 +13,13 @@ package rtr_row_tb_pkg;
   localparam int LINK_EAST_EXPRESS = 30;
   localparam int NO_LINK = -1;
 
+  // stated in the interface specification, independent of the design's package
+  localparam int EXPRESS_MIN_DISTANCE = 4;
+  localparam int CREDIT_WAIT_CYCLES = 64;
+  localparam int RELEASE_SKEW_CYCLES = 16;
+  localparam int ROUTER_CYCLES = 6;
+  localparam int EXPRESS_LINK_CYCLES = 2;
+
   localparam int MAX_HOPS = 32;
   localparam int MAX_LENGTH = 8;
 
@@ -78,9 +85,9 @@ package rtr_row_tb_pkg;
     int dy;
     dx = target_x - x;
     dy = target_y - y;
-    if (dx >= EXPRESS_DISTANCE) return PORT_EAST_EXPRESS;
+    if (dx >= EXPRESS_MIN_DISTANCE) return PORT_EAST_EXPRESS;
     if (dx >= 1) return PORT_EAST;
-    if (dx <= -EXPRESS_DISTANCE) return PORT_WEST_EXPRESS;
+    if (dx <= -EXPRESS_MIN_DISTANCE) return PORT_WEST_EXPRESS;
     if (dx <= -1) return PORT_WEST;
     if (dy > 0) return PORT_NORTH;
     if (dy < 0) return PORT_SOUTH;

@@ -6,7 +6,7 @@ TB_THREADS ?= 4
 TB_SEED ?= 1
 
 # one entry per run, as the bench list in design.json gives them
-TB_RUNS := ports loops modes backpressure ring core_reset ring_reset sweep_update sweep_status test_mode random workload
+TB_RUNS := ports loops modes backpressure ring core_reset ring_reset sweep_ring sweep_core test_mode random workload
 tb_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=$(TB_SEED))
 
 TB_DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")

@@ -13,11 +13,17 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # floorplan
 export TILE_UTILIZATION = 0.62
 export TILE_ASPECT = 1.4
-export TILE_REGION_DENSITY = 0.75
-# Input buffer entries and output registers go in strips along their own
-# edges; the rest of each port, the crossbar and the allocators fill the
-# centre between them. Whole ports in the strips overflowed global routing.
-export TILE_REGION_CELLS = ^g_(input|output).([0-9]).[.](u_input[.]g_vc.[0-9].[.]g_entry|u_output[.]u_out_flit)
+
+# Edge strips for the ports' cells stay empty. The placer closes a region to
+# every other cell, and at a 62% start on M2 to M5, strips that held whole
+# ports, buffer entries or output registers overflowed global routing or
+# legalisation. Without them the tile routes clean, the crossbar and
+# allocators in the centre and each port drawn towards its own pins. Strips
+# of buffer entries and output registers at 0.55 density came within 60
+# router violations from a 50% start.
+export TILE_REGION_CELLS =
+export TILE_REGION_DENSITY = 0.55
+
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/tile/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/tile/post_floorplan.tcl

@@ -13,10 +13,10 @@ set y1 [$core yMax]
 # 4 east express, 5 west express, 6 local.
 set edge_ports {north {0} south {1 6} east {2 4} west {3 5}}
 set members {}
-set area {}
+set area [dict create north 0 south 0 east 0 west 0]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp $::env(TILE_REGION_CELLS) $name -> kind port]} {
+  if {$::env(TILE_REGION_CELLS) ne "" && [regexp $::env(TILE_REGION_CELLS) $name -> kind port]} {
     dict for {edge ports} $edge_ports {
       if {$port in $ports} {
         dict lappend members $edge $inst
@@ -52,6 +52,9 @@ set boxes [dict create \
   south [list [expr {$x0 + $west_depth}] $y0 [expr {$x1 - $east_depth}] [expr {$y0 + $south_depth}]]]
 
 dict for {name box} $boxes {
+  if {![dict exists $members $name]} {
+    continue
+  }
   set region [odb::dbRegion_create $block ${name}_band]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box

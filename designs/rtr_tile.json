@@ -69,10 +69,10 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=sweep_update",
-      "+test=sweep_status",
+      "+test=sweep_ring",
+      "+test=sweep_core",
       "+test=test_mode",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=workload"
     ]
   },

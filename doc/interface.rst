@@ -44,6 +44,11 @@ signal              width  meaning
                            entry that the receiver has freed
 ==================  =====  =====================================================
 
+The cluster on a local port follows the same protocol as a tile. It must
+accept every flit on ``local_out`` and return its credit whatever its own
+injection is doing, because the deadlock argument counts on the local output
+to drain.
+
 A sender may send a flit on VC c only while it holds a credit for c, and
 spends one credit for each flit. A receiver has D entries for each VC. It
 returns one credit pulse for each entry that it frees, at most one pulse on
@@ -138,7 +143,8 @@ bits    field
 
 A router rewrites only these fields when it forwards a flit: the VC class of
 every flit, and in a head the intermediate and the left-source-row bit. Every
-other bit leaves the row as it entered. A packet that enters through a row port
+other bit leaves the row as it entered. In particular the intermediate field of
+a class 0 packet that never took a Valiant path is left unchanged. A packet that enters through a row port
 other than ``local_in`` must have the left-source-row bit set.
 
 Routing
@@ -278,7 +284,14 @@ not copy the reset values. A core reset alone clears the core, which then asks
 the ring side to reload it (one or two requests, each answered by an
 update), so that the core runs again on the committed set
 that was in place before the reset. Frames that reach a node while its ring
-side is in reset are dropped.
+side is in reset are dropped, and every frame that arrives 4 or more
+``ring_clk`` cycles after ``ring_rst_n`` is first sampled high is handled.
+
+When both resets are asserted together, the core comes back either on the set
+that was committed before the reset or unconfigured, depending on which
+synchronizer finishes first. After any ring reset, software writes and updates
+every node before it relies on the configuration, and the next update loads
+the new set in either case.
 
 Configuration ring
 ------------------

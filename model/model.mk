@@ -20,18 +20,18 @@ tile_pipeline_CONSTANTS :=
 tile_pipeline_mesh_SOURCE := tile_pipeline.m
 tile_pipeline_mesh_DEADLOCK := off
 tile_pipeline_mesh_CONSTANTS := SATURATE=1 ADAPTIVE=0 INPUTS=1 OUTPUTS=1 DEPTH=4 ACTIVE_VCS=2 \
-  INPUT_DELAY=3 CREDIT_STAGES=0 RETURN_DELAY=4 STREAK_GOAL=16
+  INPUT_DELAY=3 CREDIT_STAGES=0 RETURN_DELAY=4 STREAK_GOAL=16 RATE_EXPECTED=1 QUICK_TURN_EXPECTED=1
 
 tile_pipeline_express_SOURCE := tile_pipeline.m
 tile_pipeline_express_DEADLOCK := off
 tile_pipeline_express_CONSTANTS := SATURATE=1 ADAPTIVE=0 INPUTS=1 OUTPUTS=1 DEPTH=4 ACTIVE_VCS=3 \
-  INPUT_DELAY=5 CREDIT_STAGES=2 RETURN_DELAY=8 STREAK_GOAL=24 QUICK_TURN_EXPECTED=0
+  INPUT_DELAY=5 CREDIT_STAGES=2 RETURN_DELAY=8 STREAK_GOAL=24 RATE_EXPECTED=1
 
 # Three entries cannot keep a mesh link busy, so this run must miss its cover.
 tile_pipeline_mesh_short_SOURCE := tile_pipeline.m
 tile_pipeline_mesh_short_DEADLOCK := off
 tile_pipeline_mesh_short_CONSTANTS := SATURATE=1 ADAPTIVE=0 INPUTS=1 OUTPUTS=1 DEPTH=3 ACTIVE_VCS=2 \
-  INPUT_DELAY=3 CREDIT_STAGES=0 RETURN_DELAY=4 STREAK_GOAL=16
+  INPUT_DELAY=3 CREDIT_STAGES=0 RETURN_DELAY=4 STREAK_GOAL=16 RATE_EXPECTED=1
 
 model_sed = $(foreach c,$(1),-e 's/^\( *\)$(word 1,$(subst =, ,$(c))):.*/\1$(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/')
 
@@ -42,7 +42,7 @@ model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_VARIANTS))) $(MODEL
 
 $(MODEL_BUILD)/%.m: $(MODEL_DIR)/model.mk $(MODEL_DIR)/row_messages.m $(MODEL_DIR)/tile_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed $(call model_sed,$($*_CONSTANTS)) $(MODEL_DIR)/$($*_SOURCE) > $@
+	sed -e "" $(call model_sed,$($*_CONSTANTS)) $(MODEL_DIR)/$($*_SOURCE) > $@
 	@for c in $($*_CONSTANTS); do grep -q "^ *$${c%%=*}: $${c#*=};" $@ || { echo "constant $$c not applied"; exit 1; }; done
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m

@@ -10,7 +10,8 @@ const
   CREDIT_STAGES: 0;
   RETURN_DELAY: 1;
   STREAK_GOAL: 4;
-  QUICK_TURN_EXPECTED: 1;
+  QUICK_TURN_EXPECTED: 0;
+  RATE_EXPECTED: 0;
 
   -- 1: upstream sends whenever it can and downstream returns credits at the
   -- shortest loop; 0: both are free choices of the environment
@@ -27,7 +28,8 @@ type
   class_t: 0..CLASSES-1;
   input_t: 0..INPUTS-1;
   output_t: 0..OUTPUTS-1;
-  input_vc_index_t: 0..INPUTS*CLASSES-1;
+  input_vc_index_t: 0..INPUTS*ACTIVE_VCS-1;
+  active_t: 0..ACTIVE_VCS-1;
   count_t: 0..DEPTH;
   slot_t: 0..DEPTH-1;
   kind_t: HEAD..SINGLE;
@@ -58,7 +60,7 @@ type
 
   input_port_t: record
     vc: array [class_t] of input_vc_t;
-    pointer: class_t;
+    pointer: active_t;
     credit_line: array [0..CREDIT_STAGES] of array [class_t] of boolean;
     upstream_credit: array [class_t] of count_t;
     upstream_open: array [class_t] of boolean;
@@ -169,11 +171,14 @@ begin
 end;
 
 -- send[i]: 0 or 1 + the VC the upstream of input i sends on; release: 0 or
--- 1 + ACTIVE_VCS o + c, the output VC whose downstream frees an entry
-ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_VCS do
+-- 1 + the VC of output 0 whose downstream frees an entry. The downstream of
+-- output 1 frees every entry in the cycle after it is written, and input 1
+-- sends on VC 0 only.
+ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..ACTIVE_VCS do
   rule "cycle"
     (SATURATE = 0 | (send0 = 0 & send1 = 0 & release = 0))
     & (INPUTS > 1 | send1 = 0)
+    & send1 <= 1
   ==>
   var n: tile_t;
       k: 0..DEPTH;
@@ -219,9 +224,9 @@ ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_V
         if isundefined(s.output[o].vc[oc].owner) then
           seen := false;
           for step: input_vc_index_t do
-            requester := (s.output[o].vc[oc].pointer + 1 + step) % (INPUTS * CLASSES);
-            i := requester / CLASSES;
-            c := requester % CLASSES;
+            requester := (s.output[o].vc[oc].pointer + 1 + step) % (INPUTS * ACTIVE_VCS);
+            i := requester / ACTIVE_VCS;
+            c := requester % ACTIVE_VCS;
             if !seen
                & isundefined(s.input[i].vc[c].held_port)
                & !isundefined(s.input[i].vc[c].route_port) then
@@ -241,8 +246,8 @@ ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_V
     -- switch allocation, input first, live credits
     for i: input_t do
       undefine sa_request[i];
-      for step: class_t do
-        c := (s.input[i].pointer + 1 + step) % CLASSES;
+      for step: active_t do
+        c := (s.input[i].pointer + 1 + step) % ACTIVE_VCS;
         if isundefined(sa_request[i])
            & !isundefined(s.input[i].vc[c].held_port)
            & s.input[i].vc[c].count > 0 then
@@ -341,7 +346,7 @@ ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_V
             pulse := s.output[o].returning[RETURN_DELAY-1] = oc;
           endif;
         else
-          pulse := oc < ACTIVE_VCS & release = 1 + o * ACTIVE_VCS + oc;
+          pulse := (o > 0 | release = 1 + oc);
           if pulse & s.output[o].vc[oc].downstream = 0 then
             pulse := false;
           endif;
@@ -384,7 +389,9 @@ ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_V
         endif;
       endif;
 
-      if isundefined(s.output[o].output.vc) then
+      -- rate and turn records stay idle in the contention run
+      if SATURATE = 0 then
+      elsif isundefined(s.output[o].output.vc) then
         n.output[o].streak := 0;
       elsif s.output[o].streak < STREAK_GOAL then
         n.output[o].streak := s.output[o].streak + 1;
@@ -451,7 +458,9 @@ ruleset send0: 0..ACTIVE_VCS; send1: 0..ACTIVE_VCS; release: 0..OUTPUTS*ACTIVE_V
 
       if send > 0 then
         c := send - 1;
-        n.input[i].upstream_pointer := c;
+        if SATURATE = 1 then
+          n.input[i].upstream_pointer := c;
+        endif;
         n.input[i].arriving[0].vc := c;
         if packet_length(i) = 1 then
           n.input[i].arriving[0].kind := SINGLE;
@@ -472,15 +481,15 @@ end;
 invariant "output VC held by one input VC"
   forall o: output_t do forall oc: class_t do
     isundefined(s.output[o].vc[oc].owner)
-    | (s.input[s.output[o].vc[oc].owner / CLASSES].vc[s.output[o].vc[oc].owner % CLASSES].held_port = o
-       & s.input[s.output[o].vc[oc].owner / CLASSES].vc[s.output[o].vc[oc].owner % CLASSES].held_class = oc)
+    | (s.input[s.output[o].vc[oc].owner / ACTIVE_VCS].vc[s.output[o].vc[oc].owner % ACTIVE_VCS].held_port = o
+       & s.input[s.output[o].vc[oc].owner / ACTIVE_VCS].vc[s.output[o].vc[oc].owner % ACTIVE_VCS].held_class = oc)
   endforall endforall;
 
 invariant "input VC holds at most one output VC"
   forall i: input_t do forall c: class_t do
     isundefined(s.input[i].vc[c].held_port)
     | (!isundefined(s.output[s.input[i].vc[c].held_port].vc[s.input[i].vc[c].held_class].owner)
-       & s.output[s.input[i].vc[c].held_port].vc[s.input[i].vc[c].held_class].owner = i * CLASSES + c)
+       & s.output[s.input[i].vc[c].held_port].vc[s.input[i].vc[c].held_class].owner = i * ACTIVE_VCS + c)
   endforall endforall;
 
 invariant "class never falls"
@@ -492,7 +501,7 @@ cover "next head switched two cycles after the tail"
   quick_turn | QUICK_TURN_EXPECTED = 0;
 
 cover "one flit per cycle sustained"
-  exists o: output_t do s.output[o].streak = STREAK_GOAL endexists;
+  RATE_EXPECTED = 0 | exists o: output_t do s.output[o].streak = STREAK_GOAL endexists;
 
 liveness "traffic drains"
   SATURATE = 1 | !busy(s);

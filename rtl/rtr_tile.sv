@@ -92,6 +92,7 @@ module rtr_tile import rtr_pkg::*; (
   logic release_credits;
 
   // position
+  logic [COORD_WIDTH-1:0] shadow_x;
   logic [COORD_WIDTH-1:0] tile_x;
   logic [COORD_WIDTH-1:0] tile_y;
   logic [COORD_WIDTH:0] east_far_bound;
@@ -275,11 +276,14 @@ module rtr_tile import rtr_pkg::*; (
                         && shadow_valid
                         && wait_count == WAIT_WIDTH'(INITIAL_CREDIT_WAIT);
 
-  // Position and the bounds derived from it are registered in two steps. They
-  // change only with a configuration update, so routing may use them a cycle or
-  // two after the shadow copy changes.
+  // All position registers load from the shadow copy in the same cycle. A
+  // copy that moves the tile must never meet RC with the new position and the
+  // old bounds, or dimension_route sees both sides of the tile and picks two ports.
+  assign shadow_x = shadow.row_x_base + COORD_WIDTH'(tile_index);
+  assign east_distance = shadow.wafer_x_max - shadow_x;
+
   always_ff @(posedge clk) begin
-    tile_x <= shadow.row_x_base + COORD_WIDTH'(tile_index);
+    tile_x <= shadow_x;
     tile_y <= shadow.row_y;
     leaves_row[PORT_NORTH] <= 1'b1;
     leaves_row[PORT_SOUTH] <= 1'b1;
@@ -290,22 +294,20 @@ module rtr_tile import rtr_pkg::*; (
     leaves_row[PORT_LOCAL] <= 1'b0;
   end
 
-  assign east_distance = shadow.wafer_x_max - tile_x;
-
   always_ff @(posedge clk) begin
-    east_far_bound <= {1'b0, tile_x} + (COORD_WIDTH+1)'(EXPRESS_DISTANCE);
-    west_far_bound <= tile_x - COORD_WIDTH'(EXPRESS_DISTANCE);
-    west_far_possible <= tile_x >= COORD_WIDTH'(EXPRESS_DISTANCE);
-    west_room <= (tile_x >= 8'd8) ? 4'd8 : tile_x[3:0];
-    if (shadow.wafer_x_max <= tile_x) begin
+    east_far_bound <= {1'b0, shadow_x} + (COORD_WIDTH+1)'(EXPRESS_DISTANCE);
+    west_far_bound <= shadow_x - COORD_WIDTH'(EXPRESS_DISTANCE);
+    west_far_possible <= shadow_x >= COORD_WIDTH'(EXPRESS_DISTANCE);
+    west_room <= (shadow_x >= 8'd8) ? 4'd8 : shadow_x[3:0];
+    if (shadow.wafer_x_max <= shadow_x) begin
       east_room <= 3'd0;
     end else if (east_distance >= 8'd7) begin
       east_room <= 3'd7;
     end else begin
       east_room <= east_distance[2:0];
     end
-    south_room <= tile_y != '0;
-    north_room <= tile_y < shadow.wafer_y_max;
+    south_room <= shadow.row_y != '0;
+    north_room <= shadow.row_y < shadow.wafer_y_max;
   end
 
   // random source

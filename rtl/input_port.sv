@@ -265,14 +265,15 @@ module input_port import rtr_pkg::*; (
 
     assign st_vc[c] = |st_select[c];
 
-    // checks
-    assert property (@(posedge clk) disable iff (rst) !(accept && in_valid
+    // Checks are off while rst is 1 or still unknown, so the X state before
+    // the first reset is never checked.
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && in_valid
                                                        && in_flit[SB_CLASS_LSB +: 2] == 2'(c)
                                                        && (|(entry_valid & write_pointer))))
       else $error("input_port: flit written into a full VC");
-    assert property (@(posedge clk) disable iff (rst) !sa_grant[c] || (allocated[c] && front_valid[c]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !sa_grant[c] || (allocated[c] && front_valid[c]))
       else $error("input_port: switch grant without a flit");
-    assert property (@(posedge clk) disable iff (rst) (route_select & (route_select - 1'b1)) == '0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (route_select & (route_select - 1'b1)) == '0)
       else $error("input_port: route select not one-hot");
   end
 

@@ -70,7 +70,9 @@ module output_port import rtr_pkg::*; (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) !spend[c] || level[0])
+    // Checks are off while rst is 1 or still unknown, so the X state before
+    // the first reset is never checked.
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !spend[c] || level[0])
       else $error("output_port: credit spent at zero");
   end
 

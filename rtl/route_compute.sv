@@ -133,7 +133,9 @@ module route_compute import rtr_pkg::*; #(
     route_left_row <= next_left_row;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !head_valid || ((next_port & (next_port - 1'b1)) == '0 && next_port != '0))
+  // Checks are off while rst is 1 or still unknown, so the X state before the
+  // first reset is never checked.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid || ((next_port & (next_port - 1'b1)) == '0 && next_port != '0))
     else $error("route_compute: no single output port");
 
 endmodule

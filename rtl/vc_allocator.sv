@@ -61,7 +61,9 @@ module vc_allocator import rtr_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (release_vc & ~held) == '0)
+  // Checks are off while rst is 1 or still unknown, so the X state before the
+  // first reset is never checked.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (release_vc & ~held) == '0)
     else $error("vc_allocator: release of an output VC that is not held");
 
 endmodule

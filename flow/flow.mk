@@ -47,7 +47,10 @@ TILE_RTL := $(ROOT)/rtl/rtr_pkg.sv $(filter-out $(addprefix $(ROOT)/rtl/,$(TILE_
 TILE_SYNTH_KEY := $(call content_key,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE))
 TILE_FLOORPLAN_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk $(wildcard $(ROOT)/flow/tile/*.tcl) $(FLOW_SCRIPTS),$(TILE_SYNTH_KEY) $(PNR_DONT_USE))
 TILE_PLACE_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_FLOORPLAN_KEY))
-TILE_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(TILE_PLACE_KEY))
+TILE_CTS_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_PLACE_KEY))
+TILE_ROUTE_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_CTS_KEY))
+TILE_FINAL_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_ROUTE_KEY))
+TILE_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(TILE_FINAL_KEY))
 
 TILE_ABSTRACT := $(TILE_DIR)/abstract
 TILE_LEF := $(TILE_ABSTRACT)/rtr_tile.lef
@@ -84,14 +87,16 @@ $(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY): $(TILE_DIR)/stamps/floorplan.$(TILE_
 	touch $@
 
 # Views for the row come from the tile's latest database, one session for each
-# corner, so that each view keeps its own corner's clock-to-output.
-TILE_ABSTRACT_SOURCE ?= 3_place
-$(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY): $(TILE_DIR)/stamps/place.$(TILE_PLACE_KEY)
+# corner, so that each view keeps its own corner's clock-to-output. A view
+# from before the clock tree gives the clock pin the load of every register.
+TILE_ABSTRACT_SOURCE ?= 6_final
+$(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
 	rm -f $(TILE_DIR)/stamps/abstract.*
 	mkdir -p $(TILE_ABSTRACT)
 	grep -v set_driving_cell $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_ABSTRACT)/rtr_tile_views.sdc
 	for corner in SS:ss TT:tt FF:ff; do \
 	  ABSTRACT_DB=$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb ABSTRACT_SDC=$(TILE_ABSTRACT)/rtr_tile_views.sdc \
+	  ABSTRACT_SPEF=$$(ls $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef 2>/dev/null) \
 	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done)" \
 	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(TILE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl 2>&1 | tee $(TILE_LOGS)/abstract_$${corner#*:}.log; \
@@ -101,9 +106,6 @@ $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY): $(TILE_DIR)/stamps/place.$(TIL
 
 # Later stages run as far as they go. The flow's own targets are not used,
 # since they would rebuild the netlist from the synthesis results' dates.
-TILE_CTS_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_PLACE_KEY))
-TILE_ROUTE_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_CTS_KEY))
-TILE_FINAL_KEY := $(call content_key,$(ROOT)/flow/tile/config.mk,$(TILE_ROUTE_KEY))
 tile-cts: $(TILE_DIR)/stamps/cts.$(TILE_CTS_KEY)
 tile-route: $(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY)
 tile-final: $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)

@@ -6,7 +6,11 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_DB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(ABSTRACT_CORNER) \

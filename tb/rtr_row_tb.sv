@@ -466,6 +466,8 @@ module rtr_row_tb;
 
   // Find the path that explains a head at a row output: the minimal one, or
   // for an adaptive packet one Valiant turn with a legal intermediate.
+  bit positions_moving = 0;
+
   function automatic void check_exit(input int slot, input int link, input logic [FLIT_WIDTH-1:0] flit);
     logic [FLIT_WIDTH-1:0] head;
     int dest_x, dest_y;
@@ -517,7 +519,7 @@ module rtr_row_tb;
       end
     end
 
-    if (!found) begin
+    if (!found && !positions_moving) begin
       walk(config_set, pkt_link[slot], pkt_class[slot], dest_x, dest_y,
            head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT], -1, 0, 0,
            out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
@@ -1163,6 +1165,7 @@ module rtr_row_tb;
     clear_links();
     clear_packets();
     credit_allowed_cycle = NEVER;
+    positions_moving = 0;
   endtask
 
   // The network's core reset: the row and every neighbour model. A neighbour
@@ -1903,6 +1906,10 @@ module rtr_row_tb;
     traffic_all(GENERATE_UNIFORM, 100);
     wait_cycles(100 + random_below(50));
     stage_set(1 - set);
+
+    // Each tile loads the new set at its own time while packets are in
+    // flight, so exits are not held to either set until the next reset.
+    positions_moving = 1;
     update_and_command();
     wait_cycles(random_below(60));
     traffic_stop();

@@ -8,18 +8,22 @@ set tile_master [[ord::get_db] findMaster rtr_tile]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 set channel [expr {round($::env(ROW_CHANNEL) * $dbu)}]
-set site [expr {round(0.054 * $dbu)}]
-set row [expr {round(0.270 * $dbu)}]
 
-# Tiles sit on the cell grid, centred in x, with the north strip above them
-# and the repeater strip below.
-set tiles_width [expr {8 * $tile_width + 7 * $channel}]
-set west_end [expr {[$core xMin] + (([$core dx] - $tiles_width) / 2 / $site) * $site}]
-set tile_y [expr {[$core yMin] + (([$core yMax] - round($::env(ROW_NORTH_STRIP) * $dbu) - $tile_height - [$core yMin]) / $row) * $row}]
+# Tiles sit where both the cell grid and the routing tracks repeat, so that
+# their M4 and M5 pins fall on the row's own tracks: x on multiples of 0.432
+# um (8 sites, 9 M5 tracks) and y on multiples of 2.16 um (8 rows, 45 M4
+# tracks). Channels shrink to the grid below 10 um. The north strip is above
+# the tiles and the repeater strip below them.
+set step_x [expr {round(0.432 * $dbu)}]
+set step_y [expr {round(2.160 * $dbu)}]
+set pitch [expr {(($tile_width + $channel) / $step_x) * $step_x}]
+set tiles_width [expr {7 * $pitch + $tile_width}]
+set west_end [expr {(([$core xMin] + ([$core dx] - $tiles_width) / 2) / $step_x) * $step_x}]
+set tile_y [expr {(([$core yMax] - round($::env(ROW_NORTH_STRIP) * $dbu) - $tile_height) / $step_y) * $step_y}]
 for {set index 0} {$index < 8} {incr index} {
   set tile [$block findInst u_tile_$index]
   $tile setOrient R0
-  $tile setLocation [expr {$west_end + $index * ($tile_width + $channel)}] $tile_y
+  $tile setLocation [expr {$west_end + $index * $pitch}] $tile_y
   $tile setPlacementStatus FIRM
 }
 

@@ -33,14 +33,15 @@ for {set i 0} {25 + 50 * $i < [$die xMax] / $dbu} {incr i} {
     set y [expr {round((25 + 50 * $j) * $dbu)}]
     set half_pad [expr {round(8.0 * $dbu)}]
     set half_strap [expr {round(1.0 * $dbu)}]
+    # the supply pins are the patch's own straps, so that every pin shape is drawn
+    set pin [odb::dbBPin_create [lindex $bterm($net_name) 0]]
     foreach offset {-6.0 0.0 6.0} {
       set centre [expr {$x + round($offset * $dbu)}]
-      odb::dbSBox_create $wire($net_name) $m9 [expr {$centre - $half_strap}] [expr {$y - $half_pad}] \
-        [expr {$centre + $half_strap}] [expr {$y + $half_pad}] STRIPE
+      set strap [list [expr {$centre - $half_strap}] [expr {$y - $half_pad}] \
+        [expr {$centre + $half_strap}] [expr {$y + $half_pad}]]
+      odb::dbSBox_create $wire($net_name) $m9 {*}$strap STRIPE
+      odb::dbBox_create $pin $m9 {*}$strap
     }
-    set pin [odb::dbBPin_create [lindex $bterm($net_name) 0]]
-    odb::dbBox_create $pin $m9 [expr {$x - $half_pad}] [expr {$y - $half_pad}] \
-      [expr {$x + $half_pad}] [expr {$y + $half_pad}]
     $pin setPlacementStatus FIRM
     incr pads
   }

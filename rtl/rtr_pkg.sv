@@ -2,7 +2,7 @@
 package rtr_pkg;
 
   // sizing parameter: entries per virtual channel (accepted range 2 to 6)
-  parameter int BUFFER_DEPTH = 4;
+  parameter int BUFFER_DEPTH = 5;
 
   parameter int NUM_PORTS = 7;
   parameter int NUM_VCS = 3;

@@ -1512,6 +1512,8 @@ module rtr_row_tb;
   task automatic run_loops();
     real mesh_rate;
     real express_rate;
+    int mesh_spacing;
+    int express_spacing;
     bring_up();
 
     // two sources into one output VC: the output's loop limits the VC
@@ -1532,14 +1534,19 @@ module rtr_row_tb;
     wait_cycles(200);
     clear_measurements();
     wait_cycles(300);
-    check_spacing("output", LINK_NORTH + 3, 0, receive_min_spacing[LINK_NORTH + 3][0], 8);
-    check_spacing("output", LINK_LOCAL + 5, 0, receive_min_spacing[LINK_LOCAL + 5][0], 8);
-    check_spacing("output", LINK_EAST_EXPRESS + 0, 0, receive_min_spacing[LINK_EAST_EXPRESS + 0][0], 12);
-    check_spacing("output", LINK_WEST, 2, receive_min_spacing[LINK_WEST][2], 8);
-    check_spacing("input", LINK_NORTH + 2, 0, send_min_spacing[LINK_NORTH + 2][0], 8);
-    check_spacing("input", LINK_LOCAL + 6, 2, send_min_spacing[LINK_LOCAL + 6][2], 8);
-    check_spacing("input", LINK_WEST_EXPRESS + 0, 0, send_min_spacing[LINK_WEST_EXPRESS + 0][0], 12);
-    check_spacing("input", LINK_EAST_EXPRESS + 3, 1, send_min_spacing[LINK_EAST_EXPRESS + 3][1], 12);
+
+    // A VC sends a single-flit packet at most every two cycles, so above four
+    // entries the spacing of D flits on a mesh VC is 2 D rather than the loop.
+    mesh_spacing = (2 * D > 8) ? 2 * D : 8;
+    express_spacing = (2 * D > 12) ? 2 * D : 12;
+    check_spacing("output", LINK_NORTH + 3, 0, receive_min_spacing[LINK_NORTH + 3][0], mesh_spacing);
+    check_spacing("output", LINK_LOCAL + 5, 0, receive_min_spacing[LINK_LOCAL + 5][0], mesh_spacing);
+    check_spacing("output", LINK_EAST_EXPRESS + 0, 0, receive_min_spacing[LINK_EAST_EXPRESS + 0][0], express_spacing);
+    check_spacing("output", LINK_WEST, 2, receive_min_spacing[LINK_WEST][2], mesh_spacing);
+    check_spacing("input", LINK_NORTH + 2, 0, send_min_spacing[LINK_NORTH + 2][0], mesh_spacing);
+    check_spacing("input", LINK_LOCAL + 6, 2, send_min_spacing[LINK_LOCAL + 6][2], mesh_spacing);
+    check_spacing("input", LINK_WEST_EXPRESS + 0, 0, send_min_spacing[LINK_WEST_EXPRESS + 0][0], express_spacing);
+    check_spacing("input", LINK_EAST_EXPRESS + 3, 1, send_min_spacing[LINK_EAST_EXPRESS + 3][1], express_spacing);
     drain();
 
     // one flit a cycle with two VCs of a mesh link and three of an express link

@@ -33,7 +33,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF=$(1) IMAGE_DETAIL='$(3)' \
 	IMAGE_PNG=$(basename $(1)).png $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
 
-FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
+# scripts that only read a layout stay out of the stages' keys
+FLOW_SCRIPTS := $(filter-out %/image.tcl %/netlist.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl))
 
 # tile
 TILE_DIR := $(FLOW_BUILD)/tile
@@ -120,10 +121,23 @@ $(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY): $(TILE_DIR)/stamps/cts.$(TILE_CTS_KE
 	$(call orfs,tile) do-route
 	touch $@
 
+# The flow's final stage stops at the DEF, so the GDS merge follows it. The
+# merge's technology file finds the LEFs relative to the results folder, and
+# streams 6_final.def only where it lies.
 $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY): $(TILE_DIR)/stamps/route.$(TILE_ROUTE_KEY)
 	rm -f $(TILE_DIR)/stamps/final.*
 	$(call orfs,tile) do-final
+	$(call orfs,tile) do-gds
 	touch $@
+
+# small picture of the routed tile
+TILE_PICTURE := $(BUILD)/pictures/rtr_tile.png
+.PHONY: tile-picture
+tile-picture: $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
+	mkdir -p $(dir $(TILE_PICTURE))
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$(TILE_RESULTS)/6_final.def IMAGE_WIDTH=500 \
+	  IMAGE_PNG=$(TILE_PICTURE) $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
+	@size=$$(stat -c %s $(TILE_PICTURE)); echo "$(TILE_PICTURE): $$size bytes"; test $$size -le 300000
 
 # row
 ROW_DIR := $(FLOW_BUILD)/row

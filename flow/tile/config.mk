@@ -10,6 +10,12 @@ export SDC_FILE = $(FLOW_ROOT)/sdc/rtr_tile_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Placement and repair see both corners: setup at the slow one, hold at the
+# fast one, where the tile's outputs are held to their -25 ps budgets.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # floorplan
 export TILE_UTILIZATION = 0.62
 export TILE_ASPECT = 1.4
@@ -50,3 +56,8 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+
+# Hold is repaired to 10 ps over the SDC's 8 ps uncertainty. Sign-off reads
+# hold a few ps worse on the extracted layout than the flow does, and the
+# row's flat timing a few ps worse again than the tile alone.
+export HOLD_SLACK_MARGIN = 10

@@ -17,6 +17,11 @@ set_timing_derate -late 1.05 -net_delay
 # and leaves every clock gate to its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# The kit's scan flops check SI against the clock whatever SE holds, so the
+# chains stay timed here at the core period, and no exception takes them out.
+# Their hold is the same as in shift mode, on the same trees, and the flow,
+# which closes on this file alone, repairs it here.
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [get_ports {north_* south_* local_*} -filter "direction == output"]

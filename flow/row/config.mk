@@ -12,6 +12,17 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SS)
 
+# Repair at the slow corner for setup and the fast one for hold, the tile by
+# its views at each.
+TILE_LIB_FF = $(patsubst %_ss.lib,%_ff.lib,$(TILE_LIB_SS))
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FF)
+export HOLD_SLACK_MARGIN = 5
+
+# wire estimates for the top's long nets over the tiles
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/row/parasitics.tcl
+
 # floorplan
 export ROW_CHANNEL = 10.0
 export ROW_END_MIN = 15.0
@@ -30,8 +41,9 @@ export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_def.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/row/stage_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/row/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/row/post_place.tcl
 export SCAN_CHAINS = 8
 export PLACE_UNITS = u_ring_master. u_congestion_summary. u_core_clock_mux. u_ring_clock_mux. \
 	u_core_reset_sync. u_ring_reset_sync. u_west_express_ u_east_express_ u_express_

@@ -2,57 +2,185 @@
 source $::env(FLOW_ROOT)/flow/scripts/scan.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set chains $::env(SCAN_CHAINS)
 set ::scan_lockups 0
 
-# Each row chain runs through the eight tiles' chains of the same number,
-# west to east, with the top's own flops at its two ends: those west of the
-# middle before u_tile_0 and those east of it after u_tile_7. The tiles'
-# chains start and end in the core domain.
 set flops [scan_flops]
 set domains {}
 foreach item $flops {
   dict incr domains [lindex $item 1]
 }
 set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
-set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-set west {}
-set east {}
-foreach item $flops {
-  if {[lindex $item 2] < $middle} {
-    lappend west $item
-  } else {
-    lappend east $item
-  }
+
+# Gaps along the row: the west end, the seven channels, the east end. Each
+# row chain runs through the eight tiles' chains of the same number, west to
+# east, and takes in the top's own flops in every gap that it crosses. North
+# strip flops join the gap nearest to them.
+set tiles [lmap index {0 1 2 3 4 5 6 7} {$block findInst u_tile_$index}]
+set edges [list [$die xMin]]
+foreach tile $tiles {
+  lappend edges [[$tile getBBox] xMin] [[$tile getBBox] xMax]
 }
-set west [lsort -integer -index 3 $west]
-set east [lsort -integer -index 3 $east]
+lappend edges [$die xMax]
+set gap_count [expr {[llength $tiles] + 1}]
+set members {}
+foreach item $flops {
+  set x [lindex $item 2]
+  set nearest 0
+  set nearest_distance ""
+  for {set gap 0} {$gap < $gap_count} {incr gap} {
+    set low [lindex $edges [expr {2 * $gap}]]
+    set high [lindex $edges [expr {2 * $gap + 1}]]
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $gap
+      set nearest_distance $distance
+    }
+  }
+  dict lappend members $nearest $item
+}
 
-set first_tile [$block findInst u_tile_0]
-set last_tile [$block findInst u_tile_7]
+# In each gap the flops are shared out by height, chain 0 lowest, as in the
+# tiles. A channel's chain runs south to north, so its flops go to
+# chain_order, which orders by x, with x and y swapped, and back.
+proc swap_xy {items} {
+  return [lmap item $items {list {*}[lrange $item 0 1] [lindex $item 3] [lindex $item 2]}]
+}
+
+proc gap_band {members gap chain chains main ends} {
+  if {![dict exists $members $gap]} {
+    return {}
+  }
+  set sorted [lsort -integer -index 3 [dict get $members $gap]]
+  set count [llength $sorted]
+  set band [lrange $sorted [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  if {[llength $band] == 0} {
+    return {}
+  }
+  if {$gap in $ends} {
+    return [chain_order $band $main]
+  }
+  return [swap_xy [chain_order [swap_xy $band] $main]]
+}
+
+set ends [list 0 [expr {$gap_count - 1}]]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set head [chain_order [lrange $west [expr {$chain * [llength $west] / $chains}] \
-    [expr {($chain + 1) * [llength $west] / $chains - 1}]] $main]
-  set tail [chain_order [lrange $east [expr {$chain * [llength $east] / $chains}] \
-    [expr {($chain + 1) * [llength $east] / $chains - 1}]] $main]
+  set counts {}
 
-  # scan_in to the western flops, then into u_tile_0
-  set tile_in [$first_tile findITerm "scan_in\[$chain\]"]
+  # scan_in to the west end's flops, then into u_tile_0
+  set tile_in [[lindex $tiles 0] findITerm "scan_in\[$chain\]"]
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set net [link_chain $head $in_net scan_west_$chain]
+  set band [gap_band $members 0 $chain $chains $main $ends]
+  set net [link_chain $band $in_net scan_west_$chain]
   $tile_in disconnect
   $tile_in connect $net
+  lappend counts [llength $band]
 
-  # out of u_tile_7 through the eastern flops to scan_out
-  set tile_out [$last_tile findITerm "scan_out\[$chain\]"]
+  # each channel's flops between its two tiles
+  for {set gap 1} {$gap < $gap_count - 1} {incr gap} {
+    set band [gap_band $members $gap $chain $chains $main $ends]
+    lappend counts [llength $band]
+    if {[llength $band] == 0} {
+      continue
+    }
+    set tile_out [[lindex $tiles [expr {$gap - 1}]] findITerm "scan_out\[$chain\]"]
+    set tile_in [[lindex $tiles $gap] findITerm "scan_in\[$chain\]"]
+    $tile_in disconnect
+    set net [link_chain $band [$tile_out getNet] scan_channel_[expr {$gap - 1}]_$chain]
+    $tile_in connect $net
+  }
+
+  # out of u_tile_7 through the east end's flops to scan_out
+  set tile_out [[lindex $tiles end] findITerm "scan_out\[$chain\]"]
   set net [$tile_out getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block scan_tiles_$chain]
     $tile_out connect $net
   }
-  set net [link_chain $tail $net scan_east_$chain]
-  drive_scan_out "scan_out\[$chain\]" $net {*}[lrange [lindex $tail end] 2 3]
-  utl::report "Scan chain $chain: [llength $head] flops, the tiles, [llength $tail] flops"
+  set band [gap_band $members [expr {$gap_count - 1}] $chain $chains $main $ends]
+  set net [link_chain $band $net scan_east_$chain]
+  drive_scan_out "scan_out\[$chain\]" $net {*}[lrange [lindex $band end] 2 3]
+  lappend counts [llength $band]
+  utl::report "Scan chain $chain: [join $counts {, }] flops in the gaps from west to east"
 }
 utl::report "Scan: [llength $flops] top flops, main domain $main, $::scan_lockups lockup latches"
-utl::report "Scan enable tree: [scan_enable_tree scan_en]"
+
+# Scan enable tree
+# Case analysis holds scan_en in both modes, so its tree is built for slew
+# alone: a driver for each group of up to 24 nearby pins, a driver for each
+# gap over those, and the port's own net across the north strip to the gap
+# drivers, which repair buffers by length. The tiles' pins join the gap east
+# of them. The cells are kept from later repairs, which would take apart a
+# tree on a constant net.
+proc drive_group {net_name master sinks} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [new_cell $master ${net_name}_buffer [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  set net [odb::dbNet_create $block $net_name]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  lappend ::scan_enable_buffers $buffer
+  return [$buffer findITerm A]
+}
+
+# pins behind the buffers that global placement has already put on the net
+proc enable_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend sinks {*}[enable_sinks $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set enable [[$block findBTerm scan_en] getNet]
+set ::scan_enable_buffers {}
+set gap_sinks {}
+set groups 0
+foreach iterm [enable_sinks $enable] {
+  set x [lindex [centre [$iterm getInst]] 0]
+  if {[[[$iterm getInst] getMaster] getName] eq "rtr_tile"} {
+    set x [[[$iterm getInst] getBBox] xMin]
+  }
+  set gap 0
+  while {$gap < $gap_count - 1 && $x >= [lindex $edges [expr {2 * $gap + 1}]]} {
+    incr gap
+  }
+  dict lappend gap_sinks $gap $iterm
+}
+dict for {gap sinks} $gap_sinks {
+  set drivers {}
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [centre [$a getInst]] 1] - [lindex [centre [$b getInst]] 1]}}}} $sinks]
+  for {set start 0} {$start < [llength $sorted]} {incr start 24} {
+    lappend drivers [drive_group scan_enable_${gap}_[expr {$start / 24}] BUFx4f_ASAP7_75t_L \
+      [lrange $sorted $start [expr {$start + 23}]]]
+  }
+  [drive_group scan_enable_$gap BUFx12f_ASAP7_75t_L $drivers] connect $enable
+  incr groups [llength $drivers]
+}
+foreach buffer $::scan_enable_buffers {
+  $buffer setDoNotTouch 1
+}
+utl::report "Scan enable tree: [dict size $gap_sinks] gap drivers, $groups group drivers, [llength [concat {*}[dict values $gap_sinks]]] pins"

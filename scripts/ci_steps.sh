@@ -21,8 +21,30 @@ step() {
   fi
 }
 
-step lock_bench_tile signoff run signoff/rtr_tile.toml --only lock,design,bench --out build/signoff_ci/rtr_tile
-step lock_bench_row signoff run signoff/rtr_row.toml --only lock,design,bench --out build/signoff_ci/rtr_row
+threads=${CI_THREADS:-8}
+
+# bench, coverage and mutants on the RTL
+step bench_tile signoff run signoff/rtr_tile.toml -j "$threads" --only lock,design,bench --out build/signoff_ci/bench_tile
+step bench_row signoff run signoff/rtr_row.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_row
+
+# layout at full size, as far as each level goes
+step flow_tile make tile-final NUM_CORES="$threads"
+step flow_row make row-route NUM_CORES="$threads"
+
+# constraints on the placed layouts
+step early_tile signoff run signoff/rtr_tile.toml -j "$threads" --early build/flow/tile/results/asap7/rtr_tile/base/3_place.def --out build/signoff_ci/early_tile
+step early_row signoff run signoff/rtr_row.toml -j "$threads" --early build/flow/row/results/asap7/rtr_row/base/3_place.def --out build/signoff_ci/early_row
+
+# routed layouts: router rules, opens, supplies, constraints and slack
+step routed_tile signoff run signoff/rtr_tile.toml -j "$threads" --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_tile
+step routed_row signoff run signoff/rtr_row.toml -j "$threads" --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_row
+
+# floorplan and scan targets, Vt share
+step project_checks make project-checks
+
+# last netlist of the flow against the RTL
+step equivalence_tile make equiv-tile
+step equivalence_row make equiv-row
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

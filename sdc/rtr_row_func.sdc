@@ -60,7 +60,10 @@ set_output_delay {*}$core -min 0 $local_outputs
 
 # scan chain ends
 # scan_out of one copy drives scan_in of the copy to its east, like an east
-# link, so the pair takes the east and west budget in this mode too.
+# link, so the pair takes the east and west budget in this mode too. The scan
+# data pins inside stay timed here: every hop of a chain is local, so it meets
+# the core period, and its hold check is the one that shifting needs on the
+# same trees.
 set_input_delay {*}$core -max 335 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 587 [get_ports scan_out*]
@@ -77,3 +80,13 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # root, so they are bounded to one core period with no hold check.
 set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock domain crossings
+# ring_clk and clk are asynchronous. Every path between them passes a
+# synchronizer, is held stable while a synchronized toggle qualifies it, or
+# is a scan lockup latch, so each direction is bounded to one core period and
+# has no hold check.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -50,7 +50,9 @@ export PLACE_UNITS = u_ring_master. u_congestion_summary. u_core_clock_mux. u_ri
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
+export ROW_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export ROW_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/row/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/row/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)

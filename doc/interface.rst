@@ -49,6 +49,10 @@ accept every flit on ``local_out`` and return its credit whatever its own
 injection is doing, because the deadlock argument counts on the local output
 to drain.
 
+Between flits, every flit output of the row keeps the last flit sent on it,
+and in test mode every flop of the row changes only on a rising edge of
+``scan_clk``.
+
 A sender may send a flit on VC c only while it holds a credit for c, and
 spends one credit for each flit. A receiver has D entries for each VC. It
 returns one credit pulse for each entry that it frees, at most one pulse on

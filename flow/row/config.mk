@@ -50,9 +50,15 @@ export PLACE_UNITS = u_ring_master. u_congestion_summary. u_core_clock_mux. u_ri
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export ROW_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export ROW_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export ROW_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/row/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/row/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+
+# final report
+# The flow's own drop analysis is left out: M8 and M9 have no resistance in
+# the platform, and the row's drop is read from its bumps at sign-off.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -124,6 +124,9 @@ set_false_path -hold -from [get_ports tile_index*]
 # synchronizer or is held stable while a synchronized toggle qualifies it, so
 # each direction is bounded to one core period and has no hold check.
 set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold check from ring to core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# core to ring, bounded alike
 set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# no hold check from core to ring
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -57,6 +57,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/row/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 
+# global route
+# The row is repaired after the clock tree alone. There the estimate of the
+# trees comes within 15 ps of extraction, while global routing's estimate
+# put the top's registers 40 ps behind the tiles' and its hold repair added
+# 6,000 buffers that the routed row does not need.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # final report
 # The flow's own drop analysis is left out: M8 and M9 have no resistance in
 # the platform, and the row's drop is read from its bumps at sign-off.

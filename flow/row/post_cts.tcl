@@ -73,4 +73,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Hold at the ports needs up to 60 ps at the fast corner, where the 5% derate
+# on each side of the clock paths is not shared with the port's reference
+# register. The repair may use the platform's delay cells there, which took
+# the hold buffers from 5,000 to 3,100.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 source $::env(FLOW_ROOT)/flow/scripts/post_cts.tcl

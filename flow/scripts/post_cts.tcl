@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(POST_CTS_CLOCK_TCL)]} {
+  source $::env(POST_CTS_CLOCK_TCL)
+}
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -56,6 +56,7 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+export POST_CTS_CLOCK_TCL = $(FLOW_ROOT)/flow/tile/ring_clock.tcl
 
 # Hold is repaired to 10 ps over the SDC's 8 ps uncertainty. Sign-off reads
 # hold a few ps worse on the extracted layout than the flow does, and the

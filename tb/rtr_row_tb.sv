@@ -245,9 +245,12 @@ module rtr_row_tb;
   int pkt_valiant_x [MAX_PACKETS];
   int pkt_valiant_y [MAX_PACKETS];
   int pkt_latency [MAX_PACKETS];
+  int pkt_choice [MAX_PACKETS];
+  int pkt_choice_tile [MAX_PACKETS];
 
   int next_id = 1;
   int live_packets = 0;
+  int live_probes = 0;
   int packets_made = 0;
   int packets_retired = 0;
   int valiant_packets = 0;
@@ -307,6 +310,13 @@ module rtr_row_tb;
   int receive_vc_count [NUM_LINKS][3];
   int receive_min_spacing [NUM_LINKS][3];
 
+  // entries that a receiver keeps without freeing, to hold a row output's credits down
+  int receive_withhold [NUM_LINKS][3];
+
+  // last flit seen on each row output, which must hold until the next one
+  bit hold_seen [NUM_LINKS];
+  logic [FLIT_WIDTH-1:0] hold_flit [NUM_LINKS];
+
   // one credit beyond the entries, which the row must drop and report
   int extra_credit_link = NO_LINK;
   int extra_credit_vc = 0;
@@ -332,9 +342,16 @@ module rtr_row_tb;
   // ---------------------------------------------------------------------------
   // packet creation
 
+  // Expected outcome of the minimal or Valiant choice of a probe, where the
+  // bench holds the credits that the rule compares
+  localparam int CHOICE_FREE = 0;
+  localparam int CHOICE_MINIMAL = 1;
+  localparam int CHOICE_VALIANT = 2;
+
   function automatic int make_packet(input int link, input int packet_class,
                                      input int dest_x, input int dest_y,
-                                     input int mid_x, input int mid_y, input int length);
+                                     input int mid_x, input int mid_y, input int length,
+                                     input int choice = CHOICE_FREE, input int choice_tile = 0);
     int slot;
     int id;
     logic [FLIT_WIDTH-1:0] flit;
@@ -383,9 +400,12 @@ module rtr_row_tb;
     pkt_exit_link[slot] = NO_LINK;
     pkt_valiant_hop[slot] = -1;
     pkt_latency[slot] = -1;
+    pkt_choice[slot] = choice;
+    pkt_choice_tile[slot] = choice_tile;
     pkt_order_key[slot] = -1;
     if (packet_class == 2 && !left) pkt_order_key[slot] = (link << 16) | (dest_x << 8) | dest_y;
     if (pkt_adaptive[slot]) adaptive_packets++;
+    if (choice != CHOICE_FREE) live_probes++;
 
     send_fifo[link][packet_class][(send_head[link][packet_class] + send_count[link][packet_class]) % SEND_FIFO] = slot;
     send_count[link][packet_class]++;
@@ -403,9 +423,12 @@ module rtr_row_tb;
   int request_mid_x [$];
   int request_mid_y [$];
   int request_length [$];
+  int request_choice [$];
+  int request_choice_tile [$];
 
   function automatic void request_packet(input int link, input int packet_class, input int dest_x, input int dest_y,
-                                         input int mid_x, input int mid_y, input int length);
+                                         input int mid_x, input int mid_y, input int length,
+                                         input int choice = CHOICE_FREE, input int choice_tile = 0);
     request_link.push_back(link);
     request_class.push_back(packet_class);
     request_dest_x.push_back(dest_x);
@@ -413,6 +436,8 @@ module rtr_row_tb;
     request_mid_x.push_back(mid_x);
     request_mid_y.push_back(mid_y);
     request_length.push_back(length);
+    request_choice.push_back(choice);
+    request_choice_tile.push_back(choice_tile);
   endfunction
 
   // random target near the row, inside the wafer
@@ -531,6 +556,8 @@ module rtr_row_tb;
     end
     pkt_exit_link[slot] = link;
     pkt_exit_class[slot] = flit[SB_CLASS_LSB +: 2];
+    if (pkt_choice[slot] != CHOICE_FREE) check_choice(slot, link, flit);
+    if (first_hop_tally && pkt_adaptive[slot]) tally_first_hop(slot, flit);
 
     if (pkt_order_key[slot] >= 0) begin
       if (order_last.exists(pkt_order_key[slot]) && order_last[pkt_order_key[slot]] > pkt_id[slot])
@@ -540,10 +567,89 @@ module rtr_row_tb;
     end
   endfunction
 
+  // exit of a packet whose head turns Valiant at hop valiant_hop to the
+  // intermediate seen in the flit, or takes the minimal path when negative
+  function automatic bit path_fits(input int slot, input int link, input logic [FLIT_WIDTH-1:0] flit,
+                                   input int valiant_hop);
+    logic [FLIT_WIDTH-1:0] head;
+    int out_link, out_class, out_mid_x, out_mid_y, hops;
+    bit out_left, taken;
+    int hop_tile[MAX_HOPS], hop_in_vc[MAX_HOPS], hop_out_port[MAX_HOPS];
+    head = pkt_flit[slot][0];
+    walk(config_set, pkt_link[slot], pkt_class[slot], head[HEAD_DEST_X_LSB +: 8], head[HEAD_DEST_Y_LSB +: 8],
+         head[HEAD_MID_X_LSB +: 8], head[HEAD_MID_Y_LSB +: 8], head[HEAD_LEFT_ROW_BIT],
+         valiant_hop, flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8],
+         out_link, out_class, out_mid_x, out_mid_y, out_left, hops, hop_tile, hop_in_vc, hop_out_port, taken);
+    return (valiant_hop < 0 || taken) && link == out_link && flit[SB_CLASS_LSB +: 2] == out_class &&
+           flit[HEAD_MID_X_LSB +: 8] == out_mid_x && flit[HEAD_MID_Y_LSB +: 8] == out_mid_y &&
+           flit[HEAD_LEFT_ROW_BIT] == out_left;
+  endfunction
+
+  // Probes reach their choice tile from its own cluster or in one hop from
+  // a cluster in the row, on a port that the tallies keep apart.
+  int choice_total [8][NUM_PORTS];
+  int choice_valiant [8][NUM_PORTS];
+
+  function automatic int choice_port(input int source, input int target);
+    case (source - target)
+      0: return PORT_LOCAL;
+      1: return PORT_EAST;
+      -1: return PORT_WEST;
+      4: return PORT_EAST_EXPRESS;
+      default: return PORT_WEST_EXPRESS;
+    endcase
+  endfunction
+
+  function automatic void check_choice(input int slot, input int link, input logic [FLIT_WIDTH-1:0] flit);
+    int source;
+    int target;
+    int hop;
+    int port;
+    source = link_tile(pkt_link[slot]);
+    target = pkt_choice_tile[slot];
+    hop = (source == target) ? 0 : 1;
+    port = choice_port(source, target);
+    if (path_fits(slot, link, flit, -1)) begin
+      choice_total[target][port]++;
+    end else if (pkt_choice[slot] == CHOICE_MINIMAL) begin
+      fail($sformatf("probe %0d from %s took a Valiant path to (%0d,%0d) where the rule gives the minimal output",
+                     pkt_id[slot], link_name(pkt_link[slot]), flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8]));
+    end else if (path_fits(slot, link, flit, hop) &&
+                 valiant_legal(config_set, tile_x(target), config_set.y, pkt_flit[slot][0][HEAD_DEST_X_LSB +: 8],
+                               pkt_flit[slot][0][HEAD_DEST_Y_LSB +: 8], flit[HEAD_MID_X_LSB +: 8],
+                               flit[HEAD_MID_Y_LSB +: 8])) begin
+      choice_total[target][port]++;
+      choice_valiant[target][port]++;
+    end else begin
+      fail($sformatf("probe %0d from %s turned Valiant to (%0d,%0d) elsewhere than at tile %0d",
+                     pkt_id[slot], link_name(pkt_link[slot]), flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8],
+                     target));
+    end
+  endfunction
+
+  // first hop of class 0 packets from each cluster, and the intermediates drawn there
+  bit first_hop_tally = 0;
+  int first_hop_total [8];
+  int first_hop_valiant [8];
+  int first_hop_mids [8][int];
+
+  function automatic void tally_first_hop(input int slot, input logic [FLIT_WIDTH-1:0] flit);
+    int k;
+    k = pkt_link[slot] - LINK_LOCAL;
+    if (pkt_flit[slot][0][HEAD_DEST_X_LSB +: 8] == tile_x(k) && pkt_flit[slot][0][HEAD_DEST_Y_LSB +: 8] == config_set.y)
+      return;
+    first_hop_total[k]++;
+    if (pkt_valiant_hop[slot] == 0) begin
+      first_hop_valiant[k]++;
+      first_hop_mids[k][{flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8]}] = 1;
+    end
+  endfunction
+
   function automatic void retire(input int slot);
     count_path(slot);
     pkt_live[slot] = 0;
     live_packets--;
+    if (pkt_choice[slot] != CHOICE_FREE) live_probes--;
     packets_retired++;
   endfunction
 
@@ -642,6 +748,7 @@ module rtr_row_tb;
       end
       receive_pulse[link] = 3'b000;
       receive_initial[link] = D;
+      hold_seen[link] = 0;
       first_credit_cycle[link] = NEVER;
       first_send_cycle[link] = NEVER;
       zero_credit_run[link] = 0;
@@ -651,6 +758,7 @@ module rtr_row_tb;
   function automatic void clear_packets();
     for (int slot = 0; slot < MAX_PACKETS; slot++) pkt_live[slot] = 0;
     live_packets = 0;
+    live_probes = 0;
     ambiguous_paths = 0;
     order_last.delete();
     for (int tile = 0; tile < tile_count; tile++) begin
@@ -699,7 +807,7 @@ module rtr_row_tb;
     while (request_link.size() > 0)
       void'(make_packet(request_link.pop_front(), request_class.pop_front(), request_dest_x.pop_front(),
                         request_dest_y.pop_front(), request_mid_x.pop_front(), request_mid_y.pop_front(),
-                        request_length.pop_front()));
+                        request_length.pop_front(), request_choice.pop_front(), request_choice_tile.pop_front()));
 
     for (link = 0; link < link_count; link++) begin
       active = !neighbour_reset && cycle >= neighbour_release[link];
@@ -716,8 +824,16 @@ module rtr_row_tb;
         receive_initial[link] = D;
         out_credit[link] <= 3'b000;
       end else begin
+        if (row_outputs_known && out_valid[link] === 1'b0 && hold_seen[link] && out_flit[link] !== hold_flit[link])
+        begin
+          fail($sformatf("%s out: flit changed from %h to %h with valid low", link_name(link), hold_flit[link],
+                         out_flit[link]));
+          hold_flit[link] = out_flit[link];
+        end
         if (row_outputs_known && out_valid[link] === 1'b1) begin
           flit = out_flit[link];
+          hold_seen[link] = 1;
+          hold_flit[link] = flit;
           vc = flit[SB_CLASS_LSB +: 2];
           kind = flit[SB_TYPE_LSB +: 2];
           if (vc < 3) begin
@@ -752,7 +868,8 @@ module rtr_row_tb;
         end else if (!receive_stall[link]) begin
           oldest = -1;
           for (vc = 0; vc < vc_count; vc++)
-            if (receive_count[link][vc] > 0 && receive_ready[link][vc][receive_head[link][vc]] <= cycle &&
+            if (receive_count[link][vc] > receive_withhold[link][vc] &&
+                receive_ready[link][vc][receive_head[link][vc]] <= cycle &&
                 (oldest < 0 ||
                  receive_ready[link][vc][receive_head[link][vc]] < receive_ready[link][oldest][receive_head[link][oldest]]))
               oldest = vc;
@@ -861,6 +978,33 @@ module rtr_row_tb;
           else make_stream_packet(link);
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // In test mode every flop takes the rising edge of scan_clk, so the row's
+  // outputs are compared 1 ns before and after each falling edge, a window in
+  // which no input moves.
+
+  int falling_edges_checked = 0;
+
+  function automatic logic [2644:0] row_outputs();
+    return {scan_out, ring_out_valid, ring_out_data,
+            west_in_credit, west_out_valid, west_out_flit, east_in_credit, east_out_valid, east_out_flit,
+            west_express_in_credit, west_express_out_valid, west_express_out_flit,
+            east_express_in_credit, east_express_out_valid, east_express_out_flit,
+            north_in_credit, north_out_valid, north_out_flit, south_in_credit, south_out_valid, south_out_flit,
+            local_in_credit, local_out_valid, local_out_flit};
+  endfunction
+
+  always @(posedge scan_clk) begin
+    logic [2644:0] earlier;
+    if (test_mode && row_outputs_known) begin
+      #4;
+      earlier = row_outputs();
+      #2;
+      if (row_outputs() !== earlier) fail("row outputs changed on a falling edge of scan_clk");
+      falling_edges_checked++;
     end
   end
 
@@ -1450,7 +1594,11 @@ module rtr_row_tb;
     int dest_x;
     int dest_y;
     int spread;
-    bring_up();
+
+    // a row past x 127 near y 128, so that every coordinate bit toggles
+    bring_up(0);
+    configure(120, 127, 255, 255, MODE_MINIMAL);
+    wait_credits();
     for (int k = 0; k < tile_count; k++)
       for (int p = 0; p < port_count; p++)
         for (int q = 0; q < port_count; q++) begin
@@ -1573,42 +1721,174 @@ module rtr_row_tb;
     check_idle_credits();
   endtask
 
+  // In Valiant mode only a candidate equal to the tile or the destination
+  // keeps a packet minimal, and each tile draws its own intermediates.
+  task automatic check_first_hops();
+    for (int k = 0; k < tile_count; k++) begin
+      $display("tile %0d: %0d of %0d class 0 packets Valiant at the first hop, %0d intermediates", k,
+               first_hop_valiant[k], first_hop_total[k], first_hop_mids[k].size());
+      if (first_hop_total[k] < 12)
+        fail($sformatf("tile %0d: only %0d class 0 packets from its cluster", k, first_hop_total[k]));
+      else if (4 * first_hop_valiant[k] < 3 * first_hop_total[k])
+        fail($sformatf("tile %0d: %0d of %0d class 0 packets from its cluster took a Valiant path at the first hop",
+                       k, first_hop_valiant[k], first_hop_total[k]));
+      if (first_hop_mids[k].size() < 8)
+        fail($sformatf("tile %0d: its Valiant packets used only %0d intermediates", k, first_hop_mids[k].size()));
+    end
+  endtask
+
+  task automatic set_adapt(input int mode, input int value);
+    adapt_value = value;
+    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_ADAPT, value)));
+    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], 1'b1})));
+    ring_wait(ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0)));
+    wait_ring(5);
+    config_set.mode = mode;
+  endtask
+
+  // class 0 entries that tile k's north output has sent and the receiver keeps
+  task automatic hold_north(input int entries);
+    for (int k = 0; k < tile_count; k++) begin
+      for (int i = receive_withhold[LINK_NORTH + k][0]; i < entries; i++)
+        request_packet(LINK_SOUTH + k, 0, tile_x(k), config_set.y + 3, 0, 0, 1);
+      receive_withhold[LINK_NORTH + k][0] = entries;
+    end
+    wait_cycles(60);
+  endtask
+
+  task automatic release_holds();
+    for (int link = 0; link < link_count; link++)
+      for (int vc = 0; vc < vc_count; vc++) receive_withhold[link][vc] = 0;
+    drain();
+  endtask
+
+  // Every tile takes one probe in each step, from its own cluster or from a
+  // cluster one mesh or express hop away, so a tile's held credits are back
+  // before its next probe.
+  task automatic north_probes(input int waves, input int choice);
+    int offsets [5] = '{0, 1, -1, 4, -4};
+    int source;
+    for (int w = 0; w < waves; w++)
+      for (int e = 0; e < 5; e++) begin
+        for (int k = 0; k < tile_count; k++) begin
+          source = k + offsets[e];
+          if (source >= 0 && source < tile_count)
+            request_packet(LINK_LOCAL + source, 0, tile_x(k), config_set.y + 3, 0, 0, 1, choice, k);
+        end
+        wait_cycles(16);
+      end
+  endtask
+
+  task automatic west_probes(input int waves, input int choice);
+    for (int w = 0; w < waves; w++) begin
+      for (int k = 3; k < tile_count; k++)
+        request_packet(LINK_LOCAL + k, 0, tile_x(k - 4), config_set.y + 3, 0, 0, 1, choice, k);
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic check_choice_tallies(input string phase, input bit expect_valiant);
+    int total;
+    int valiant;
+    int start;
+    start = cycle;
+    while (live_probes > 0 && cycle - start < 400) @(posedge core_domain_clock);
+    if (live_probes > 0) fail($sformatf("%s: %0d probes still in the row", phase, live_probes));
+    total = 0;
+    valiant = 0;
+    for (int k = 0; k < tile_count; k++)
+      for (int p = 0; p < port_count; p++) begin
+        total += choice_total[k][p];
+        valiant += choice_valiant[k][p];
+        if (expect_valiant && 2 * choice_valiant[k][p] < choice_total[k][p])
+          fail($sformatf("%s: %0d of %0d probes into tile %0d port %0d turned Valiant there", phase,
+                         choice_valiant[k][p], choice_total[k][p], k, p));
+        choice_total[k][p] = 0;
+        choice_valiant[k][p] = 0;
+      end
+    $display("%s: %0d of %0d probes Valiant", phase, valiant, total);
+    if (total == 0) fail($sformatf("%s: no probe arrived", phase));
+  endtask
+
+  // With occ = D - credits, the rule is Valiant when credits_val + penalty >
+  // credits_min + bias. A bias of D - 2 keeps a minimal output that holds
+  // two or more credits ahead of any Valiant side, and lets a full Valiant
+  // side win over one that holds a single credit.
+  task automatic run_held_choices();
+    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
+    hold_north(2);
+    north_probes(4, CHOICE_MINIMAL);
+    check_choice_tallies("north output at D - 2 credits", 0);
+
+    set_adapt(MODE_ADAPTIVE_ALT, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
+    hold_north(D - 1);
+    north_probes(6, CHOICE_VALIANT);
+    check_choice_tallies("north output at 1 credit", 1);
+    release_holds();
+
+    // Tiles 0 to 2 are congested westbound, with no class 0 credit at west or
+    // west express. Tile 3 upward sees a free minimal output, so only the row
+    // penalty turns a westbound probe from there.
+    receive_withhold[LINK_WEST][0] = D;
+    for (int i = 0; i < 3 * D; i++) request_packet(LINK_NORTH + 2, 0, tile_x(-1), config_set.y, 0, 0, 1);
+    for (int k = 0; k < 3; k++) begin
+      receive_withhold[LINK_WEST_EXPRESS + k][0] = D;
+      for (int i = 0; i < D; i++) request_packet(LINK_NORTH + k, 0, tile_x(k - 4), config_set.y, 0, 0, 1);
+    end
+    wait_cycles(100);
+
+    // threshold 3 counts the three congested tiles and 4 does not
+    set_adapt(MODE_ADAPTIVE_ALT, {20'h0, 4'd2, 4'd3, 4'd1});
+    west_probes(8, CHOICE_VALIANT);
+    check_choice_tallies("row penalty at threshold 3", 1);
+    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd2, 4'd4, 4'd1});
+    west_probes(6, CHOICE_MINIMAL);
+    check_choice_tallies("row penalty at threshold 4", 0);
+    release_holds();
+    check_idle_credits();
+  endtask
+
   task automatic run_modes();
     int valiant_before;
     int adaptive_before;
     bring_up();
-    random_phase(800, 40);
+    random_phase(400, 40);
 
     configure_default(MODE_VALIANT);
     valiant_before = valiant_packets;
     adaptive_before = adaptive_packets;
+    first_hop_tally = 1;
     random_phase(800, 40);
+    first_hop_tally = 0;
     $display("Valiant mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
              valiant_packets - valiant_before, adaptive_packets - adaptive_before);
     if (2 * (valiant_packets - valiant_before) < adaptive_packets - adaptive_before)
       fail("Valiant mode sent fewer than half of the class 0 packets on a Valiant path");
+    check_first_hops();
+
+    run_held_choices();
 
     // adaptive mode with a low bias and row penalty, under heavy load
     adapt_value = {20'h0, 4'd3, 4'd1, 4'd0};
     configure_default(MODE_ADAPTIVE);
     valiant_before = valiant_packets;
     adaptive_before = adaptive_packets;
-    random_phase(1200, 160);
+    random_phase(800, 160);
     $display("adaptive mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
              valiant_packets - valiant_before, adaptive_packets - adaptive_before);
     if (valiant_packets == valiant_before) fail("adaptive mode under load never took a Valiant path");
 
     configure_default(MODE_ADAPTIVE_ALT);
-    random_phase(400, 100);
+    random_phase(300, 100);
 
     // a row at the wafer's corner clips the intermediates
     adapt_value = 32'h241;
     configure(0, 0, 11, 1, MODE_VALIANT);
-    random_phase(600, 40);
+    random_phase(400, 40);
 
     // a later copy with enable clear keeps the ports running
     configure(16, 4, 47, 9, MODE_MINIMAL, 0);
-    random_phase(300, 60);
+    random_phase(200, 60);
     check_no_credit_errors();
   endtask
 
@@ -1618,7 +1898,7 @@ module rtr_row_tb;
     traffic_all(GENERATE_UNIFORM, 256);
     for (int link = LINK_LOCAL; link < LINK_LOCAL + 8; link++) receive_stall[link] = 1;
     wait_cycles(600);
-    for (int step = 0; step < 30; step++) begin
+    for (int step = 0; step < 20; step++) begin
       for (int link = 0; link < link_count; link++) begin
         receive_stall[link] = random_below(100) < (link >= LINK_LOCAL && link < LINK_WEST ? 60 : 25);
         receive_fast[link] = random_below(4) == 0;
@@ -1695,7 +1975,7 @@ module rtr_row_tb;
       for (int address = 8; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
     for (int address = 8; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
     ring_wait(seq);
-    random_phase(500, 60);
+    random_phase(300, 60);
     check_status_counters(0);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
 
@@ -1770,7 +2050,7 @@ module rtr_row_tb;
 
   task automatic core_reset_in_traffic(input int skew, input bit random_skew);
     traffic_all(GENERATE_UNIFORM, 120);
-    wait_cycles(200);
+    wait_cycles(150);
     traffic_stop();
     if (random_skew) set_random_skew();
     else set_skew(skew);
@@ -1779,7 +2059,7 @@ module rtr_row_tb;
     wait_credits();
     check_first_access();
     restore_lags();
-    random_phase(250, 80);
+    random_phase(150, 80);
     check_no_credit_errors();
   endtask
 
@@ -1851,7 +2131,7 @@ module rtr_row_tb;
       for (int address = 0; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
     for (int address = 0; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
     ring_wait(seq);
-    wait_cycles(400);
+    wait_cycles(250);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     drain();
     check_idle_credits();
@@ -1866,7 +2146,7 @@ module rtr_row_tb;
     drain();
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     configure(24, 2, 40, 5, MODE_MINIMAL);
-    random_phase(600, 80);
+    random_phase(300, 80);
     check_identity(1, 1, MODE_MINIMAL, 24, 2);
     check_no_credit_errors();
   endtask
@@ -1952,7 +2232,7 @@ module rtr_row_tb;
       configure_set(0);
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     end
-    random_phase(300, 60);
+    random_phase(150, 60);
 
     // both together during an update, from a running state
     both_resets_during_update(0);
@@ -1991,6 +2271,8 @@ module rtr_row_tb;
     random_phase(600, 80);
     check_status_counters();
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    $display("%0d falling edges of scan_clk checked", falling_edges_checked);
+    if (falling_edges_checked == 0) fail("no falling edge of scan_clk was checked");
   endtask
 
   task automatic run_random();

@@ -16,7 +16,7 @@ set root_net [[$block findBTerm ring_clk] getNet]
 
 set count 0
 while {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow] > 20 && $count < 16} {
-  set buffer [odb::dbInst_create $block $buffer_master ring_clk_delay_$count]
+  set buffer [odb::dbInst_create $block $buffer_master ring_clk_delay_buffer_$count]
   $buffer setLocation $x [expr {$y - $count * [$buffer_master getHeight]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ring_clk_delay_$count]

@@ -19,6 +19,8 @@ proc mux_output {port} {
   utl::error FLW 906 "No clock mux behind $port."
 }
 
+# A net never shares its driver's name: parasitics files name both from one
+# map, and a net so named was read with none.
 proc clock_buffer {name x y input {keep 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ROW_CLOCK_BUFFER)]
@@ -26,7 +28,7 @@ proc clock_buffer {name x y input {keep 1}} {
   $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setDoNotTouch $keep
@@ -134,7 +136,7 @@ dict for {gap members} $gap_sinks {
   foreach iterm $members {
     $iterm connect $tap
   }
-  dict set ::clock_taps $gap [list [$tap getName] [lmap iterm $members {
+  dict set ::clock_taps $gap [list clock_tap_$gap [lmap iterm $members {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
   lappend tap_nets [$tap getName]
 }

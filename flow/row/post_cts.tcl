@@ -49,9 +49,9 @@ utl::report [format "Clock: tile pins at %.1f ps, %.1f ps apart, their registers
 set delay_cell $::env(ROW_CLOCK_DELAY_CELL)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 dict for {gap tap} $::clock_taps {
-  lassign $tap net_name pins
-  set tap_input [get_pins -of_objects [get_cells $net_name] -filter "direction == input"]
-  set box [[[ord::get_db_block] findInst $net_name] getBBox]
+  lassign $tap tap_name pins
+  set tap_input [get_pins -of_objects [get_cells $tap_name] -filter "direction == input"]
+  set box [[[ord::get_db_block] findInst $tap_name] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   set arrival [gap_arrival $pins]
   set step 10.0

@@ -444,7 +444,10 @@ centres of the two groups of four tiles, the next 136 um to the pairs, and the
 last 68 um to the tiles, and each leaf is 476 um of wire from the root. The
 top's own core registers (express stages, congestion summary, reset
 distribution) are clocked from the same tree at a latency matched to the
-tile's insertion delay, which is not yet measured. Port delays count from the
+tile's insertion delay, about 240 ps at SS from the tile's slow view. In the
+flow the tree is built of LVT BUFx24 in segments of one tile pitch, and each
+gap's registers hang on a tap beside a leaf, delayed until they meet that
+insertion delay. Port delays count from the
 mean clock arrival in func mode, so the row's port registers see the same
 clock as the tiles behind them.
 
@@ -509,12 +512,19 @@ the west pin it meets in the neighbouring tile (``east_out_*`` with
 links), and the wires across a channel run straight.
 
 Traffic crosses the tile in both directions, so the crossbar cannot push its
-wiring to one side. Each input buffer therefore lies against its own edge,
+wiring to one side. The plan puts each input buffer against its own edge,
 each output register against its edge, and the allocators and the crossbar in
 a centre band. The east and west edges each carry two ports (mesh and
 express), the south edge two (south and local) and the north edge one. The
-buffers are about a quarter of the tile's cell area (6,048 flops of 0.29 um²),
-and the crossbar and buffer read muxes are where the low layers congest.
+buffers are about a third of the tile's cell area at D = 5 (7,560 flops), and
+the crossbar and buffer read muxes are where the low layers congest.
+
+Note that the placer treats a placement region as closed to every other cell,
+clock and repair buffers included. Edge strips holding the buffers overflowed
+global routing at a 62% start in every variant we tried, while the tile
+without them routes cleanly, so the flow leaves the strips empty and the
+buffers are placed freely (``runs/tile-edge-strips.rst``). This is an open
+deviation from the plan.
 
 Row
 ~~~
@@ -664,25 +674,30 @@ Tile ports
 ~~~~~~~~~~
 
 The tile's budgets follow from the row's. A mesh port of ``u_tile_0`` or
-``u_tile_7`` reaches the row's edge through about 6 um of wire, and a north,
-south or local port crosses a 5 um strip. We allow 10 ps for up to 10 um of
-wire and the pin, and give each tile port the row's delay plus 10 ps.
+``u_tile_7`` reaches the row's edge through about 6 um of wire and the row's
+port buffer, and a north, south or local port crosses the 5 um strip. The
+row's input buffer alone costs about 20 ps at SS, so we give each tile port
+the row's delay plus 30 ps for the buffer and the wire.
 
-====================  =====  ======  ==========  ===========  ========================================
-tile ports            input  output  inside, in  inside, out  from
-====================  =====  ======  ==========  ===========  ========================================
-east, west mesh       345    597     577         325          row east and west ports
-north, south mesh     440    502     482         420          row north and south ports
-local                 485    485     437         437          row local ports
-east, west express    400    400     522         522          a 420 um segment to an express stage
-congestion            450    450     472         472          summary in the north strip, up to 480 um
-``core_rst``          600    -       322         -            distribution register in the north strip
-ring, row registers   4 ns   4 ns    3.97 ns     3.97 ns      ``ring_clk``
-====================  =====  ======  ==========  ===========  ========================================
+====================  =====  ======  ========================================
+tile ports            input  output  from
+====================  =====  ======  ========================================
+east, west mesh       365    617     row east and west ports
+north, south mesh     460    522     row north and south ports
+local                 505    505     row local ports
+east, west express    400    400     a 420 um segment to an express stage
+``row_congestion``    450    -       summary in the north strip, up to 550 um
+``congestion_out``    -      500     the same path in the other direction
+``core_rst``          600    -       distribution register in the north strip
+ring, row registers   4 ns   4.03 ns ``ring_clk``
+====================  =====  ======  ========================================
 
-Between two tiles inside the row, a mesh output path of 325 ps, 10 ps across
-the channel and an input path of 577 ps make 912 ps, 10 ps inside 922 ps. At
-the row's edge, 325 ps plus the wire stays within the row's 335 ps.
+Every tile output also has a hold budget of -25 ps, about 8 ps of hold at the
+fast corner plus a tenth of the tile's insertion delay for OCV, so the row
+needs no hold buffers on those links. Between two tiles inside the row, a
+mesh output path of 952 - 30 - 617 = 305 ps and an input path of
+952 - 30 - 365 = 557 ps make 862 ps, which leaves 60 ps of 922 ps for the
+channel.
 
 The express budgets are set for the longest segment, about 414 um from
 ``u_tile_3`` or ``u_tile_4`` to the edge stage. We plan with about 70 ps per
@@ -691,6 +706,10 @@ near 300 ps and leaves the rest of the 400 ps for the stage's clock-to-output
 or setup. The internal segments of about 140 um take a third of that. The wire
 figure is an assumption until the first flat timing run across the hierarchy
 measures it.
+
+The tile's inputs that come straight from row ports have no hold budget of
+their own yet, and the routed row misses hold on them by up to 16.5 ps at FF
+(see ``runs/row-first-pass.rst``).
 
 Hold is set by the shortest case, the 6 um from ``u_tile_0`` or ``u_tile_7``
 to its edge stage, and likewise the 10 um mesh channel between two tiles. The
@@ -712,13 +731,15 @@ count by half.
 
 Flops and clock buffers use LVT cells. SLVT cells are allowed on critical
 paths, under 28% of the cells of each level, and LVT is unrestricted. A
-project script counts the mix on the placed design. It has not been run yet.
+project script (``make check-vt``) counts the mix on the placed design, and
+found 3.9% SLVT in the tile and 3.2% in the row at their first placement.
 
 ``BUFFER_DEPTH`` lives in ``rtl/rtr_pkg.sv``. The tile is synthesized and
 placed first at D = 4, and D is then set once to the value from 2 to 6 whose
 placed count comes nearest 41,000. One entry more per VC adds 1,512 flops with
 their read muxes and clock gates, a few thousand cells, and the steps between
-depths are wide. The first placed count is not yet measured. The testbench
+depths are wide. The first placements gave 37,018 cells at D = 4, 39,399 at
+5 and 43,522 at 6 (``runs/tile-buffer-depth.rst``), so D is 5. The testbench
 prints D, and status address ``0x22`` returns it, because the throughput goal
 scales with it.
 

@@ -679,18 +679,18 @@ port buffer, and a north, south or local port crosses the 5 um strip. The
 row's input buffer alone costs about 20 ps at SS, so we give each tile port
 the row's delay plus 30 ps for the buffer and the wire.
 
-====================  =====  ======  ========================================
-tile ports            input  output  from
-====================  =====  ======  ========================================
-east, west mesh       365    617     row east and west ports
-north, south mesh     460    522     row north and south ports
-local                 505    505     row local ports
-east, west express    400    400     a 420 um segment to an express stage
-``row_congestion``    450    -       summary in the north strip, up to 550 um
-``congestion_out``    -      500     the same path in the other direction
-``core_rst``          600    -       distribution register in the north strip
-ring, row registers   4 ns   4.03 ns ``ring_clk``
-====================  =====  ======  ========================================
+====================  =====  =======  ========================================
+tile ports            input  output   from
+====================  =====  =======  ========================================
+east, west mesh       365    617      row east and west ports
+north, south mesh     460    522      row north and south ports
+local                 505    505      row local ports
+east, west express    400    400      a 420 um segment to an express stage
+``row_congestion``    450    -        summary in the north strip, up to 550 um
+``congestion_out``    -      500      the same path in the other direction
+``core_rst``          600    -        distribution register in the north strip
+ring, row registers   4 ns   4.03 ns  ``ring_clk``
+====================  =====  =======  ========================================
 
 Every tile output also has a hold budget of -25 ps, about 8 ps of hold at the
 fast corner plus a tenth of the tile's insertion delay for OCV, so the row

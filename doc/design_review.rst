@@ -8,9 +8,9 @@ to S4 from a second reading of the changed plan. A case is serious when a
 requirement cannot be met or data can be lost, and minor when only a margin or
 the bookkeeping is affected.
 
-The last column names the test or run that covers the case. None of them has
-run yet. Tests that do not exist yet are marked planned, and checks of the
-sign-off command are marked not yet run.
+The last column names the test or run that covers the case. Tests that do
+not exist yet are marked planned, and checks of the sign-off command that have not been run on the level are marked not yet run. The
+results named here come from the runs in ``runs/index.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ sign-off command are marked not yet run.
        in y, clipped to the wafer, so class 1 crosses the row's edges. A
        cluster may also inject class 1 with its own intermediate.
      - Permutation phase of the workload run with all three classes on the
-       edge express ports, and the goal ``tile_throughput_share`` (planned).
+       edge express ports: 7.00 flits per cycle on every tile at D = 5. The goal
+       ``tile_throughput_share`` in the row's sign-off (not yet run).
    * - R2
      - North, south and local inputs saw classes 0 and 2 only, and the edge
        inputs never saw class 1. 34 of the row's 168 input VCs stayed empty,
@@ -41,7 +42,7 @@ sign-off command are marked not yet run.
      - As for R1. Class 1 runs x then y to an intermediate that may lie in a
        neighbouring row, and a cluster may inject class 1.
      - The workload run checks from the per-VC write counters that each input
-       VC of each tile was written in the power window (planned).
+       VC of each tile was written in the power window: all 168 were.
    * - R3
      - A flit that waited for a credit had to pass RC and VA again once it
        arrived. A head's entry was then held 10 cycles on a mesh link and 14
@@ -52,8 +53,9 @@ sign-off command are marked not yet run.
        the next cycle and the cycle after. The head loops are 8 and 12
        cycles.
      - Directed run with single-flit packets on two VCs of a mesh port and
-       three VCs of an express port, each at one flit per cycle (planned).
-       Model of the tile's credit pipeline (planned).
+       three VCs of an express port, each at one flit per cycle (``loops``
+       run, passes).
+       Model of the tile's credit pipeline (``make model``, no error).
    * - R4
      - A first synthesis 5% over the estimate makes depth 3 the nearest
        count. A tile then moves at most 5.25 flits per cycle, and a fixed goal
@@ -77,7 +79,8 @@ sign-off command are marked not yet run.
        request that the ring side answers with an update.
      - Reset runs with a ring reset alone in mid-traffic (no packet
        misrouted) and with a core reset alone followed by traffic that needs
-       the reloaded set (planned). Sign-off crossing check (not yet run).
+       the reloaded set (``core_reset``, ``ring_reset`` and the two sweep runs
+       pass). Sign-off crossing check (passes on the tile).
    * - R6
      - One die's routers reset while a neighbouring die runs on. The
        neighbour holds credits for flits that were dropped and then receives
@@ -88,7 +91,8 @@ sign-off command are marked not yet run.
        cycles and lasts at least 16 cycles. Initial credits wait 64 cycles.
        Counters saturate at D, and an extra credit sets a sticky error bit.
      - Reset runs in which the neighbour models leave reset at the worst
-       skew, in both orders, and the error bits stay clear (planned).
+       skew, in both orders, and the error bits stay clear (``core_reset`` run,
+       passes).
    * - R7
      - With 335 ps of input and output delay on both sides, each copy of the
        row may use 587 ps inside. An output path of 500 ps in one copy and an
@@ -98,7 +102,8 @@ sign-off command are marked not yet run.
      - An output to a copy of the row takes 952 - 30 ps less the neighbour's
        input delay, which is 587 ps east and west and 492 ps north and south.
        The two halves then fit one cycle.
-     - Constraint and slack checks of ``rtr_row`` (not yet run).
+     - Constraint checks of ``rtr_row`` (early sign-off passes). Slack of the
+       routed row misses by 5.4 ps (``signoff/pending``).
    * - R8
      - Three of a tile's outputs are inside the row, and a packet's path
        cannot be told from its head at the row's ports. A neighbour model
@@ -109,7 +114,8 @@ sign-off command are marked not yet run.
        end of the window and read over the ring. Neighbour models return
        credits through a full receiving pipeline.
      - The workload run, and a bench run that measures each neighbour
-       model's loop as 8 and 12 cycles (planned).
+       model's loop (``loops`` run, passes; at D = 5 the mesh loop is bounded by
+       the VC's rate, see ``tb/pending``).
    * - R9
      - A first synthesis 5% over the estimate makes the row 1,122 um wide.
        Rounded to the bump period and kept at 11:1, it becomes 109 um high,
@@ -120,7 +126,7 @@ sign-off command are marked not yet run.
        is a multiple of 100 um too (an integration note). Channels may be
        narrower than 10 um to hold the width.
      - Floorplan check of row width, channel width, tile aspect and
-       utilization (planned).
+       utilization (``make project-checks``, passes).
    * - R10
      - With one VDD bump per 5,000 um² through thin M9, a hand estimate put
        the row's drop at about 1.2% at an assumed 0.75 W/mm², over a 1.0%
@@ -130,7 +136,7 @@ sign-off command are marked not yet run.
        2.4% in all, which is 3% at 1.25 times the power. It is reviewed after
        the first grid trial with the total held.
      - Sign-off IR check at both levels (not yet run). Per-placement script
-       for the eight placements (planned).
+       for the eight placements (planned). The tile's own drop is 0.23%.
    * - R11
      - The size check allows 1.5 times the locked cell count, so the real
        ceiling is three times the estimate.
@@ -138,7 +144,8 @@ sign-off command are marked not yet run.
      - None. The locked count is twice the estimate on purpose, because
        synthesis settings alone move the count by half. The README reports
        the count against the estimate.
-     - Sign-off size check (not yet run) and the README's table of targets.
+     - Sign-off size check (tile: 35,967 of 82,000 planned cells, passes) and
+       the README's table of targets.
    * - R12
      - The segment from ``u_tile_3`` or ``u_tile_4`` to the row's edge stage
        is about 420 um, three times an internal segment, and the tile is
@@ -159,7 +166,7 @@ sign-off command are marked not yet run.
        configuration. An unconfigured tile returns no credits, so nothing is
        sent into it.
      - Bench run with an unconfigured tile or row that returns no credits
-       and is configured later (planned).
+       and is configured later (``core_reset`` run, passes).
    * - S2
      - The choice between minimal and Valiant was frozen when a head
        arrived. A head queued behind another packet was routed on credits
@@ -168,7 +175,8 @@ sign-off command are marked not yet run.
      - serious
      - RC runs per VC in each cycle for the oldest head without an output
        VC, from the live credit counters.
-     - Pipeline model of the tile (planned). Directed bench run (planned).
+     - Pipeline model of the tile (``make model``, no error). Credit probes of
+       the adaptive choice in the ``modes`` run (pass).
    * - S3
      - The core and ring domains captured on the same scan clock edge
        through trees that are not balanced against each other, and no hold
@@ -176,7 +184,8 @@ sign-off command are marked not yet run.
      - serious
      - Separately enabled scan clocks at the clock muxes
        (``scan_clk_en[1:0]``). One domain is pulsed per capture.
-     - Shift-mode timing and the scan shift simulation (planned).
+     - Shift-mode timing of the tile (passes). A run that pulses one domain,
+       and the scan shift simulation (planned, ``tb/pending``).
    * - S4
      - Nothing made the east and west pins of abutting rows meet, so two
        copies placed side by side left their links open.
@@ -184,4 +193,17 @@ sign-off command are marked not yet run.
      - Each connecting pin pair is on the same layer, with the same width and
        at the same y, and both pins reach the outline. North and south pairs
        likewise match in x.
-     - Floorplan check that places two copies side by side (planned).
+     - Floorplan check that places two copies side by side and one above the
+       other (``make project-checks``, passes).
+   * - C1
+     - A later change of the floorplan. Holding each input buffer and output
+       register in a strip along its own edge, as the plan draws it, closed
+       the strips to clock and repair buffers. At a 62% start every variant
+       overflowed global routing (up to 50% of the die) or failed
+       legalisation.
+     - minor
+     - The strips are left empty and the placer places the buffers freely.
+       The tile keeps its outline and routes cleanly. The deviation stays
+       open in ``signoff/pending``.
+     - Tile layout to GDS with 0 router violations and setup met at SS
+       (``runs/tile-edge-strips.rst``).

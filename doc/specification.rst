@@ -203,6 +203,21 @@ arbitration of a crossbar described in *AMBA AHB, Module 13: The Bus Matrix
 Concept*, sections 1 and 4. The credit-based flow control and the virtual
 channels follow *Chapter 6: On-Chip Interconnect*, section 6.7.
 
+The protocol models (``doc/model.rst``) settled a few points that the plan
+left open, and the RTL follows them:
+
+- A tail and the next head of one VC pass SA in cycles s and s+2, with
+  nothing from that VC in s+1.
+- In the cycle of a VA grant, RC still routes the head being granted, and the
+  result is dropped. The class written into the head comes from the held
+  output VC, not from the route register.
+- An output VC freed by a tail in cycle s can be granted again in s+1 at the
+  earliest. There is no bypass from SA to VA.
+- VA does not read credits. Only RC and SA do.
+- A credit pulse and an SA decrement at the same edge both count. A pulse
+  never meets a counter already at D in a correct network, so the RTL flags a
+  pulse at D as an error without looking at the decrement.
+
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 

@@ -115,7 +115,7 @@ results named here come from the runs in ``runs/index.rst``.
        credits through a full receiving pipeline.
      - The workload run, and a bench run that measures each neighbour
        model's loop (``loops`` run, passes; at D = 5 the mesh loop is bounded by
-       the VC's rate, see ``tb/pending``).
+       the VC's rate, see ``signoff/pending``).
    * - R9
      - A first synthesis 5% over the estimate makes the row 1,122 um wide.
        Rounded to the bump period and kept at 11:1, it becomes 109 um high,
@@ -185,7 +185,7 @@ results named here come from the runs in ``runs/index.rst``.
      - Separately enabled scan clocks at the clock muxes
        (``scan_clk_en[1:0]``). One domain is pulsed per capture.
      - Shift-mode timing of the tile (passes). A run that pulses one domain,
-       and the scan shift simulation (planned, ``tb/pending``).
+       and the scan shift simulation (planned, ``signoff/pending``).
    * - S4
      - Nothing made the east and west pins of abutting rows meet, so two
        copies placed side by side left their links open.

@@ -24,5 +24,5 @@ to fail on a faulted copy of the RTL built outside the checkout.
 
 Of the seven survivors left, six cannot be seen at the row's ports by a check
 taken from the specification, and one shows on about one draw in 64. They are
-listed in ``tb/pending``. The tile's own draw in ``tile-signoff-1`` caught 25
+listed in ``signoff/pending``. The tile's own draw in ``tile-signoff-1`` caught 25
 of 30 and 19 of 20 with the first bench.

@@ -206,5 +206,14 @@ $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY): $(ROW_DIR)/stamps/route.$(ROW_ROUTE_KE
 	$(row_orfs) do-final
 	touch $@
 
+# small picture of the routed row
+ROW_PICTURE := $(BUILD)/pictures/rtr_row.png
+.PHONY: row-picture
+row-picture: $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY)
+	mkdir -p $(dir $(ROW_PICTURE))
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(TILE_LEF)' IMAGE_DEF=$(ROW_RESULTS)/6_final.def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=$(ROW_PICTURE) $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
+	@size=$$(stat -c %s $(ROW_PICTURE)); echo "$(ROW_PICTURE): $$size bytes"; test $$size -le 300000
+
 .PHONY: layout
 layout: tile-place row-place

@@ -29,7 +29,7 @@ step bench_row signoff run signoff/rtr_row.toml -j "$threads" --only lock,design
 
 # layout at full size, as far as each level goes
 step flow_tile make tile-final NUM_CORES="$threads"
-step flow_row make row-route NUM_CORES="$threads"
+step flow_row make row-final NUM_CORES="$threads"
 
 # constraints on the placed layouts
 step early_tile signoff run signoff/rtr_tile.toml -j "$threads" --early build/flow/tile/results/asap7/rtr_tile/base/3_place.def --out build/signoff_ci/early_tile

@@ -1,6 +1,8 @@
 # Core clock tree: an H-tree along the north strip whose eight leaves are the
 # tiles' clock pins, and taps beside the leaves for the top's own registers
 
+source $::env(FLOW_ROOT)/flow/row/gaps.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,11 +104,7 @@ foreach half {0 1} {
 # about the same load. The tree builder then builds each gap's own tree, and
 # the tap is lengthened after it to the tiles' insertion delay, after which
 # the tap too is kept from later steps.
-set edges [list [[$block getDieArea] xMin]]
-foreach tile $tiles {
-  lappend edges [[$tile getBBox] xMin] [[$tile getBBox] xMax]
-}
-lappend edges [[$block getDieArea] xMax]
+set edges [row_gap_edges $block]
 set gap_sinks {}
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq "rtr_tile"} {
@@ -114,17 +112,7 @@ foreach iterm $sinks {
   }
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest 0
-  set nearest_distance ""
-  for {set gap 0} {$gap < 9} {incr gap} {
-    set low [lindex $edges [expr {2 * $gap}]]
-    set high [lindex $edges [expr {2 * $gap + 1}]]
-    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $gap
-      set nearest_distance $distance
-    }
-  }
+  set nearest [nearest_gap $edges $x]
   dict lappend gap_sinks $nearest $iterm
 }
 

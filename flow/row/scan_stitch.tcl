@@ -1,5 +1,6 @@
 # Row scan stitch after global placement
 source $::env(FLOW_ROOT)/flow/scripts/scan.tcl
+source $::env(FLOW_ROOT)/flow/row/gaps.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,26 +20,11 @@ set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
 # east, and takes in the top's own flops in every gap that it crosses. North
 # strip flops join the gap nearest to them.
 set tiles [lmap index {0 1 2 3 4 5 6 7} {$block findInst u_tile_$index}]
-set edges [list [$die xMin]]
-foreach tile $tiles {
-  lappend edges [[$tile getBBox] xMin] [[$tile getBBox] xMax]
-}
-lappend edges [$die xMax]
+set edges [row_gap_edges $block]
 set gap_count [expr {[llength $tiles] + 1}]
 set members {}
 foreach item $flops {
-  set x [lindex $item 2]
-  set nearest 0
-  set nearest_distance ""
-  for {set gap 0} {$gap < $gap_count} {incr gap} {
-    set low [lindex $edges [expr {2 * $gap}]]
-    set high [lindex $edges [expr {2 * $gap + 1}]]
-    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $gap
-      set nearest_distance $distance
-    }
-  }
+  set nearest [nearest_gap $edges [lindex $item 2]]
   dict lappend members $nearest $item
 }
 

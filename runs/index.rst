@@ -7,17 +7,19 @@ says otherwise. Overflow is global routing's, and DRC counts the router's
 markers. Runs marked sign-off were timed by the sign-off command's own
 extraction. Area is cell area.
 
-==========================  =====  =====  ============  =================  ========  ===========  ========  ====  ==========
-run                         level  D      stage         setup WNS ps       TNS ps    hold ps      overflow  DRC   area um2
-==========================  =====  =====  ============  =================  ========  ===========  ========  ====  ==========
-tile strips, whole ports    tile   4      global route  -                  -         -            50% die   -     -
-tile strips, buffers+outs   tile   4      global route  -0.5 (placed)      -         -            18% die   -     -
-tile no strips              tile   4      routed        +27.7              0         +9 (SS)      none      0     6,649 (pl.)
-tile depth trial            tile   4-6    placed        -                  -         -            -         -     -
-row first pass              row    4      routed        -589 (tree)        -12,500   -            -         0     -
-row final                   row    5      routed        -5.4 (sign-off)    -30       -16.5 (FF)   3 gcells  0     -
-tile-signoff-1              tile   5      sign-off      +40                0         -125 (shift)  -        0     8,231
-==========================  =====  =====  ============  =================  ========  ===========  ========  ====  ==========
+=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
+run                        level  D    stage         setup WNS ps      TNS ps   hold ps       overflow    DRC  area um2
+=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
+tile strips, whole ports   tile   4    global route  -                 -        -             50% of die  -    -
+tile strips, buffers+outs  tile   4    global route  -0.5 (placed)     -        -             18% of die  -    -
+tile no strips             tile   4    routed        +27.7             0        +9 (SS)       none        0    6,649 (placed)
+tile depth trial           tile   4-6  placed        -                 -        -             -           -    -
+row first pass             row    4    tree          -589              -12,500  -             -           0    -
+row final                  row    5    routed        -5.4 (sign-off)   -30      -16.5 (FF)    3 gcells    0    -
+tile-signoff-1             tile   5    sign-off      +40               0        -125 (shift)  -           0    8,231
+row rebuilt (row-final)    row    5    routed        -21.1 (sign-off)  -286     -62.3 (FF)    -           0    -
+tile-signoff-3             tile   5    sign-off      +27.4             0        +7.3 (FF)     -           0    8,267
+=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:
 
@@ -26,5 +28,5 @@ Records:
 - ``tile-buffer-depth.rst``: the choice of ``BUFFER_DEPTH``
 - ``row-first-pass.rst``: the row's constraints, stage placement and clock
   tree, from -454 ps to -5.4 ps
-- ``tile-signoff-1.rst``: the tile's first whole sign-off run
+- ``tile-signoff.rst``: the tile's whole sign-off runs
 - ``bench-mutants.rst``: the bench against the sign-off's mutants

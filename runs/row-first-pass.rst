@@ -38,7 +38,14 @@ The routed figures of the last line come from sign-off's own extraction
 (``--only parasitics,slack,clocks``). The BUFx24 run took the row over its
 cell limit with hold buffers and was dropped.
 
-Open: the last 13 setup endpoints (-5.4 ps at SS) and the hold misses (-11.3 ps
+The row was rebuilt once more from its floorplan in the last run of the
+session (``row-final``), with the same settings and the scripts' gap search
+folded into one procedure. Sign-off's extraction then gave -21.1 ps of setup
+at SS on 34 endpoints (TNS -286 ps), -19.6 ps of hold in func mode and
+-62.3 ps in shift mode at FF. The spread between -5.4 and -21.1 ps from two
+builds of the same settings shows how little margin these paths have.
+
+Open: the last setup endpoints (-5.4 ps at SS) and the hold misses (-11.3 ps
 in func and -16.5 ps in shift mode at FF) are all input ports going straight
 into tile pins. The port delay counts from one top register's clock, and the
 5% derate on about 560 ps of latency takes about 50 ps at SS, against the

@@ -1,4 +1,4 @@
-// Row testbench helpers: link map, routing reference and register layout
+// Row testbench package: link map, routing reference and register layout
 package rtr_row_tb_pkg;
   import rtr_pkg::*;
 

@@ -41,3 +41,20 @@ router violations              0                  0
 About 8,400 hold buffers, most of them on scan data pins at the fast corner,
 take the tile from 74% utilization at placement to 83% at the end. It still
 routes without a violation.
+
+The next whole run on that final layout, with the strengthened bench and
+``--record`` (tile-signoff-4), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 456 s
+   PASS  mutants      2 of 2 items passed, 2058 s
+   PASS  power        4 of 4 items passed, 2172 s
+   PASS  ir           2 of 2 items passed, 2253 s
+   SIGNOFF PASS rtr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +27.4 ps at SS, hold +7.3 ps at FF in both modes, mutants
+86.7% of the drawn 30 and 95% of the 20 in control logic, coverage 100% of
+lines and 99.4% of branches, IR drop 0.23%, 13.6 mW, 49,017 placed cells at
+82.7% utilization, 0 DRC markers and 0 router violations. ``runs/signoff.csv``
+holds the recorded figures and is written by ``signoff run --record``.

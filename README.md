@@ -12,27 +12,27 @@ row congestion summary and the root clocks and resets.
 
 ![routed row](runs/rtr_row.png)
 
-The design is **not signed off**. The tile passes every layout and timing
-check of the sign-off command on its final layout, and the row is routed but
-misses timing at its port inputs. Everything open stands in `signoff/pending`
+The design is **not signed off**. The tile has passed a whole sign-off run
+(SIGNOFF PASS, tile-signoff-4 in `runs/tile-signoff.rst`). The row is routed
+but misses timing at its port inputs and has had no whole sign-off run. Everything open stands in `signoff/pending`
 with its figure. The figures below come from the runs named in the last
 column, whose records are in [runs/index.rst](runs/index.rst). `bench-d5` is
 the sign-off bench of the row at `BUFFER_DEPTH` 5 (`runs/bench-mutants.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +27.4 ps (SS), hold +7.3 ps (FF) | tile-signoff-3 |
+| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +27.4 ps (SS), hold +7.3 ps (FF) | tile-signoff-4 |
 | core clock, row | 952 ps at SS, slack >= 0 | setup -21.1 ps (SS), hold -19.6 ps func and -62.3 ps shift (FF) | row-final |
 | router latency | at most 6 cycles | 6 | bench-d5 |
 | express link | exactly 2 register stages | 2 cycles | bench-d5 |
 | tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | bench-d5 |
 | buffer depth D | 2 to 6, placed count nearest 41,000 | 5 (39,399 placed at first placement) | tile-buffer-depth |
-| tile cells | estimate 41,000, limit 82,000 | 35,967 synthesized, 49,017 placed after repair | tile-signoff-3 |
+| tile cells | estimate 41,000, limit 82,000 | 35,967 synthesized, 49,017 placed after repair | tile-signoff-4 |
 | top cells | estimate 16,000, limit 32,000 | 22,734 placed (own cells, buffers included) | row-final |
 | SLVT share | under 28% of cells | tile 3.9%, row 3.8% | `make check-vt` |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.23%; row and placements not yet run | tile-signoff-3 |
-| DRC, LVS, router rules | clean | tile clean; row 0 router violations, decks not yet run | tile-signoff-3, row-final |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile draw 25 and 19 (first bench); row draw 23 and 19 | tile-signoff-1, bench-d5 |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.23%; row and placements not yet run | tile-signoff-4 |
+| DRC, LVS, router rules | clean | tile clean; row 0 router violations, decks not yet run | tile-signoff-4, row-final |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile draw 26 of 30 (86.7%) and 19 of 20; row draw 23 and 19 | tile-signoff-4, bench-d5 |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | bench-d5 |
 
 ## Using it

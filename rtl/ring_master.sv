@@ -20,17 +20,9 @@ module ring_master import rtr_pkg::*; (
   localparam logic [3:0] LAST_TILE_NODE = 4'd8;
 
   // frame fields
-  ring_op_t frame_op;
-  logic [5:0] frame_row;
-  logic [3:0] frame_node;
-  logic [7:0] frame_addr;
-  logic [31:0] frame_data;
+  ring_frame_t frame;
 
-  assign frame_op = ring_op_t'(ring_in_data[RING_OP_LSB +: 2]);
-  assign frame_row = ring_in_data[RING_ROW_LSB +: 6];
-  assign frame_node = ring_in_data[RING_NODE_LSB +: 4];
-  assign frame_addr = ring_in_data[RING_ADDR_LSB +: 8];
-  assign frame_data = ring_in_data[RING_DATA_LSB +: 32];
+  assign frame = ring_frame_t'(ring_in_data);
 
   // frame decode
   logic is_request;
@@ -44,21 +36,21 @@ module ring_master import rtr_pkg::*; (
   logic do_write;
   logic do_update;
 
-  assign is_request = ring_in_valid && (frame_op != RING_RESPONSE);
-  assign for_this_row = is_request && (frame_row == 6'd0);
-  assign to_master = frame_node == RING_NODE_MASTER;
-  assign to_tile = (frame_node != RING_NODE_MASTER) && (frame_node <= LAST_TILE_NODE);
-  assign to_broadcast = frame_node == RING_NODE_ALL;
+  assign is_request = ring_in_valid && (frame.op != RING_RESPONSE);
+  assign for_this_row = is_request && (frame.row == 6'd0);
+  assign to_master = frame.node == RING_NODE_MASTER;
+  assign to_tile = (frame.node != RING_NODE_MASTER) && (frame.node <= LAST_TILE_NODE);
+  assign to_broadcast = frame.node == RING_NODE_ALL;
   assign to_missing_node = !to_master && !to_tile && !to_broadcast;
 
-  assign answer_here = for_this_row && (to_master || to_missing_node || (to_broadcast && (frame_op == RING_READ)));
-  assign pass_to_tiles = for_this_row && (to_tile || (to_broadcast && (frame_op != RING_READ)));
+  assign answer_here = for_this_row && (to_master || to_missing_node || (to_broadcast && (frame.op == RING_READ)));
+  assign pass_to_tiles = for_this_row && (to_tile || (to_broadcast && (frame.op != RING_READ)));
 
   // A broadcast write leaves the row registers alone, because their addresses
   // overlap those of the tile registers. A broadcast update still commits them.
-  assign do_write = for_this_row && to_master && (frame_op == RING_WRITE);
+  assign do_write = for_this_row && to_master && (frame.op == RING_WRITE);
 
-  assign do_update = for_this_row && (to_master || to_broadcast) && (frame_op == RING_UPDATE);
+  assign do_update = for_this_row && (to_master || to_broadcast) && (frame.op == RING_UPDATE);
 
   // row registers
   logic [7:0] x_base_staged;
@@ -72,10 +64,10 @@ module ring_master import rtr_pkg::*; (
       y_staged <= '0;
       id_staged <= '0;
     end else if (do_write) begin
-      case (frame_addr)
-        REG_ROW_X_BASE: x_base_staged <= frame_data[7:0];
-        REG_ROW_Y: y_staged <= frame_data[7:0];
-        REG_ROW_ID: id_staged <= frame_data[7:0];
+      case (frame.addr)
+        REG_ROW_X_BASE: x_base_staged <= frame.data[7:0];
+        REG_ROW_Y: y_staged <= frame.data[7:0];
+        REG_ROW_ID: id_staged <= frame.data[7:0];
         default: ;
       endcase
     end
@@ -99,7 +91,7 @@ module ring_master import rtr_pkg::*; (
   logic [31:0] response_data;
 
   always_comb begin
-    case (frame_addr)
+    case (frame.addr)
       REG_ROW_X_BASE: read_value = x_base_staged;
       REG_ROW_Y: read_value = y_staged;
       REG_ROW_ID: read_value = id_staged;
@@ -111,10 +103,10 @@ module ring_master import rtr_pkg::*; (
   end
 
   always_comb begin
-    case (frame_addr)
-      REG_ROW_X_BASE: write_value = frame_data[7:0];
-      REG_ROW_Y: write_value = frame_data[7:0];
-      REG_ROW_ID: write_value = frame_data[7:0];
+    case (frame.addr)
+      REG_ROW_X_BASE: write_value = frame.data[7:0];
+      REG_ROW_Y: write_value = frame.data[7:0];
+      REG_ROW_ID: write_value = frame.data[7:0];
       default: write_value = read_value;
     endcase
   end
@@ -123,7 +115,7 @@ module ring_master import rtr_pkg::*; (
   always_comb begin
     response_data = '0;
     if (!to_missing_node) begin
-      case (frame_op)
+      case (frame.op)
         RING_READ: response_data[7:0] = read_value;
         RING_WRITE: response_data[7:0] = write_value;
         default: ;
@@ -142,11 +134,11 @@ module ring_master import rtr_pkg::*; (
 
   always_ff @(posedge ring_clk) begin
     if (answer_here) begin
-      ring_out_data <= {RING_RESPONSE, 6'd0, frame_node, frame_addr, response_data};
+      ring_out_data <= {RING_RESPONSE, 6'd0, frame.node, frame.addr, response_data};
     end else if (pass_to_tiles) begin
-      ring_out_data <= {frame_op, RING_ROW_HERE, frame_node, frame_addr, frame_data};
-    end else if (is_request && (frame_row != 6'd0)) begin
-      ring_out_data <= {frame_op, frame_row - 6'd1, frame_node, frame_addr, frame_data};
+      ring_out_data <= {frame.op, RING_ROW_HERE, frame.node, frame.addr, frame.data};
+    end else if (is_request && (frame.row != 6'd0)) begin
+      ring_out_data <= {frame.op, frame.row - 6'd1, frame.node, frame.addr, frame.data};
     end else begin
       ring_out_data <= ring_in_data;
     end

@@ -37,17 +37,9 @@ module ring_node import rtr_pkg::*; (
   localparam logic [2:0] LAST_TILE = 3'd7;
 
   // frame fields
-  ring_op_t frame_op;
-  logic [5:0] frame_row;
-  logic [3:0] frame_node;
-  logic [7:0] frame_addr;
-  logic [15:0] write_data;
+  ring_frame_t frame;
 
-  assign frame_op = ring_op_t'(ring_in_data[RING_OP_LSB +: 2]);
-  assign frame_row = ring_in_data[RING_ROW_LSB +: 6];
-  assign frame_node = ring_in_data[RING_NODE_LSB +: 4];
-  assign frame_addr = ring_in_data[RING_ADDR_LSB +: 8];
-  assign write_data = ring_in_data[RING_DATA_LSB +: 16];
+  assign frame = ring_frame_t'(ring_in_data);
 
   // frame decode
   logic [3:0] own_node;
@@ -58,11 +50,11 @@ module ring_node import rtr_pkg::*; (
   logic do_update;
 
   assign own_node = {1'b0, tile_index} + 4'd1;
-  assign is_request = ring_in_valid && (frame_row == RING_ROW_HERE) && (frame_op != RING_RESPONSE);
-  assign for_this_node = is_request && ((frame_node == own_node) || (frame_node == RING_NODE_ALL));
-  assign answer_here = is_request && ((frame_node == own_node) || ((frame_node == RING_NODE_ALL) && (tile_index == LAST_TILE)));
-  assign do_write = for_this_node && (frame_op == RING_WRITE);
-  assign do_update = for_this_node && (frame_op == RING_UPDATE);
+  assign is_request = ring_in_valid && (frame.row == RING_ROW_HERE) && (frame.op != RING_RESPONSE);
+  assign for_this_node = is_request && ((frame.node == own_node) || (frame.node == RING_NODE_ALL));
+  assign answer_here = is_request && ((frame.node == own_node) || ((frame.node == RING_NODE_ALL) && (tile_index == LAST_TILE)));
+  assign do_write = for_this_node && (frame.op == RING_WRITE);
+  assign do_update = for_this_node && (frame.op == RING_UPDATE);
 
   // staged and committed registers
   logic [2:0] ctrl_staged;
@@ -77,11 +69,11 @@ module ring_node import rtr_pkg::*; (
       extent_staged <= EXTENT_RESET;
       seed_staged <= SEED_RESET;
     end else if (do_write) begin
-      case (frame_addr)
-        REG_CTRL: ctrl_staged <= write_data[2:0];
-        REG_ADAPT: adapt_staged <= write_data[11:0];
-        REG_EXTENT: extent_staged <= write_data[15:0];
-        REG_SEED: seed_staged <= write_data[15:0];
+      case (frame.addr)
+        REG_CTRL: ctrl_staged <= frame.data[2:0];
+        REG_ADAPT: adapt_staged <= frame.data[11:0];
+        REG_EXTENT: extent_staged <= frame.data[15:0];
+        REG_SEED: seed_staged <= frame.data[15:0];
         default: ;
       endcase
     end
@@ -154,7 +146,7 @@ module ring_node import rtr_pkg::*; (
     .q(ack_sync)
   );
 
-  assign status_accept = do_write && (frame_addr == REG_STATUS_CMD) && !status_busy;
+  assign status_accept = do_write && (frame.addr == REG_STATUS_CMD) && !status_busy;
   assign status_complete = status_busy && (ack_sync == status_toggle);
 
   always_ff @(posedge ring_clk) begin
@@ -164,8 +156,8 @@ module ring_node import rtr_pkg::*; (
       status_addr <= '0;
     end else if (status_accept) begin
       status_toggle <= !status_toggle;
-      status_op <= status_op_t'(write_data[9:8]);
-      status_addr <= write_data[7:0];
+      status_op <= status_op_t'(frame.data[9:8]);
+      status_addr <= frame.data[7:0];
     end
   end
 
@@ -195,7 +187,7 @@ module ring_node import rtr_pkg::*; (
 
   always_comb begin
     read_value = '0;
-    case (frame_addr)
+    case (frame.addr)
       REG_CTRL: read_value[2:0] = ctrl_staged;
       REG_ADAPT: read_value[11:0] = adapt_staged;
       REG_EXTENT: read_value[15:0] = extent_staged;
@@ -218,14 +210,14 @@ module ring_node import rtr_pkg::*; (
 
   always_comb begin
     write_value = read_value;
-    case (frame_addr)
-      REG_CTRL: write_value = {29'b0, write_data[2:0]};
-      REG_ADAPT: write_value = {20'b0, write_data[11:0]};
-      REG_EXTENT: write_value = {16'b0, write_data[15:0]};
-      REG_SEED: write_value = {16'b0, write_data[15:0]};
+    case (frame.addr)
+      REG_CTRL: write_value = {29'b0, frame.data[2:0]};
+      REG_ADAPT: write_value = {20'b0, frame.data[11:0]};
+      REG_EXTENT: write_value = {16'b0, frame.data[15:0]};
+      REG_SEED: write_value = {16'b0, frame.data[15:0]};
       REG_STATUS_CMD: begin
         if (!status_busy) begin
-          write_value = {22'b0, write_data[9:0]};
+          write_value = {22'b0, frame.data[9:0]};
         end
       end
       default: ;
@@ -233,7 +225,7 @@ module ring_node import rtr_pkg::*; (
   end
 
   always_comb begin
-    case (frame_op)
+    case (frame.op)
       RING_READ: response_data = read_value;
       RING_WRITE: response_data = write_value;
       default: response_data = '0;
@@ -251,7 +243,7 @@ module ring_node import rtr_pkg::*; (
 
   always_ff @(posedge ring_clk) begin
     if (answer_here) begin
-      ring_out_data <= {RING_RESPONSE, 6'd0, frame_node, frame_addr, response_data};
+      ring_out_data <= {RING_RESPONSE, 6'd0, frame.node, frame.addr, response_data};
     end else begin
       ring_out_data <= ring_in_data;
     end

@@ -82,6 +82,14 @@ package rtr_pkg;
     RING_RESPONSE = 2'd3
   } ring_op_t;
 
+  typedef struct packed {
+    ring_op_t op;
+    logic [5:0] row;
+    logic [3:0] node;
+    logic [7:0] addr;
+    logic [31:0] data;
+  } ring_frame_t;
+
   parameter logic [5:0] RING_ROW_HERE = 6'h3f;
   parameter logic [3:0] RING_NODE_MASTER = 4'd0;
   parameter logic [3:0] RING_NODE_ALL = 4'hf;

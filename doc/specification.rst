@@ -692,14 +692,18 @@ The tile's budgets follow from the row's. A mesh port of ``u_tile_0`` or
 ``u_tile_7`` reaches the row's edge through about 6 um of wire and the row's
 port buffer, and a north, south or local port crosses the 5 um strip. The
 row's input buffer alone costs about 20 ps at SS, so we give each tile port
-the row's delay plus 30 ps for the buffer and the wire.
+the row's delay plus 30 ps for the buffer and the wire. Inputs fed straight
+from a row port get 40 ps more. In the row such a path starts at the row's
+mean clock arrival, about 590 ps at SS, and ends behind the tile's own tree,
+and the 5% derates on those two long branches took that much in the row's
+first routed pass.
 
 ====================  =====  =======  ========================================
 tile ports            input  output   from
 ====================  =====  =======  ========================================
-east, west mesh       365    617      row east and west ports
-north, south mesh     460    522      row north and south ports
-local                 505    505      row local ports
+east, west mesh       405    617      row east and west ports
+north, south mesh     500    522      row north and south ports
+local                 545    505      row local ports
 east, west express    400    400      a 420 um segment to an express stage
 ``row_congestion``    450    -        summary in the north strip, up to 550 um
 ``congestion_out``    -      500      the same path in the other direction
@@ -711,7 +715,7 @@ Every tile output also has a hold budget of -25 ps, about 8 ps of hold at the
 fast corner plus a tenth of the tile's insertion delay for OCV, so the row
 needs no hold buffers on those links. Between two tiles inside the row, a
 mesh output path of 952 - 30 - 617 = 305 ps and an input path of
-952 - 30 - 365 = 557 ps make 862 ps, which leaves 60 ps of 922 ps for the
+952 - 30 - 405 = 517 ps make 822 ps, which leaves 100 ps of 922 ps for the
 channel.
 
 The express budgets are set for the longest segment, about 414 um from
@@ -722,9 +726,10 @@ or setup. The internal segments of about 140 um take a third of that. The wire
 figure is an assumption until the first flat timing run across the hierarchy
 measures it.
 
-The tile's inputs that come straight from row ports have no hold budget of
-their own yet, and the routed row misses hold on them by up to 16.5 ps at FF
-(see ``runs/row-first-pass.rst``).
+Those inputs also have a hold budget of -40 ps, and ``scan_in`` one of
+-80 ps. The tile pads them, since the routed row missed hold on them by up to
+23 ps at FF, and by 62 ps where a chain starts at a row register on the ring
+tree (``runs/row-first-pass.rst``).
 
 Hold is set by the shortest case, the 6 um from ``u_tile_0`` or ``u_tile_7``
 to its edge stage, and likewise the 10 um mesh channel between two tiles. The

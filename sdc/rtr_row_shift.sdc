@@ -7,6 +7,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+# Every tree pin is held to 80 ps at every corner. Sign-off takes 60 ps at
+# the sinks at TT, and the slow corner runs about a third slower.
+set_max_transition -clock_path 80 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -6,6 +6,11 @@ create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+# Every tree pin is held to 80 ps at every corner. Sign-off takes 60 ps at
+# the sinks at TT, and the slow corner runs about a third slower.
+set_max_transition -clock_path 80 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -32,6 +37,12 @@ set_load 4 [get_ports {east_* west_* ring_out_* congestion_out* scan_out*} -filt
 # corner (about 8 ps) and 10% of the tile's own insertion delay there (about
 # 150 ps), the OCV between the two unshared branches. The tile thus carries
 # the hold margin of its links, and the row adds no hold buffers on them.
+#
+# Inputs that the row feeds straight from its ports get 40 ps more on -max and
+# -40 ps on -min. In the row those paths start from the row's mean arrival of
+# about 590 ps at SS and end behind the tile's own tree, so the 5% derates
+# act on both whole branches. The row's first routed pass read 21 ps of
+# setup and 23 ps of hold short there with the plain budgets.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
@@ -43,8 +54,8 @@ set ring [at_mean_arrival ring_clk]
 # the 922 ps, which leaves 60 ps for the channel.
 set mesh_inputs [get_ports {east_in_valid east_in_flit* east_out_credit* west_in_valid west_in_flit* west_out_credit*}]
 set mesh_outputs [get_ports {east_out_valid east_out_flit* east_in_credit* west_out_valid west_out_flit* west_in_credit*}]
-set_input_delay {*}$core -max 365 $mesh_inputs
-set_input_delay {*}$core -min 0 $mesh_inputs
+set_input_delay {*}$core -max 405 $mesh_inputs
+set_input_delay {*}$core -min -40 $mesh_inputs
 set_output_delay {*}$core -max 617 $mesh_outputs
 set_output_delay {*}$core -min -25 $mesh_outputs
 
@@ -61,20 +72,22 @@ set_output_delay {*}$core -max 400 $express_outputs
 set_output_delay {*}$core -min -25 $express_outputs
 
 # north and south mesh links
-# Straight to the row's ports: the row's 430 ps and 492 ps plus 30 ps
+# Straight to the row's ports: the row's 430 ps and 492 ps plus 30 ps, and
+# 40 ps more on inputs
 set ns_inputs [get_ports {north_in_valid north_in_flit* north_out_credit* south_in_valid south_in_flit* south_out_credit*}]
 set ns_outputs [get_ports {north_out_valid north_out_flit* north_in_credit* south_out_valid south_out_flit* south_in_credit*}]
-set_input_delay {*}$core -max 460 $ns_inputs
-set_input_delay {*}$core -min 0 $ns_inputs
+set_input_delay {*}$core -max 500 $ns_inputs
+set_input_delay {*}$core -min -40 $ns_inputs
 set_output_delay {*}$core -max 522 $ns_outputs
 set_output_delay {*}$core -min -25 $ns_outputs
 
 # local port
-# Straight to the row's ports: the row's 475 ps plus 30 ps
+# Straight to the row's ports: the row's 475 ps plus 30 ps, and 40 ps more
+# on inputs
 set local_inputs [get_ports {local_in_valid local_in_flit* local_out_credit*}]
 set local_outputs [get_ports {local_out_valid local_out_flit* local_in_credit*}]
-set_input_delay {*}$core -max 505 $local_inputs
-set_input_delay {*}$core -min 0 $local_inputs
+set_input_delay {*}$core -max 545 $local_inputs
+set_input_delay {*}$core -min -40 $local_inputs
 set_output_delay {*}$core -max 505 $local_outputs
 set_output_delay {*}$core -min -25 $local_outputs
 
@@ -91,9 +104,11 @@ set_output_delay {*}$core -min -25 [get_ports congestion_out*]
 
 # scan chain ends
 # scan_out of one tile drives scan_in of its east neighbour across a channel,
-# so the pair takes the mesh links' budget in this mode too.
+# so the pair takes the mesh links' budget in this mode too. Some chains
+# start at a row register on the ring tree, which reaches its flops up to
+# 70 ps before the tiles' flops at FF, so scan_in is padded by 80 ps here.
 set_input_delay {*}$core -max 365 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -80 [get_ports scan_in*]
 set_output_delay {*}$core -max 617 [get_ports scan_out*]
 set_output_delay {*}$core -min -25 [get_ports scan_out*]
 

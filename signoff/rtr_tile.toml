@@ -36,7 +36,7 @@ load_ff = 4
 [[timing.port]]
 name = "east_*"
 modes = ["func"]
-input_ns = [0.0, 0.365]
+input_ns = [-0.040, 0.405]
 output_ns = [-0.025, 0.617]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
@@ -44,7 +44,7 @@ load_ff = 4
 [[timing.port]]
 name = "west_*"
 modes = ["func"]
-input_ns = [0.0, 0.365]
+input_ns = [-0.040, 0.405]
 output_ns = [-0.025, 0.617]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
@@ -52,7 +52,7 @@ load_ff = 4
 [[timing.port]]
 name = "north_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [-0.040, 0.500]
 output_ns = [-0.025, 0.522]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
@@ -60,7 +60,7 @@ load_ff = 8
 [[timing.port]]
 name = "south_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [-0.040, 0.500]
 output_ns = [-0.025, 0.522]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
@@ -68,7 +68,7 @@ load_ff = 8
 [[timing.port]]
 name = "local_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
+input_ns = [-0.040, 0.545]
 output_ns = [-0.025, 0.505]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8
@@ -76,7 +76,7 @@ load_ff = 8
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.365]
+input_ns = [-0.080, 0.365]
 output_ns = [-0.025, 0.617]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

@@ -24,6 +24,11 @@ help:
 ci:
 	bash scripts/ci_steps.sh
 
+# every level to GDS and the hand-off views, the sign-off command on each,
+# then the project's own checks
+signoff:
+	bash scripts/signoff_steps.sh
+
 lock-bench:
 	signoff run signoff/rtr_tile.toml --only lock,design,bench --out $(BUILD)/signoff_ci/rtr_tile
 	signoff run signoff/rtr_row.toml --only lock,design,bench --out $(BUILD)/signoff_ci/rtr_row

@@ -151,7 +151,7 @@ ROW_SYNTH_KEY := $(call content_key,$(ROW_RTL) $(ROW_SDC) $(SYNTH_SCRIPT),$(SYNT
 ROW_FLOORPLAN_KEY := $(call content_key,$(ROOT)/flow/row/config.mk $(wildcard $(ROOT)/flow/row/*.tcl) $(FLOW_SCRIPTS),$(ROW_SYNTH_KEY) $(PNR_DONT_USE))
 ROW_PLACE_KEY := $(call content_key,$(ROOT)/flow/row/config.mk,$(ROW_FLOORPLAN_KEY))
 
-row_orfs = $(call orfs,row) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS)
+row_orfs = $(call orfs,row) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_GDS=$(TILE_RESULTS)/6_final.gds
 
 .PHONY: row-synth row-floorplan row-place row-cts row-route row-final
 row-synth: $(ROW_DIR)/stamps/synth.$(ROW_SYNTH_KEY)
@@ -201,10 +201,54 @@ $(ROW_DIR)/stamps/route.$(ROW_ROUTE_KEY): $(ROW_DIR)/stamps/cts.$(ROW_CTS_KEY)
 	$(row_orfs) do-route
 	touch $@
 
+# the tile's GDS is merged in as a macro
 $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY): $(ROW_DIR)/stamps/route.$(ROW_ROUTE_KEY)
-	rm -f $(ROW_DIR)/stamps/final.*
+	rm -f $(ROW_DIR)/stamps/final.* $(ROW_DIR)/stamps/abstract.*
 	$(row_orfs) do-final
+	$(row_orfs) do-gds
 	touch $@
+
+# The row's own views for the die, written like the tile's
+ROW_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(ROW_FINAL_KEY))
+ROW_ABSTRACT := $(ROW_DIR)/abstract
+.PHONY: row-abstract
+row-abstract: $(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY)
+
+$(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY): $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY)
+	rm -f $(ROW_DIR)/stamps/abstract.*
+	mkdir -p $(ROW_ABSTRACT)
+	grep -v set_driving_cell $(ROW_RESULTS)/6_final.sdc > $(ROW_ABSTRACT)/rtr_row_views.sdc
+	for corner in SS:ss TT:tt FF:ff; do \
+	  ABSTRACT_DB=$(ROW_RESULTS)/6_final.odb ABSTRACT_SDC=$(ROW_ABSTRACT)/rtr_row_views.sdc \
+	  ABSTRACT_SPEF=$(ROW_RESULTS)/6_final.spef \
+	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done) $(TILE_ABSTRACT)/rtr_tile_$${corner#*:}.lib" \
+	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(ROW_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl 2>&1 | tee $(ROW_LOGS)/abstract_$${corner#*:}.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	touch $@
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
+# SPEF and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY) $(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/rtr_tile/rtr_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/rtr_tile/rtr_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rtr_tile/rtr_tile.spef
+	cp $(TILE_ABSTRACT)/rtr_tile.lef $(TILE_ABSTRACT)/rtr_tile_ss.lib $(TILE_ABSTRACT)/rtr_tile_tt.lib \
+	  $(TILE_ABSTRACT)/rtr_tile_ff.lib $(HANDOFF)/rtr_tile/
+	cp $(ROOT)/sdc/rtr_tile_func.sdc $(ROOT)/sdc/rtr_tile_shift.sdc $(HANDOFF)/rtr_tile/
+	cp $(ROW_RESULTS)/6_final.gds $(HANDOFF)/rtr_row/rtr_row.gds
+	cp $(ROW_RESULTS)/6_final.v $(HANDOFF)/rtr_row/rtr_row.v
+	cp $(ROW_RESULTS)/6_final.spef $(HANDOFF)/rtr_row/rtr_row.spef
+	cp $(ROW_ABSTRACT)/rtr_row.lef $(ROW_ABSTRACT)/rtr_row_ss.lib $(ROW_ABSTRACT)/rtr_row_tt.lib \
+	  $(ROW_ABSTRACT)/rtr_row_ff.lib $(HANDOFF)/rtr_row/
+	cp $(ROOT)/sdc/rtr_row_func.sdc $(ROOT)/sdc/rtr_row_shift.sdc $(HANDOFF)/rtr_row/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@ls -l $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row
 
 # small picture of the routed row
 ROW_PICTURE := $(BUILD)/pictures/rtr_row.png

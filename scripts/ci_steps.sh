@@ -1,25 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks, one line each; the last line counts them
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name (build/ci/$name.log)"
-    tail -n 30 "build/ci/$name.log"
-  fi
-}
+step_folder=build/ci
+source scripts/steps.sh
 
 threads=${CI_THREADS:-8}
 
@@ -46,6 +29,4 @@ step project_checks make project-checks
 step equivalence_tile make equiv-tile
 step equivalence_row make equiv-row
 
-echo "failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

@@ -11,6 +11,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SS)
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Repair at the slow corner for setup and the fast one for hold, the tile by
 # its views at each.

@@ -41,3 +41,6 @@ bump-sources:
 check-bumps:
 	python3 $(ROOT)/scripts/bump_sources.py --check --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
 	  --config $(ROOT)/signoff/rtr_row.toml
+
+# flat timing across the hierarchy and the clock tree reports
+include $(ROOT)/scripts/timing.mk

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Static IR drop of each tile placement in the row, row grid and tile grid added"""
+
+import argparse
+import csv
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+NETS = ("VDD", "VSS")
+
+
+def fail(message):
+    print(f"FAIL ir-placements: {message}")
+    return 1
+
+
+def record_figure(path, design, figure):
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row["name"] == design and row["figure"] == figure:
+                return float(row["value"])
+    raise KeyError(f"{path} has no {design} {figure}")
+
+
+def nominal_voltage(liberty):
+    match = re.search(r"nom_voltage\s*:\s*([0-9.eE+-]+)", Path(liberty).read_text())
+    if not match:
+        raise KeyError(f"{liberty} gives no nom_voltage")
+    return float(match.group(1))
+
+
+def prepare(args):
+    inputs = args.require + [args.sources, args.record, args.liberty, args.cell_power]
+    missing = [path for path in inputs if not Path(path).is_file()]
+    if missing:
+        return fail("missing input " + ", ".join(missing))
+    try:
+        config = tomllib.loads(Path(args.sources).read_text())
+        sources = config["power"]["sources"]
+        volts = nominal_voltage(args.liberty)
+        block_mw = record_figure(args.record, args.block, "power_mw")
+        with open(args.cell_power, newline="") as handle:
+            cell_mw = 1000.0 * sum(float(row["total_w"]) for row in csv.DictReader(handle, delimiter="\t"))
+    except (KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        return fail(f"unreadable input: {error}")
+    if abs(cell_mw - block_mw) > 0.01 * block_mw:
+        return fail(f"{args.cell_power} adds up to {cell_mw:.4f} mW and {args.record} gives {block_mw} mW; "
+                    "both must come from the same power run")
+
+    out = Path(args.out)
+    # a feed point takes every grid node within half the size around it
+    for net in NETS:
+        points = sources.get(net, [])
+        if not points:
+            return fail(f"{args.sources} lists no feed point for {net}")
+        level = volts if net == "VDD" else 0.0
+        lines = [f"{x:.3f}, {y:.3f}, {args.source_size:.3f}, {level}" for _, x, y in points]
+        (out / f"{net}.vsrc").write_text("\n".join(lines) + "\n")
+    (out / "settings.sh").write_text(
+        f"export IR_SUPPLY_V={volts}\n"
+        f"export IR_BLOCK_POWER_W={block_mw / 1000.0}\n")
+    print(f"ir-placements: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points, "
+          f"{args.block} at {block_mw} mW measured, supply {volts} V")
+    return 0
+
+
+def lef_size(path, macro):
+    text = Path(path).read_text()
+    match = re.search(rf"MACRO\s+{macro}\b.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text, re.S)
+    if not match:
+        raise KeyError(f"{path} has no size for {macro}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_log(folder):
+    log = Path(folder) / "ir.log"
+    if not log.is_file():
+        raise KeyError(f"no log in {folder}")
+    text = log.read_text()
+    for net in NETS:
+        if f"IR done {net}" not in text or not (Path(folder) / f"{net}.voltage.csv").is_file():
+            raise KeyError(f"the run in {folder} reported no drop for {net}")
+    figures = {}
+    cells = re.search(r"^IR cells (\d+) drawing (\S+) W", text, re.M)
+    blocks = re.search(r"^IR blocks (\d+) drawing (\S+) W each", text, re.M)
+    figures["cells_w"] = float(cells.group(2)) if cells else 0.0
+    figures["block_w"] = float(blocks.group(2)) if blocks else 0.0
+    figures["blocks"] = int(blocks.group(1)) if blocks else 0
+    figures["total_w"] = figures["cells_w"] + figures["blocks"] * figures["block_w"]
+    return figures
+
+
+def worst(folder, net, supply, instances=None):
+    """Worst drop in volts on a net, over all pins or those of the named instances"""
+    drops = {}
+    with open(Path(folder) / f"{net}.voltage.csv", newline="") as handle:
+        for row in csv.DictReader(handle):
+            name = row["Instance"]
+            if instances is not None and name not in instances:
+                continue
+            volts = float(row["Voltage"])
+            drop = supply - volts if net == "VDD" else volts
+            key = name if instances is not None else "all"
+            drops[key] = max(drops.get(key, drop), drop)
+    return drops
+
+
+def table(args):
+    scale = args.scale
+    try:
+        supply = float(re.search(r"IR_SUPPLY_V=(\S+)", Path(args.settings).read_text()).group(1))
+        row_power = read_log(args.row)
+        tile_power = read_log(args.tile)
+        row_share = tomllib.loads(Path(args.row_limits).read_text())["limits"]["ir_drop_pct"]
+        tile_share = tomllib.loads(Path(args.tile_limits).read_text())["limits"]["ir_drop_pct"]
+        width, height = lef_size(args.lef, args.block)
+    except (KeyError, AttributeError, OSError, tomllib.TOMLDecodeError) as error:
+        return fail(str(error))
+
+    with open(Path(args.row) / "placements.csv", newline="") as handle:
+        placements = [row for row in csv.DictReader(handle) if row["master"] == args.block]
+    if not placements:
+        return fail(f"the row holds no {args.block}")
+    for place in placements:
+        if abs(float(place["width_um"]) - width) > 0.01 or abs(float(place["height_um"]) - height) > 0.01:
+            return fail(f"{place['instance']} is {place['width_um']} x {place['height_um']} um in the row, "
+                        f"{width} x {height} um in {args.lef}; rebuild the row on the current abstract")
+    names = {place["instance"] for place in placements}
+
+    row_drop = {net: worst(args.row, net, supply, names) for net in NETS}
+    tile_drop = {net: worst(args.tile, net, supply).get("all") for net in NETS}
+    for net in NETS:
+        absent = sorted(names - set(row_drop[net]))
+        if absent or tile_drop[net] is None:
+            return fail(f"no {net} voltage for {', '.join(absent) or 'the tile'}")
+
+    def pct(volts):
+        return 100.0 * volts / supply
+
+    limit = args.limit
+    row_limit = scale * row_share
+    tile_limit = scale * tile_share
+    lines = [
+        f"Static IR drop of each tile placement at {scale} times the workload's power",
+        f"(percent of the {supply} V supply; the row's drop is its worst at the tile's own pins)",
+        "",
+        f"row grid: {row_power['total_w'] * 1000:.2f} mW, of which the row's own cells "
+        f"{row_power['cells_w'] * 1000:.2f} mW and each {args.block} {row_power['block_w'] * 1000:.4f} mW,",
+        f"  fed at the bump points of {args.sources}",
+        f"tile grid: {tile_power['total_w'] * 1000:.4f} mW, fed over its M5 pins",
+        f"limits: {limit:.2f} per rail in all, of which row {row_limit:.2f} and tile {tile_limit:.2f} "
+        f"({row_share} and {tile_share} at measured power)",
+        "",
+        f"{'tile':<10}{'x (um)':>9}{'x mod 100':>11}  {'rail':<5}{'row %':>7}{'tile %':>8}{'total %':>9}"
+        f"{'limit %':>9}  result",
+    ]
+    failed = []
+    shares = []
+    for place in sorted(placements, key=lambda p: float(p["x_um"])):
+        name = place["instance"]
+        x = float(place["x_um"])
+        for net in NETS:
+            row = pct(row_drop[net][name])
+            tile = pct(tile_drop[net])
+            total = row + tile
+            result = "PASS" if total <= limit else "FAIL"
+            if result == "FAIL":
+                failed.append(f"{name} {net}")
+            if row > row_limit:
+                shares.append(f"{name} {net} row {row:.2f}")
+            lines.append(f"{name:<10}{x:>9.3f}{x % 100:>11.3f}  {net:<5}{row:>7.2f}{tile:>8.2f}{total:>9.2f}"
+                         f"{limit:>9.2f}  {result}")
+    if any(pct(tile_drop[net]) > tile_limit for net in NETS):
+        shares.append(f"tile {max(pct(tile_drop[net]) for net in NETS):.2f}")
+    lines.append("")
+    if shares:
+        lines.append(f"over the level's share (total still judged): {', '.join(shares)}")
+    verdict = (f"FAIL ir-placements: {len(failed)} of {2 * len(placements)} placement rails over {limit:.2f}%"
+               if failed else
+               f"PASS ir-placements: all {len(placements)} placements within {limit:.2f}% on both rails")
+    lines.append(verdict)
+    text = "\n".join(lines) + "\n"
+    Path(args.out).write_text(text)
+    print(text, end="")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+
+    first = steps.add_parser("prepare", help="feed point files and settings for the router's runs")
+    first.add_argument("--sources", required=True, help="configuration with [power.sources]")
+    first.add_argument("--record", required=True, help="recorded sign-off figures (CSV)")
+    first.add_argument("--block", default="rtr_tile")
+    first.add_argument("--cell-power", required=True, help="the block's power of each cell, from the same run")
+    first.add_argument("--liberty", required=True, help="the block's view at the power corner, for its supply")
+    first.add_argument("--source-size", type=float, default=1.0)
+    first.add_argument("--require", nargs="*", default=[], help="further inputs that must exist")
+    first.add_argument("--out", required=True)
+
+    last = steps.add_parser("table", help="the placement table from the router's runs")
+    last.add_argument("--row", required=True, help="folder of the row's run")
+    last.add_argument("--tile", required=True, help="folder of the tile's run")
+    last.add_argument("--settings", required=True)
+    last.add_argument("--sources", required=True)
+    last.add_argument("--lef", required=True)
+    last.add_argument("--block", default="rtr_tile")
+    last.add_argument("--scale", type=float, required=True)
+    last.add_argument("--limit", type=float, required=True, help="percent per rail, both levels")
+    last.add_argument("--row-limits", required=True)
+    last.add_argument("--tile-limits", required=True)
+    last.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    return prepare(args) if args.step == "prepare" else table(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

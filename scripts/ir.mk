@@ -1,6 +1,6 @@
 # Static IR drop of the eight tile placements, row grid and tile grid added
 
-IR_BUILD := $(BUILD)/checks/ir_placements
+IR_BUILD ?= $(BUILD)/checks/ir_placements
 IR_TILE_RESULTS ?= $(BUILD)/flow/tile/results/asap7/rtr_tile/base
 IR_ROW_RESULTS ?= $(BUILD)/flow/row/results/asap7/rtr_row/base
 IR_TILE_ABSTRACT ?= $(BUILD)/flow/tile/abstract
@@ -24,12 +24,13 @@ IR_UPPER_RESISTANCE ?= 0.01
 ir_run = cd $(IR_BUILD)/$(1) && . ../settings.sh && \
 	IR_OUT=. IR_SCALE=$(IR_SCALE) IR_UPPER_RESISTANCE=$(IR_UPPER_RESISTANCE) \
 	IR_LIBS='$(call kit_libs,TT) $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib' $(2) \
-	$(PNR_RUN) $(ROOT)/scripts/ir_grid.tcl > ir.log 2>&1 || (tail -5 ir.log; exit 1)
+	$(PNR_RUN) $(ROOT)/scripts/ir_grid.tcl > ir.log 2>&1 || \
+	  (echo "FAIL ir-placements: the $(1) run stopped, $(IR_BUILD)/$(1)/ir.log ends:"; tail -3 ir.log; exit 1)
 
 .PHONY: ir-placements
 ir-placements: NUM_CORES = $(IR_THREADS)
 ir-placements:
-	rm -rf $(IR_BUILD)
+	rm -rf $(IR_BUILD)/row $(IR_BUILD)/tile $(IR_BUILD)/settings.sh $(IR_BUILD)/ir_placements.txt
 	mkdir -p $(IR_BUILD)/row $(IR_BUILD)/tile
 	python3 $(ROOT)/scripts/ir_placements.py prepare --sources $(IR_SOURCES) --record $(IR_RECORD) \
 	  --cell-power $(IR_TILE_CELL_POWER) --liberty $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib --out $(IR_BUILD) \

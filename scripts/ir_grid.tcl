@@ -68,9 +68,9 @@ if {$::env(IR_INSTANCE_POWER) ne ""} {
     }
   }
   if {[llength $unknown] > 0 || [llength $unlisted] > 0} {
-    puts "IR ERROR power table of another layout: [llength $unknown] of its cells are not\
-      in the database (first [lrange $unknown 0 2]), [llength $unlisted] cells have no\
-      entry (first [lrange $unlisted 0 2])"
+    puts "IR ERROR $::env(IR_INSTANCE_POWER) is of another layout: [llength $unknown] of its\
+      cells are not in the database (first [lrange $unknown 0 2]) and [llength $unlisted] cells\
+      have no entry (first [lrange $unlisted 0 2]); rerun the power check on this layout"
     exit 1
   }
 } else {

@@ -93,17 +93,18 @@ def read_log(folder):
 
 
 def worst(folder, net, supply, instances=None):
-    """Worst drop in volts on a net, over all pins or those of the named instances"""
+    """Worst drop in volts on a net, for each named instance, or over all pins with the pin's instance"""
     drops = {}
     with open(Path(folder) / f"{net}.voltage.csv", newline="") as handle:
         for row in csv.DictReader(handle):
             name = row["Instance"]
-            if instances is not None and name not in instances:
-                continue
             volts = float(row["Voltage"])
             drop = supply - volts if net == "VDD" else volts
-            key = name if instances is not None else "all"
-            drops[key] = max(drops.get(key, drop), drop)
+            if instances is None:
+                if drop > drops.get("all", (-1.0, ""))[0]:
+                    drops["all"] = (drop, name)
+            elif name in instances:
+                drops[name] = max(drops.get(name, drop), drop)
     return drops
 
 
@@ -130,11 +131,13 @@ def table(args):
     names = {place["instance"] for place in placements}
 
     row_drop = {net: worst(args.row, net, supply, names) for net in NETS}
-    tile_drop = {net: worst(args.tile, net, supply).get("all") for net in NETS}
+    row_any = {net: worst(args.row, net, supply).get("all") for net in NETS}
+    tile_any = {net: worst(args.tile, net, supply).get("all") for net in NETS}
     for net in NETS:
         absent = sorted(names - set(row_drop[net]))
-        if absent or tile_drop[net] is None:
+        if absent or tile_any[net] is None:
             return fail(f"no {net} voltage for {', '.join(absent) or 'the tile'}")
+    tile_drop = {net: tile_any[net][0] for net in NETS}
 
     def pct(volts):
         return 100.0 * volts / supply
@@ -150,6 +153,8 @@ def table(args):
         f"{row_power['cells_w'] * 1000:.2f} mW and each {args.block} {row_power['block_w'] * 1000:.4f} mW,",
         f"  fed at the bump points of {args.sources}",
         f"tile grid: {tile_power['total_w'] * 1000:.4f} mW, fed over its M5 pins",
+        "worst anywhere: row " + ", ".join(f"{net} {pct(row_any[net][0]):.2f} ({row_any[net][1]})" for net in NETS)
+        + "; tile " + ", ".join(f"{net} {pct(tile_any[net][0]):.2f} ({tile_any[net][1]})" for net in NETS),
         f"limits: {limit:.2f} per rail in all, of which row {row_limit:.2f} and tile {tile_limit:.2f} "
         f"({row_share} and {tile_share} at measured power)",
         "",
@@ -174,7 +179,10 @@ def table(args):
                          f"{limit:>9.2f}  {result}")
     if any(pct(tile_drop[net]) > tile_limit for net in NETS):
         shares.append(f"tile {max(pct(tile_drop[net]) for net in NETS):.2f}")
+    both = max(placements, key=lambda p: sum(row_drop[net][p["instance"]] for net in NETS))["instance"]
     lines.append("")
+    lines.append(f"VDD drop and VSS bounce added, worst placement: {both} "
+                 f"{sum(pct(row_drop[net][both] + tile_drop[net]) for net in NETS):.2f}")
     if shares:
         lines.append(f"over the level's share (total still judged): {', '.join(shares)}")
     verdict = (f"FAIL ir-placements: {len(failed)} of {2 * len(placements)} placement rails over {limit:.2f}%"

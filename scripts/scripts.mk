@@ -44,3 +44,6 @@ check-bumps:
 
 # flat timing across the hierarchy and the clock tree reports
 include $(ROOT)/scripts/timing.mk
+
+# static IR drop of each tile placement
+include $(ROOT)/scripts/ir.mk

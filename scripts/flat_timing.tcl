@@ -94,6 +94,21 @@ foreach {check delay} {setup max hold min} {
 # Each runs between a tile's express pins and the stage at the row's edge:
 # about 414 um from u_tile_3 and u_tile_4, and 6 um from u_tile_0 and
 # u_tile_7. The tiles' other express pins meet the stages in the channels.
+# The wire figure is the delay outside the tile on the worst setup path,
+# from the tile's boundary cell to the stage or back, derated late.
+proc outside_delay {end} {
+  set total 0.0
+  set previous {}
+  foreach point [get_property $end points] {
+    set arrival [get_property $point arrival]
+    set outside [expr {![string match u_tile_*/* [get_full_name [get_property $point pin]]]}]
+    if {$previous ne "" && ($outside || [lindex $previous 1])} {
+      set total [expr {$total + $arrival - [lindex $previous 0]}]
+    }
+    set previous [list $arrival $outside]
+  }
+  return $total
+}
 proc segment {name patterns} {
   global results details
   foreach {direction flow} {output out input in} {
@@ -108,12 +123,15 @@ proc segment {name patterns} {
         error "no timed path through $patterns ($direction)"
       }
       lappend slacks [get_property [lindex $ends 0] slack]
+      if {$delay eq "max"} {
+        set wire [outside_delay [lindex $ends 0]]
+      }
       set channel [open $details a]
       puts $channel "\nExpress segment $name, tile $direction, [expr {$delay eq "max" ? "setup" : "hold"}]"
       close $channel
       report_checks -path_delay $delay -through $pins -format full_clock_expanded -fields {slew cap} -digits 2 >> $details
     }
-    puts $results [format "segment %s %s %.2f %.2f" $name $flow {*}$slacks]
+    puts $results [format "segment %s %s %.2f %.2f %.2f" $name $flow {*}$slacks $wire]
   }
 }
 segment u_tile_3_west_414um u_tile_3/west_express_*

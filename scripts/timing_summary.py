@@ -59,8 +59,9 @@ def flat(folder, runs):
             if checks[check][0] < 0:
                 misses.append(f"{run} {check} WNS {checks[check][0]:.1f} ps on {checks[check][2]} endpoints")
 
-        for name, direction, setup, hold in found.get("segment", []):
-            segments.setdefault((name, direction), {})[run] = (number(setup, path), number(hold, path))
+        for name, direction, setup, hold, wire in found.get("segment", []):
+            segments.setdefault((name, direction), {})[run] = (number(setup, path), number(hold, path),
+                                                               number(wire, path))
         if not segments:
             raise Unreadable(f"{path.name}: no express segment figures")
 
@@ -85,6 +86,12 @@ def flat(folder, runs):
     for (name, direction), by_run in segments.items():
         rows.append([name, direction] + [f"{by_run[run][0]:.1f} / {by_run[run][1]:.1f}" if run in by_run else "-"
                                          for run in runs])
+    out += table(["segment", "way"] + [run.replace("_", " ") for run in runs], rows)
+
+    out += ["", "Delay outside the tile on each segment's worst setup path, wire and repeaters, derated late (ps)", ""]
+    rows = []
+    for (name, direction), by_run in segments.items():
+        rows.append([name, direction] + [f"{by_run[run][2]:.1f}" if run in by_run else "-" for run in runs])
     out += table(["segment", "way"] + [run.replace("_", " ") for run in runs], rows)
 
     out += ["", "Hold inside the tiles, register to register within one copy (ps)", ""]

@@ -100,7 +100,9 @@ if {[llength $blocks] > 0} {
 }
 
 # Drop per net
-# Without a list of feed points the net is fed over its own pins.
+# Without a list of feed points the net is fed over its own pins. A hardened
+# block's current is spread over its pin shapes, and its line in the voltage
+# file holds the worst of their nodes.
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY_V)
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {

@@ -50,7 +50,9 @@ def prepare(args):
                     "both must come from the same power run")
 
     out = Path(args.out)
-    # a feed point takes every grid node within half the size around it
+    # A feed point takes every grid node within half the size around it. The
+    # M9 nodes sit at the M8 vias, about 0.4 um apart along a strap, so 1 um
+    # takes the two or three nearest.
     for net in NETS:
         points = sources.get(net, [])
         if not points:

@@ -6,6 +6,7 @@ IR_ROW_RESULTS ?= $(BUILD)/flow/row/results/asap7/rtr_row/base
 IR_TILE_ABSTRACT ?= $(BUILD)/flow/tile/abstract
 IR_ROW_SDC ?= $(ROOT)/sdc/rtr_row_func.sdc
 IR_SOURCES ?= $(ROOT)/signoff/rtr_row.toml
+IR_SOURCE_SIZE ?= 1.0
 IR_THREADS ?= 4
 
 # Power: the tile's recorded power_mw stands for every copy, and its
@@ -33,7 +34,7 @@ ir-placements:
 	rm -rf $(IR_BUILD)/row $(IR_BUILD)/tile $(IR_BUILD)/settings.sh $(IR_BUILD)/ir_placements.txt
 	mkdir -p $(IR_BUILD)/row $(IR_BUILD)/tile
 	python3 $(ROOT)/scripts/ir_placements.py prepare --sources $(IR_SOURCES) --record $(IR_RECORD) \
-	  --cell-power $(IR_TILE_CELL_POWER) --liberty $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib --out $(IR_BUILD) \
+	  --source-size $(IR_SOURCE_SIZE) --cell-power $(IR_TILE_CELL_POWER) --liberty $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib --out $(IR_BUILD) \
 	  --require $(IR_ROW_RESULTS)/6_final.odb $(IR_ROW_RESULTS)/6_final.spef $(IR_ROW_SDC) \
 	  $(IR_TILE_RESULTS)/6_final.odb $(IR_TILE_ABSTRACT)/rtr_tile.lef
 	$(call ir_run,row,IR_DB=$(IR_ROW_RESULTS)/6_final.odb IR_SDC=$(IR_ROW_SDC) \

@@ -52,7 +52,7 @@ def prepare(args):
     out = Path(args.out)
     # A feed point takes every grid node within half the size around it. The
     # M9 nodes sit at the M8 vias, about 0.4 um apart along a strap, so 1 um
-    # takes the two or three nearest.
+    # takes the three or four nearest.
     for net in NETS:
         points = sources.get(net, [])
         if not points:

@@ -100,3 +100,7 @@ equiv-tile:
 # the row's own logic, with the tiles as black boxes
 equiv-row:
 	$(call equiv_run,ROW,rtr_row,$(ROW_RTL),rtr_tile,clk ring_clk scan_clk,scan_en test_mode)
+
+# Gate-level runs of routed netlists: file list, top and plusargs. The kit's
+# cell models carry zero-delay specify blocks, which the run leaves out.
+SIM_GATES = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify $(3)

@@ -49,3 +49,41 @@ bench-four-state:
 	  last=$$(tail -1 $(TB_BUILD)/four_state/$$run.log); echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Scan shift of the routed row at gate level. ROW_NETLIST and TILE_NETLIST on
+# the command line name other netlists.
+SCAN_BUILD := $(TB_BUILD)/scan
+SCAN_ROW_NETLIST = $(or $(ROW_NETLIST),$(BUILD)/flow/row/results/asap7/rtr_row/base/6_final.v)
+SCAN_TILE_NETLIST = $(or $(TILE_NETLIST),$(BUILD)/flow/tile/results/asap7/rtr_tile/base/6_final.v)
+SCAN_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_TIMEOUT_S ?= 900
+
+.PHONY: scan-shift
+scan-shift:
+	@test -n "$(SIM_GATES)" || (echo "scan-shift: tools/tools.mk defines no SIM_GATES"; exit 1)
+	@for netlist in $(SCAN_ROW_NETLIST) $(SCAN_TILE_NETLIST); do \
+	  test -s $$netlist || { echo "scan-shift: no netlist $$netlist"; exit 1; }; done
+	@test -d $(SCAN_CELL_MODELS) || (echo "scan-shift: no cell models in $(SCAN_CELL_MODELS)"; exit 1)
+	rm -rf $(SCAN_BUILD)/run
+	mkdir -p $(SCAN_BUILD)/run/cells
+	@# The kit models its cells at one threshold voltage only, so the other two
+	@# are renamed copies. dff.v holds a second, two-state flop for Verilator.
+	for vt in L SL R; do \
+	  for model in $(filter-out %/dff.v,$(wildcard $(SCAN_CELL_MODELS)/*.v)); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model; \
+	  done > $(SCAN_BUILD)/run/cells/asap7_$$vt.v; \
+	done
+	python3 $(ROOT)/tb/scan/scan_flops.py --row $(SCAN_ROW_NETLIST) --tile $(SCAN_TILE_NETLIST) \
+	  --models $(SCAN_CELL_MODELS) --out $(SCAN_BUILD)/run/scan_flops.svh
+	printf '%s\n' +incdir+$(SCAN_BUILD)/run $(ROOT)/tb/scan/scan_shift_tb.sv \
+	  $(SCAN_ROW_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/run/cells/asap7_*.v > $(SCAN_BUILD)/run/files.f
+	@start=$$(date +%s); \
+	  timeout $(SCAN_TIMEOUT_S) $(call SIM_GATES,$(SCAN_BUILD)/run/files.f,scan_shift_tb,) \
+	    > $(SCAN_BUILD)/run/scan_shift.log 2>&1; status=$$?; \
+	  grep -E '^(CHAIN|FLOPS|CASE) ' $(SCAN_BUILD)/run/scan_shift.log; \
+	  last=$$(tail -1 $(SCAN_BUILD)/run/scan_shift.log); \
+	  chains=$$(grep -c '^CHAIN ' $(SCAN_BUILD)/run/scan_shift.log); \
+	  echo "scan-shift: $$last in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "SCAN PASS" ] && [ $$chains -eq 8 ] || \
+	    { [ $$status -eq 124 ] && echo "scan-shift: time-out after $(SCAN_TIMEOUT_S) s"; \
+	      echo "scan-shift: see $(SCAN_BUILD)/run/scan_shift.log"; exit 1; }

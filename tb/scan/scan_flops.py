@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Flop list of the routed row for the scan shift bench, with each flop's clock domain."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+TREE_INPUTS = {"BUF": "A", "HB": "A", "INV": "A", "CKINV": "A", "ICG": "CLK"}
+
+
+def cell_base(cell):
+    return re.sub(r"_ASAP7_75t_(L|SL|R)$", "", cell)
+
+
+def read_models(model_dir):
+    outputs = {}
+    for path in glob.glob(os.path.join(model_dir, "*.v")):
+        text = open(path).read()
+        for body in re.findall(r"^module\s+(.*?)^endmodule", text, re.M | re.S):
+            name = cell_base(re.match(r"(\w+)", body).group(1))
+            pins = set()
+            for decl in re.findall(r"^\s*output\s+([^;]*);", body, re.M):
+                pins.update(p.strip() for p in decl.split(","))
+            outputs[name] = pins
+    return outputs
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return re.sub(r"\s+", "", text)
+
+
+def split_pins(body):
+    # .PIN(expr) pairs; expr may hold braces and escaped names
+    pins = {}
+    index = 0
+    while True:
+        dot = body.find(".", index)
+        if dot < 0:
+            return pins
+        paren = body.find("(", dot)
+        pin = body[dot + 1:paren].strip()
+        depth = 0
+        end = paren
+        while True:
+            char = body[end]
+            if char == "\\":
+                while not body[end].isspace():
+                    end += 1
+                continue
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        pins[pin] = body[paren + 1:end].strip()
+        index = end + 1
+
+
+def read_netlist(path):
+    text = open(path).read()
+    modules = {}
+    for name, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S):
+        ports = {}
+        for direction, decl in re.findall(r"^\s*(input|output|inout)\s+([^;]*);", body, re.M):
+            ports[decl.split()[-1]] = direction
+        instances = []
+        for cell, inst, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+            if cell in KEYWORDS:
+                continue
+            instances.append((cell, net_name(inst), split_pins(pins)))
+        modules[name] = {"ports": ports, "instances": instances}
+    return modules
+
+
+def drivers(module, outputs):
+    driven = {}
+    for cell, inst, pins in module["instances"]:
+        for pin in outputs.get(cell_base(cell), ()):
+            if pin in pins and pins[pin]:
+                driven[net_name(pins[pin])] = (cell, inst, pins)
+    return driven
+
+
+def clock_root(net, module, driven):
+    # walk up the clock tree through buffers, inverters and clock gates
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if module["ports"].get(net) == "input":
+            return ("port", net)
+        if net not in driven:
+            return ("open", net)
+        cell, inst, pins = driven[net]
+        base = cell_base(cell)
+        follow = next((pin for prefix, pin in TREE_INPUTS.items() if base.startswith(prefix)), None)
+        if follow is None or follow not in pins:
+            return ("cell", inst)
+        net = net_name(pins[follow])
+    return ("loop", net)
+
+
+def flops(module):
+    for cell, inst, pins in module["instances"]:
+        base = cell_base(cell)
+        if base.startswith("SDF") or base.startswith("DFF"):
+            yield cell, inst, pins
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--row", required=True)
+    parser.add_argument("--tile", required=True)
+    parser.add_argument("--models", required=True)
+    parser.add_argument("--dut", default="dut")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    outputs = read_models(args.models)
+    row = read_netlist(args.row).get("rtr_row")
+    tile = read_netlist(args.tile).get("rtr_tile")
+    if row is None or tile is None:
+        sys.exit("scan flops: rtr_row or rtr_tile missing from the netlists")
+    missing = {cell_base(c) for m in (row, tile) for c, _, _ in m["instances"]} - set(outputs) - {"rtr_tile"}
+    if missing:
+        sys.exit("scan flops: no model for " + " ".join(sorted(missing)))
+
+    # the row's two clock selects are the domain roots
+    roots = {"u_core_clock_mux.u_select": "core", "u_ring_clock_mux.u_select": "ring"}
+    row_driven = drivers(row, outputs)
+    tile_driven = drivers(tile, outputs)
+
+    def row_domain(net):
+        kind, name = clock_root(net, row, row_driven)
+        return roots.get(name) if kind == "cell" else None
+
+    tiles = sorted((inst, pins) for cell, inst, pins in row["instances"] if cell == "rtr_tile")
+    if len(tiles) != 8:
+        sys.exit(f"scan flops: {len(tiles)} tile instances in the row")
+    tile_port_domain = {}
+    for inst, pins in tiles:
+        for port in ("clk", "ring_clk"):
+            domain = row_domain(net_name(pins[port]))
+            if tile_port_domain.setdefault(port, domain) != domain or domain is None:
+                sys.exit(f"scan flops: {inst}.{port} is on no single domain ({domain})")
+
+    entries = []
+    errors = []
+    for cell, inst, pins in flops(row):
+        domain = row_domain(net_name(pins["CLK"]))
+        entries.append((domain, f"{args.dut}.{escaped(inst)}", cell))
+        if domain is None:
+            errors.append(f"row flop {inst}: clock {clock_root(net_name(pins['CLK']), row, row_driven)}")
+    tile_entries = []
+    for cell, inst, pins in flops(tile):
+        kind, name = clock_root(net_name(pins["CLK"]), tile, tile_driven)
+        domain = tile_port_domain.get(name) if kind == "port" else None
+        tile_entries.append((domain, inst, cell))
+        if domain is None:
+            errors.append(f"tile flop {inst}: clock {kind} {name}")
+    for tile_inst, _ in tiles:
+        for domain, inst, cell in tile_entries:
+            entries.append((domain, f"{args.dut}.{tile_inst}.{escaped(inst)}", cell))
+    if errors:
+        sys.exit("scan flops: flops on no known clock\n  " + "\n  ".join(errors[:20]))
+
+    scan = [e for e in entries if cell_base(e[2]).startswith("SDF")]
+    scan.sort(key=lambda e: e[0] != "core")
+    core_count = sum(1 for e in scan if e[0] == "core")
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+
+    with open(args.out, "w") as out:
+        out.write("// generated by tb/scan/scan_flops.py from the routed netlists\n")
+        out.write(f"localparam int FLOP_COUNT = {len(entries)};\n")
+        out.write(f"localparam int SCAN_COUNT = {len(scan)};\n")
+        out.write(f"localparam int CORE_COUNT = {core_count};\n")
+        out.write(f"localparam int ROW_FLOPS = {sum(1 for _ in flops(row))};\n")
+        out.write(f"localparam int TILE_FLOPS = {len(tile_entries)};\n")
+        out.write("task automatic sample_flops(output logic [SCAN_COUNT-1:0] qn, output logic [SCAN_COUNT-1:0] si);\n")
+        for index, (domain, path, cell) in enumerate(scan):
+            out.write(f"  qn[{index}] = {path}.QN;\n")
+            out.write(f"  si[{index}] = {path}.SI;\n")
+        out.write("endtask\n")
+    with open(os.path.splitext(args.out)[0] + ".txt", "w") as names:
+        for index, (domain, path, cell) in enumerate(scan):
+            names.write(f"{index} {domain} {path.strip()} {cell}\n")
+
+    tile_core = sum(1 for e in tile_entries if e[0] == "core")
+    row_core = sum(1 for e in entries[:len(entries) - 8 * len(tile_entries)] if e[0] == "core")
+    row_total = len(entries) - 8 * len(tile_entries)
+    print(f"scan flops: row {row_total} ({row_core} core, {row_total - row_core} ring), "
+          f"tile {len(tile_entries)} ({tile_core} core, {len(tile_entries) - tile_core} ring) x 8, "
+          f"total {len(entries)}, scan {len(scan)}, core {core_count}, ring {len(scan) - core_count}")
+
+
+if __name__ == "__main__":
+    main()

@@ -87,3 +87,33 @@ scan-shift:
 	  [ $$status -eq 0 ] && [ "$$last" = "SCAN PASS" ] && [ $$chains -eq 8 ] || \
 	    { [ $$status -eq 124 ] && echo "scan-shift: time-out after $(SCAN_TIMEOUT_S) s"; \
 	      echo "scan-shift: see $(SCAN_BUILD)/run/scan_shift.log"; exit 1; }
+
+# Four-state reset of the row's RTL: no control output may be unknown after
+# reset. FOUR_STATE_RTL_ROOT on the command line reads design.json's files
+# from another copy of the sources.
+FOUR_STATE_BUILD := $(TB_BUILD)/four_state/reset
+FOUR_STATE_RTL_ROOT ?= $(ROOT)
+FOUR_STATE_TIMEOUT_S ?= 300
+
+.PHONY: four-state-reset
+four-state-reset:
+	@test -n "$(SIM_BENCH)" || (echo "four-state-reset: tools/tools.mk defines no SIM_BENCH"; exit 1)
+	rm -rf $(FOUR_STATE_BUILD)
+	mkdir -p $(FOUR_STATE_BUILD)
+	@python3 -c "import json, os, sys; \
+	  files = [os.path.join('$(FOUR_STATE_RTL_ROOT)', f) for f in json.load(open('$(ROOT)/design.json'))['files']]; \
+	  missing = [f for f in files if not os.path.isfile(f)]; \
+	  sys.exit('four-state-reset: missing ' + ' '.join(missing)) if missing or not files else \
+	  print('\n'.join(files))" > $(FOUR_STATE_BUILD)/rtl.f
+	printf '%s\n' $(TB_CELLS) $$(cat $(FOUR_STATE_BUILD)/rtl.f) $(ROOT)/tb/four_state/four_state_reset_tb.sv \
+	  > $(FOUR_STATE_BUILD)/files.f
+	@start=$$(date +%s); \
+	  timeout $(FOUR_STATE_TIMEOUT_S) $(call SIM_BENCH,$(FOUR_STATE_BUILD)/files.f,four_state_reset_tb,) \
+	    > $(FOUR_STATE_BUILD)/four_state_reset.log 2>&1; status=$$?; \
+	  grep -E '^(CHECK|CREDITS|SAMPLES) ' $(FOUR_STATE_BUILD)/four_state_reset.log; \
+	  last=$$(tail -1 $(FOUR_STATE_BUILD)/four_state_reset.log); \
+	  checks=$$(grep -c '^CHECK .*, pass$$' $(FOUR_STATE_BUILD)/four_state_reset.log); \
+	  echo "four-state-reset: $$last in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "FOUR STATE PASS" ] && [ $$checks -eq 3 ] || \
+	    { [ $$status -eq 124 ] && echo "four-state-reset: time-out after $(FOUR_STATE_TIMEOUT_S) s"; \
+	      echo "four-state-reset: see $(FOUR_STATE_BUILD)/four_state_reset.log"; exit 1; }

@@ -28,6 +28,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [get_ports {north_* south_* local_*} -filter "direction == output"]
 set_load 4 [get_ports {east_* west_* ring_out_* congestion_out* scan_out*} -filter "direction == output"]
 
+# Outputs leave with a sharp edge. An output buffer can sit 90 um inside the
+# tile, and the row's wire and repeaters follow the pin, where the routed
+# row read 420 ps against the Liberty's 320 ps.
+set_max_transition 150 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 

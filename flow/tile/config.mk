@@ -62,3 +62,6 @@ export POST_CTS_CLOCK_TCL = $(FLOW_ROOT)/flow/tile/ring_clock.tcl
 # hold a few ps worse on the extracted layout than the flow does, and the
 # row's flat timing a few ps worse again than the tile alone.
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/post_global_route.tcl

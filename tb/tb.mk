@@ -56,7 +56,7 @@ SCAN_BUILD := $(TB_BUILD)/scan
 SCAN_ROW_NETLIST = $(or $(ROW_NETLIST),$(BUILD)/flow/row/results/asap7/rtr_row/base/6_final.v)
 SCAN_TILE_NETLIST = $(or $(TILE_NETLIST),$(BUILD)/flow/tile/results/asap7/rtr_tile/base/6_final.v)
 SCAN_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-SCAN_TIMEOUT_S ?= 900
+SCAN_TIMEOUT_S ?= 600
 
 .PHONY: scan-shift
 scan-shift:

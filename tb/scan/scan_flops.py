@@ -107,6 +107,55 @@ def clock_root(net, module, driven):
     return ("loop", net)
 
 
+def bits(expr, width):
+    # a pin's connection as a list of nets, least significant bit first
+    expr = expr.strip()
+    if expr.startswith("{"):
+        items = re.findall(r"\\\S+\s|[^,{}\s]+", expr)
+        nets = [net_name(item) for item in items]
+    else:
+        name = net_name(expr)
+        nets = [f"{name}[{index}]" for index in range(width - 1, -1, -1)] if width > 1 else [name]
+    if len(nets) != width:
+        sys.exit(f"scan flops: cannot split {expr[:60]} into {width} bits")
+    return nets[::-1]
+
+
+def trace_chain(net, module, driven, stop_ports, box=None):
+    """Walk a scan path back from net to an input port: flops, inversions, and tile hops."""
+    flops_seen = []
+    inversions = 0
+    hops = []
+    nets_seen = set()
+    while True:
+        if net in stop_ports:
+            return net, flops_seen, inversions, hops
+        if net in nets_seen:
+            sys.exit(f"scan flops: scan path loops at {net}")
+        nets_seen.add(net)
+        if box is not None and net in box:
+            inst, index, net = box[net]
+            hops.append((inst, index))
+            continue
+        if net not in driven:
+            sys.exit(f"scan flops: scan path ends at undriven net {net}")
+        cell, inst, pins = driven[net]
+        base = cell_base(cell)
+        if base.startswith("SDF"):
+            flops_seen.append(inst)
+            inversions += 1
+            net = net_name(pins["SI"])
+        elif base.startswith("DLL") or base.startswith("DHL"):
+            net = net_name(pins["D"])
+        elif base.startswith("BUF") or base.startswith("HB"):
+            net = net_name(pins["A"])
+        elif base.startswith("INV") or base.startswith("CKINV"):
+            inversions += 1
+            net = net_name(pins["A"])
+        else:
+            sys.exit(f"scan flops: {cell} {inst} on a scan path")
+
+
 def flops(module):
     for cell, inst, pins in module["instances"]:
         base = cell_base(cell)
@@ -175,6 +224,37 @@ def main():
     if errors:
         sys.exit("scan flops: flops on no known clock\n  " + "\n  ".join(errors[:20]))
 
+    # chains inside the tile, from each scan_out bit back to a scan_in bit
+    tile_in = {f"scan_in[{index}]" for index in range(8)}
+    tile_chains = {}
+    for index in range(8):
+        start, chain, inversions, _ = trace_chain(f"scan_out[{index}]", tile, tile_driven, tile_in)
+        tile_chains[index] = (int(start[8:-1]), len(chain), inversions % 2)
+    tile_on_chains = sum(chain[1] for chain in tile_chains.values())
+
+    # chains of the row through its own flops and the tiles
+    row_in = {f"scan_in[{index}]" for index in range(8)}
+    box = {}
+    for inst, pins in tiles:
+        scan_in = bits(pins["scan_in"], 8)
+        for index, net in enumerate(bits(pins["scan_out"], 8)):
+            box[net] = (inst, index, scan_in[tile_chains[index][0]])
+    chains = []
+    row_on_chains = 0
+    for index in range(8):
+        start, chain, inversions, hops = trace_chain(f"scan_out[{index}]", row, row_driven, row_in, box)
+        length = len(chain)
+        row_on_chains += len(chain)
+        for inst, tile_index in hops:
+            tile_start, tile_length, tile_inversion = tile_chains[tile_index]
+            length += tile_length
+            inversions += tile_inversion
+        chains.append((start, length, inversions % 2, len(hops)))
+    row_own = sum(1 for _ in flops(row))
+    if tile_on_chains != len(tile_entries) or row_on_chains != row_own:
+        print(f"scan flops: chains reach {row_on_chains} of the row's {row_own} flops "
+              f"and {tile_on_chains} of the tile's {len(tile_entries)}")
+
     scan = [e for e in entries if cell_base(e[2]).startswith("SDF")]
     scan.sort(key=lambda e: e[0] != "core")
     core_count = sum(1 for e in scan if e[0] == "core")
@@ -187,6 +267,9 @@ def main():
         out.write(f"localparam int CORE_COUNT = {core_count};\n")
         out.write(f"localparam int ROW_FLOPS = {sum(1 for _ in flops(row))};\n")
         out.write(f"localparam int TILE_FLOPS = {len(tile_entries)};\n")
+        out.write("localparam int CHAIN_LENGTH [8] = '{" + ", ".join(str(c[1]) for c in chains) + "};\n")
+        out.write("localparam bit CHAIN_INVERSION [8] = '{" + ", ".join(str(c[2]) for c in chains) + "};\n")
+        out.write("localparam int CHAIN_START [8] = '{" + ", ".join(c[0][8:-1] for c in chains) + "};\n")
         out.write("task automatic sample_flops(output logic [SCAN_COUNT-1:0] qn, output logic [SCAN_COUNT-1:0] si);\n")
         for index, (domain, path, cell) in enumerate(scan):
             out.write(f"  qn[{index}] = {path}.QN;\n")
@@ -202,6 +285,9 @@ def main():
     print(f"scan flops: row {row_total} ({row_core} core, {row_total - row_core} ring), "
           f"tile {len(tile_entries)} ({tile_core} core, {len(tile_entries) - tile_core} ring) x 8, "
           f"total {len(entries)}, scan {len(scan)}, core {core_count}, ring {len(scan) - core_count}")
+    for index, (start, length, inversion, hops) in enumerate(chains):
+        print(f"scan flops: chain {start} to scan_out[{index}], {length} flops through {hops} tiles, "
+              f"inversion {inversion}")
 
 
 if __name__ == "__main__":

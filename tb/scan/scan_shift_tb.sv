@@ -120,7 +120,8 @@ module scan_shift_tb;
 
   // Case a: both domains. A chain of L stages shows its first bit after L
   // edges; from then on every bit must come out in order, inverted or not
-  // according to the chain.
+  // according to the chain. Length and inversion must match the chain as
+  // traced through the netlists.
   logic [CHAINS-1:0] shifted [$];
   int length [CHAINS];
   logic parity [CHAINS];
@@ -147,14 +148,14 @@ module scan_shift_tb;
       for (int c = 0; c < CHAINS; c++) begin
         if (length[c] == 0 && scan_out[c] !== 1'bx) begin
           length[c] = cycle + 1;
-          parity[c] = scan_out[c] ^ shifted[0][c];
+          parity[c] = scan_out[c] ^ shifted[0][CHAIN_START[c]];
           longest = length[c] > longest ? length[c] : longest;
         end
         if (length[c] != 0) begin
-          if (scan_out[c] !== (shifted[cycle - length[c] + 1][c] ^ parity[c])) begin
+          if (scan_out[c] !== (shifted[cycle - length[c] + 1][CHAIN_START[c]] ^ parity[c])) begin
             if (mismatches[c] < REPORT_LIMIT) begin
               $display("chain %0d: cycle %0d scan_out %b, expected %b", c, cycle, scan_out[c],
-                       shifted[cycle - length[c] + 1][c] ^ parity[c]);
+                       shifted[cycle - length[c] + 1][CHAIN_START[c]] ^ parity[c]);
             end
             mismatches[c]++;
           end
@@ -176,10 +177,10 @@ module scan_shift_tb;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("CHAIN %0d length %0d inversion %b checked %0d bits mismatches %0d",
-               c, length[c], parity[c], checked[c], mismatches[c]);
+      $display("CHAIN %0d from scan_in[%0d] length %0d (netlist %0d) inversion %b (netlist %b) checked %0d bits mismatches %0d",
+               c, CHAIN_START[c], length[c], CHAIN_LENGTH[c], parity[c], CHAIN_INVERSION[c], checked[c], mismatches[c]);
       total += length[c];
-      if (length[c] == 0 || mismatches[c] != 0) begin
+      if (length[c] != CHAIN_LENGTH[c] || parity[c] !== CHAIN_INVERSION[c] || mismatches[c] != 0) begin
         errors++;
       end
     end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flop list of the routed row for the scan shift bench, with each flop's clock domain."""
+"""Scan flops and chains of the routed row, with each flop's clock domain, for the scan shift bench."""
 
 import argparse
 import glob
@@ -245,10 +245,9 @@ def main():
         start, chain, inversions, hops = trace_chain(f"scan_out[{index}]", row, row_driven, row_in, box)
         length = len(chain)
         row_on_chains += len(chain)
-        for inst, tile_index in hops:
-            tile_start, tile_length, tile_inversion = tile_chains[tile_index]
-            length += tile_length
-            inversions += tile_inversion
+        for _, tile_index in hops:
+            length += tile_chains[tile_index][1]
+            inversions += tile_chains[tile_index][2]
         chains.append((start, length, inversions % 2, len(hops)))
     row_own = sum(1 for _ in flops(row))
     if tile_on_chains != len(tile_entries) or row_on_chains != row_own:
@@ -265,7 +264,7 @@ def main():
         out.write(f"localparam int FLOP_COUNT = {len(entries)};\n")
         out.write(f"localparam int SCAN_COUNT = {len(scan)};\n")
         out.write(f"localparam int CORE_COUNT = {core_count};\n")
-        out.write(f"localparam int ROW_FLOPS = {sum(1 for _ in flops(row))};\n")
+        out.write(f"localparam int ROW_FLOPS = {row_own};\n")
         out.write(f"localparam int TILE_FLOPS = {len(tile_entries)};\n")
         out.write("localparam int CHAIN_LENGTH [8] = '{" + ", ".join(str(c[1]) for c in chains) + "};\n")
         out.write("localparam bit CHAIN_INVERSION [8] = '{" + ", ".join(str(c[2]) for c in chains) + "};\n")

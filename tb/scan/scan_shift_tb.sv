@@ -70,7 +70,7 @@ module scan_shift_tb;
   // a lockup latch only passes its new bit while the clock is low.
   int changed_bits;
 
-  task automatic shift_cycle(input logic [CHAINS-1:0] bits, input bit check);
+  task automatic shift_cycle(input logic [CHAINS-1:0] bits, input bit check, output logic [CHAINS-1:0] observed);
     logic [SCAN_COUNT-1:0] si_before;
     logic [SCAN_COUNT-1:0] qn_before;
     logic [SCAN_COUNT-1:0] si_after;
@@ -86,6 +86,7 @@ module scan_shift_tb;
     end
     #1 scan_clk = 1'b1;
     #4;
+    observed = scan_out;
     if (check) begin
       sample_flops(qn_after, si_after);
       pulsed = (scan_clk_en[0] ? core_mask : '0) | (scan_clk_en[1] ? ~core_mask : '0);
@@ -134,6 +135,7 @@ module scan_shift_tb;
     int total = 0;
     bit done = 0;
     logic [CHAINS-1:0] bits;
+    logic [CHAINS-1:0] observed;
 
     for (int c = 0; c < CHAINS; c++) begin
       length[c] = 0;
@@ -144,17 +146,17 @@ module scan_shift_tb;
     while (!done) begin
       bits = $urandom;
       shifted.push_back(bits);
-      shift_cycle(bits, 1'b0);
+      shift_cycle(bits, 1'b0, observed);
       for (int c = 0; c < CHAINS; c++) begin
-        if (length[c] == 0 && scan_out[c] !== 1'bx) begin
+        if (length[c] == 0 && !$isunknown(observed[c])) begin
           length[c] = cycle + 1;
-          parity[c] = scan_out[c] ^ shifted[0][CHAIN_START[c]];
+          parity[c] = observed[c] ^ shifted[0][CHAIN_START[c]];
           longest = length[c] > longest ? length[c] : longest;
         end
         if (length[c] != 0) begin
-          if (scan_out[c] !== (shifted[cycle - length[c] + 1][CHAIN_START[c]] ^ parity[c])) begin
+          if (observed[c] !== (shifted[cycle - length[c] + 1][CHAIN_START[c]] ^ parity[c])) begin
             if (mismatches[c] < REPORT_LIMIT) begin
-              $display("chain %0d: cycle %0d scan_out %b, expected %b", c, cycle, scan_out[c],
+              $display("chain %0d: cycle %0d scan_out %b, expected %b", c, cycle, observed[c],
                        shifted[cycle - length[c] + 1][CHAIN_START[c]] ^ parity[c]);
             end
             mismatches[c]++;
@@ -196,10 +198,11 @@ module scan_shift_tb;
   // Every domain alone, then both, with each flop checked at each edge
   task automatic case_pulsed(input logic [1:0] enables, input string name);
     int errors_at_start = errors;
+    logic [CHAINS-1:0] observed;
     scan_clk_en = enables;
     changed_bits = 0;
     for (int i = 0; i < DOMAIN_PULSES; i++) begin
-      shift_cycle($urandom, 1'b1);
+      shift_cycle($urandom, 1'b1, observed);
     end
     if (changed_bits == 0) begin
       $display("no pulsed flop changed with scan_clk_en %b", enables);

@@ -164,6 +164,11 @@ module four_state_reset_tb;
     report_unknown("local_in_credit", 576'(local_in_credit), 24);
     report_unknown("local_out_valid", 576'(local_out_valid), 8);
     report_unknown("scan_out", 576'(scan_out), 8);
+
+    // The congestion outputs of the tiles and the row summary returned to
+    // them have no row port, so they are read inside the row.
+    report_unknown("tile_congestion", 576'(dut.tile_congestion), 2 * NUM_TILES);
+    report_unknown("row_congestion", 576'(dut.row_congestion), 8);
   endtask
 
   always @(negedge clk) begin
@@ -208,7 +213,7 @@ module four_state_reset_tb;
     int errors_at_start = errors;
     check_outputs();
     $display("CHECK %s at %t: %0d control output bits checked, %s", when, $realtime,
-             CREDIT_BITS + 1 + 1 + 4 + 4 + 8 + 8 + 8 + 1 + 8, errors == errors_at_start ? "pass" : "FAIL");
+             CREDIT_BITS + 1 + 1 + 4 + 4 + 8 + 8 + 8 + 1 + 8 + 2 * NUM_TILES + 8, errors == errors_at_start ? "pass" : "FAIL");
   endtask
 
   initial begin
@@ -219,6 +224,7 @@ module four_state_reset_tb;
     $display("CONTROL north_in_credit south_in_credit local_in_credit");
     $display("CONTROL west_out_valid east_out_valid west_express_out_valid east_express_out_valid");
     $display("CONTROL north_out_valid south_out_valid local_out_valid ring_out_valid scan_out");
+    $display("CONTROL tile_congestion row_congestion (inside the row)");
     for (int i = 0; i < CREDIT_BITS; i++) begin
       credit_pulses[i] = 0;
     end
@@ -256,6 +262,9 @@ module four_state_reset_tb;
     repeat (2 * NUM_TILES + 8) @(posedge ring_clk);
     checkpoint("after configuration");
 
+    // An if on an unknown condition takes its else branch, so a wait counter
+    // left unknown shows as missing credits rather than as X. The initial
+    // pulses are counted for that reason.
     total = 0;
     for (int i = 0; i < CREDIT_BITS; i++) begin
       total += credit_pulses[i];

@@ -14,9 +14,13 @@ of the router row* (``doc/interface.rst``). This page explains how the row is
 built, and why its sizes and margins are what they are. Which tool runs each
 step of the flow is listed in ``tools/README.rst``.
 
-Nothing has been synthesized, placed or signed off yet. The sizes and margins
-below are derived from the estimates, and a figure from a run will be given
-with the name of the run that made it (see ``runs/``).
+The sizes and margins below were derived from the estimates before the first
+synthesis. A figure from a run is given with the name of the run that made it
+(see ``runs/``).
+
+The RTL is frozen at commit ``9415996`` (the ring frame type in the package).
+A later change to ``rtl/`` needs a reason from a report, a review case or a
+failing test, named in its commit message.
 
 Levels and names
 ----------------
@@ -692,8 +696,9 @@ The tile's budgets follow from the row's. A mesh port of ``u_tile_0`` or
 ``u_tile_7`` reaches the row's edge through about 6 um of wire and the row's
 port buffer, and a north, south or local port crosses the 5 um strip. The
 row's input buffer alone costs about 20 ps at SS, so we give each tile port
-the row's delay plus 30 ps for the buffer and the wire. Inputs fed straight
-from a row port get 40 ps more. In the row such a path starts at the row's
+the row's delay plus 30 ps for the buffer and the wire. Flit and valid
+inputs fed straight from a row port get 40 ps more, and credit returns keep
+the plain budget. In the row such a path starts at the row's
 mean clock arrival, about 590 ps at SS, and ends behind the tile's own tree,
 and the 5% derates on those two long branches took that much in the row's
 first routed pass.

@@ -43,8 +43,8 @@ set_max_transition 150 [all_outputs]
 # 150 ps), the OCV between the two unshared branches. The tile thus carries
 # the hold margin of its links, and the row adds no hold buffers on them.
 #
-# Inputs that the row feeds straight from its ports get 40 ps more on -max and
-# -40 ps on -min. In the row those paths start from the row's mean arrival of
+# Flit and valid inputs that the row feeds straight from its ports get 40 ps
+# more on -max, and every such input -40 ps on -min. In the row those paths start from the row's mean arrival of
 # about 590 ps at SS and end behind the tile's own tree, so the 5% derates
 # act on both whole branches. The row's first routed pass read 21 ps of
 # setup and 23 ps of hold short there with the plain budgets.
@@ -57,10 +57,13 @@ set ring [at_mean_arrival ring_clk]
 # row's 335 ps in and 587 ps out plus 30 ps for the row's port buffer and edge
 # strip. Between two tiles the paths inside them then take at most 862 ps of
 # the 922 ps, which leaves 60 ps for the channel.
-set mesh_inputs [get_ports {east_in_valid east_in_flit* east_out_credit* west_in_valid west_in_flit* west_out_credit*}]
+set mesh_inputs [get_ports {east_in_valid east_in_flit* west_in_valid west_in_flit*}]
+set mesh_credits [get_ports {east_out_credit* west_out_credit*}]
 set mesh_outputs [get_ports {east_out_valid east_out_flit* east_in_credit* west_out_valid west_out_flit* west_in_credit*}]
 set_input_delay {*}$core -max 405 $mesh_inputs
 set_input_delay {*}$core -min -40 $mesh_inputs
+set_input_delay {*}$core -max 365 $mesh_credits
+set_input_delay {*}$core -min -40 $mesh_credits
 set_output_delay {*}$core -max 617 $mesh_outputs
 set_output_delay {*}$core -min -25 $mesh_outputs
 
@@ -79,20 +82,26 @@ set_output_delay {*}$core -min -25 $express_outputs
 # north and south mesh links
 # Straight to the row's ports: the row's 430 ps and 492 ps plus 30 ps, and
 # 40 ps more on inputs
-set ns_inputs [get_ports {north_in_valid north_in_flit* north_out_credit* south_in_valid south_in_flit* south_out_credit*}]
+set ns_inputs [get_ports {north_in_valid north_in_flit* south_in_valid south_in_flit*}]
+set ns_credits [get_ports {north_out_credit* south_out_credit*}]
 set ns_outputs [get_ports {north_out_valid north_out_flit* north_in_credit* south_out_valid south_out_flit* south_in_credit*}]
 set_input_delay {*}$core -max 500 $ns_inputs
 set_input_delay {*}$core -min -40 $ns_inputs
+set_input_delay {*}$core -max 460 $ns_credits
+set_input_delay {*}$core -min -40 $ns_credits
 set_output_delay {*}$core -max 522 $ns_outputs
 set_output_delay {*}$core -min -25 $ns_outputs
 
 # local port
 # Straight to the row's ports: the row's 475 ps plus 30 ps, and 40 ps more
 # on inputs
-set local_inputs [get_ports {local_in_valid local_in_flit* local_out_credit*}]
+set local_inputs [get_ports {local_in_valid local_in_flit*}]
+set local_credits [get_ports {local_out_credit*}]
 set local_outputs [get_ports {local_out_valid local_out_flit* local_in_credit*}]
 set_input_delay {*}$core -max 545 $local_inputs
 set_input_delay {*}$core -min -40 $local_inputs
+set_input_delay {*}$core -max 505 $local_credits
+set_input_delay {*}$core -min -40 $local_credits
 set_output_delay {*}$core -max 505 $local_outputs
 set_output_delay {*}$core -min -25 $local_outputs
 

@@ -33,6 +33,38 @@ output_ns = [-0.025, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# credit returns keep the plain setup budget; only flits and valids from
+# the row's ports get 40 ps more
+[[timing.port]]
+name = "east_out_credit*"
+modes = ["func"]
+input_ns = [-0.040, 0.365]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "west_out_credit*"
+modes = ["func"]
+input_ns = [-0.040, 0.365]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "north_out_credit*"
+modes = ["func"]
+input_ns = [-0.040, 0.460]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "south_out_credit*"
+modes = ["func"]
+input_ns = [-0.040, 0.460]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "local_out_credit*"
+modes = ["func"]
+input_ns = [-0.040, 0.505]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[timing.port]]
 name = "east_*"
 modes = ["func"]

@@ -63,5 +63,9 @@ export POST_CTS_CLOCK_TCL = $(FLOW_ROOT)/flow/tile/ring_clock.tcl
 # row's flat timing a few ps worse again than the tile alone.
 export HOLD_SLACK_MARGIN = 10
 
+# Every repair holds loads to 45% of the Liberty's max_capacitance, where
+# the slew at SS stays under 320 ps (see flow/scripts/post_global_route.tcl).
+export CAP_MARGIN = 55
+
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/post_global_route.tcl

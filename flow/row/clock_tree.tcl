@@ -96,6 +96,15 @@ foreach half {0 1} {
   }
 }
 
+# The H-tree's nets are routed at twice the width and spacing. At one width
+# a fork's 260 um of wire read 102 ps of slew at the far end at SS.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|half|pair|leaf)_} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+  }
+}
+
 # Taps
 # The top's registers are grouped by the gap they stand in: the west end,
 # channel j east of u_tile_j, the east end; the north strip's join the
@@ -134,6 +143,7 @@ utl::report [format "Clock: H-tree of %d buffers, %.1f um segments, taps for %s"
     string cat "gap $gap ([llength $members])"}] ", "]]
 
 # The tree builder works on the gaps' nets and on the ring clock, which gets
-# a tree of its own built for slew.
+# a tree of its own built for slew. It aims at 60 ps, below the SDC's 80 ps,
+# since extraction reads the finished tree's inner nets a little slower.
 set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets [[mux_output ring_clk] getName]] \
-  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable -repair_clock_nets]
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable -repair_clock_nets -max_slew 60]

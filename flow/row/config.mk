@@ -19,7 +19,7 @@ TILE_LIB_FF = $(patsubst %_ss.lib,%_ff.lib,$(TILE_LIB_SS))
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FF)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # wire estimates for the top's long nets over the tiles
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/row/parasitics.tcl
@@ -64,6 +64,10 @@ export POST_CTS_SDC = $(SDC_FILE)
 # put the top's registers 40 ps behind the tiles' and its hold repair added
 # 6,000 buffers that the routed row does not need.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/row/post_global_route.tcl
+
+# loads held to 45% of max_capacitance, as at the tile
+export CAP_MARGIN = 55
 
 # final report
 # The flow's own drop analysis is left out: M8 and M9 have no resistance in

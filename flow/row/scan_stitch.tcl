@@ -96,10 +96,9 @@ utl::report "Scan: [llength $flops] top flops, main domain $main, $::scan_lockup
 # Scan enable tree
 # Case analysis holds scan_en in both modes, so its tree is built for slew
 # alone: a driver for each group of up to 24 nearby pins, a driver for each
-# gap over those, and the port's own net across the north strip to the gap
-# drivers, which repair buffers by length. The tiles' pins join the gap east
-# of them. The cells are kept from later repairs, which would take apart a
-# tree on a constant net.
+# gap over those, and a trunk of repeaters from the port to the gap drivers.
+# The tiles' pins join the gap east of them. The cells are kept from later
+# repairs, which would take apart a tree on a constant net.
 proc drive_group {net_name master sinks} {
   set block [ord::get_db_block]
   set sum_x 0
@@ -143,6 +142,7 @@ proc enable_sinks {net} {
 set enable [[$block findBTerm scan_en] getNet]
 set ::scan_enable_buffers {}
 set gap_sinks {}
+set gap_inputs {}
 set groups 0
 foreach iterm [enable_sinks $enable] {
   set x [lindex [centre [$iterm getInst]] 0]
@@ -163,10 +163,51 @@ dict for {gap sinks} $gap_sinks {
     lappend drivers [drive_group scan_enable_${gap}_[expr {$start / 24}] BUFx4f_ASAP7_75t_L \
       [lrange $sorted $start [expr {$start + 23}]]]
   }
-  [drive_group scan_enable_$gap BUFx12f_ASAP7_75t_L $drivers] connect $enable
+  lappend gap_inputs [drive_group scan_enable_$gap BUFx12f_ASAP7_75t_L $drivers]
   incr groups [llength $drivers]
+}
+
+# trunk from the port
+# Repair left the port's net unbuffered, and sign-off read 1.5 ns of slew at
+# the far gap drivers. A chain of repeaters runs out from the port both ways,
+# one beside each gap driver and more in between every 150 um.
+proc trunk_repeater {name x y input_net} {
+  set buffer [new_cell BUFx12f_ASAP7_75t_L $name $x $y]
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  [$buffer findITerm Y] connect $net
+  lappend ::scan_enable_buffers $buffer
+  return $net
+}
+
+set port_box [[$block findBTerm scan_en] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_y [expr {[$port_box yMin] - 2 * $row_height}]
+set step [expr {150 * [$block getDbUnitsPerMicron]}]
+set sides {west {} east {}}
+foreach input $gap_inputs {
+  set x [lindex [centre [$input getInst]] 0]
+  dict lappend sides [expr {$x < $port_x ? "west" : "east"}] [list [expr {abs($x - $port_x)}] $x $input]
+}
+set repeaters 0
+dict for {side inputs} $sides {
+  set net $enable
+  set last_x $port_x
+  set direction [expr {$side eq "west" ? -1 : 1}]
+  foreach item [lsort -integer -index 0 $inputs] {
+    lassign $item distance x input
+    while {abs($x - $last_x) > $step} {
+      set last_x [expr {$last_x + $direction * $step}]
+      set net [trunk_repeater scan_enable_trunk_${side}_[incr repeaters] $last_x $strip_y $net]
+    }
+    lassign [centre [$input getInst]] x y
+    set net [trunk_repeater scan_enable_trunk_${side}_[incr repeaters] $x $y $net]
+    $input connect $net
+    set last_x $x
+  }
 }
 foreach buffer $::scan_enable_buffers {
   $buffer setDoNotTouch 1
 }
-utl::report "Scan enable tree: [dict size $gap_sinks] gap drivers, $groups group drivers, [llength [concat {*}[dict values $gap_sinks]]] pins"
+utl::report "Scan enable tree: $repeaters trunk repeaters, [dict size $gap_sinks] gap drivers, $groups group drivers, [llength [concat {*}[dict values $gap_sinks]]] pins"

@@ -47,6 +47,9 @@ foreach tile $tiles {
 # The SDC's port delays count from the mean arrival of the built trees.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  read_sdc $::env(FLAT_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # unannotated drivers

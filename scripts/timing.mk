@@ -31,6 +31,7 @@ $(FLAT_TIMING_DIR)/%.txt: timing-always
 	@start=$$(date +%s); \
 	FLAT_RUN=$* FLAT_OUT=$(FLAT_TIMING_DIR) FLAT_LIBS='$(call kit_libs,$(call run_corner,$*))' \
 	FLAT_SDC=$(TIMING_SDC_DIR)/rtr_row_$(call run_field,$*,1).sdc \
+	FLAT_EXTRA_SDC=$(wildcard $(TIMING_SDC_DIR)/rtr_row_$(call run_field,$*,1)_flat.sdc) \
 	FLAT_TILE_SDC=$(TIMING_SDC_DIR)/rtr_tile_$(call run_field,$*,1).sdc \
 	FLAT_TILE_NETLIST=$(CHECK_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(CHECK_TILE_RESULTS)/6_final.spef \
 	FLAT_ROW_NETLIST=$(CHECK_ROW_RESULTS)/6_final.v FLAT_ROW_SPEF=$(CHECK_ROW_RESULTS)/6_final.spef \

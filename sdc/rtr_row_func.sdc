@@ -39,13 +39,15 @@ set ring [at_mean_arrival ring_clk]
 
 # east and west links to the abutting copies
 # An output's delay is 952 - 30 ps less the neighbour's input delay, so an
-# output path here and the input path in the next copy fit one cycle.
+# output path here and the input path in the next copy fit one cycle. The
+# -10 ps hold budgets cover shift mode and flat timing, which the flow does
+# not repair in: with 0 they read up to 9 ps short at FF.
 set edge_inputs [get_ports {east_* west_*} -filter "direction == input"]
 set edge_outputs [get_ports {east_* west_*} -filter "direction == output"]
 set_input_delay {*}$core -max 335 $edge_inputs
-set_input_delay {*}$core -min 0 $edge_inputs
+set_input_delay {*}$core -min -10 $edge_inputs
 set_output_delay {*}$core -max 587 $edge_outputs
-set_output_delay {*}$core -min 0 $edge_outputs
+set_output_delay {*}$core -min -10 $edge_outputs
 
 # north and south links to the rows above and below
 set ns_inputs [get_ports {north_* south_*} -filter "direction == input"]
@@ -70,9 +72,9 @@ set_output_delay {*}$core -min 0 $local_outputs
 # the core period, and its hold check is the one that shifting needs on the
 # same trees.
 set_input_delay {*}$core -max 335 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
 set_output_delay {*}$core -max 587 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min -10 [get_ports scan_out*]
 
 # configuration ring
 set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]

@@ -1,8 +1,20 @@
-# After global routing: the ring tree against the core tree at the tiles'
-# pins, and the input ports' buffers
-# The tile's slew and load repair at this point is left out: with no timing
-# repair after it, it strung small buffers along the express links and cost
-# 225 ps on the longest.
+# After global routing: load and setup repair, the ring tree against the core
+# tree at the tiles' pins, and the input ports' buffers
+
+# load and setup repair
+# Loads are held to 45% of max_capacitance as at the tile, where the router's
+# timer misses slew that sign-off reads. The tile's extra slew margin is left
+# out here: it strung small buffers along the express links and cost 225 ps
+# on the longest. Setup and hold repair follow, since nothing repairs after
+# them. The setup margin covers the long express segments, which extraction
+# read up to 45 ps slower than global routing's estimate.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

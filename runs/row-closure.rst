@@ -1,0 +1,60 @@
+Row: closing timing, slew and the clock trees
+=============================================
+
+The first routed row (row-final, ``row-first-pass.rst``) missed setup by
+21.1 ps at SS on 34 input ports that go straight into tile pins, and hold by
+19.6 ps in func mode and 62.3 ps in shift mode at FF. In the row such a path
+starts at the row's mean clock arrival of about 590 ps and ends behind the
+tile's own tree, so the 5% derates act on two long branches that share only
+the root buffer. The tile's own run sees about half of that.
+
+Port budgets of the tile
+------------------------
+
+Flit and valid inputs fed straight from row ports now have 40 ps more setup
+budget in the tile, and every such input has a hold budget of -40 ps, so the
+tile pads them itself. ``scan_in`` has -80 ps, since some chains start at a
+row register on the ring tree. Credit returns keep their old setup budget: at
++40 ps the tile could not both meet it and pad a credit input for hold, and
+missed hold by 2.9 ps at FF. With these budgets the routed row read +6.4 ps of
+setup and +5.1 ps of hold in its first sign-off slack run.
+
+Slew
+----
+
+Sign-off's timer then found slew misses that the router's own timer does not
+see. An INVx2 driving sixteen inverters (45 fF) read 360 ps at SS against the
+Liberty's 320 ps, where the router read 64 ps on the same parasitics. The
+kit's tables end at max_capacitance, where a cell's output slew at SS is about
+650 ps, so every repair now holds loads to 45% of it (``CAP_MARGIN`` 55), and
+the tile repairs loads once more after global routing. The tile's outputs are
+held to 150 ps, since an output buffer can sit 90 um inside the tile and the
+row's repeaters follow its pin (420 ps in the row before). In the row, the
+scan enable's port net crossed 1,100 um unbuffered, because the functional SDC
+holds it constant and repair leaves such nets alone (1.5 ns); it now has a
+trunk of repeaters from the port. Eleven ``ring_in_data`` ports and
+``scan_clk`` reached logic without a port buffer after repair, and get one
+back after global routing.
+
+A first try repaired the row's slew after global routing with the tile's 20%
+slew margin and no timing repair after it. It strung small buffers along the
+express links and lost 225 ps on the longest segment, so the row repairs loads
+there without the slew margin and then repairs setup and hold.
+
+Clock trees
+-----------
+
+The SDCs now limit clock-path slew to 80 ps at every corner. The row's H-tree
+forks read 102 ps at SS at the far end of 260 um of single-width wire; its nets
+are now routed at twice the width and spacing and read 77.8 ps, and the tile
+trees stay under 67 ps (``make clock-report``).
+
+Flat timing showed that in shift mode the ring-to-core crossings inside the
+tiles missed hold by up to 52 ps at FF: the row's two trees reach a tile's
+``clk`` and ``ring_clk`` pins about 11 ps apart at SS, and their 5% derates
+come on top of what the tile sees alone. Those D pins are not sampled in shift
+mode, where scan_en holds every flop on SI, so the flat shift run takes them
+out of the hold check (``sdc/rtr_row_shift_flat.sdc``); the scan shift
+simulation checks that every flop takes its SI in that mode. The row's post
+global-route step still lengthens the ring tree when the estimate shows it
+early at the tiles' pins.

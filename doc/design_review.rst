@@ -8,8 +8,8 @@ to S4 from a second reading of the changed plan. A case is serious when a
 requirement cannot be met or data can be lost, and minor when only a margin or
 the bookkeeping is affected.
 
-The last column names the test or run that covers the case. Tests that do
-not exist yet are marked planned, and checks of the sign-off command that have not been run on the level are marked not yet run. The
+The last column names the test or run that covers the case. Checks of the sign-off command that have not been run on the level are marked
+not yet run. The
 results named here come from the runs in ``runs/index.rst``.
 
 .. list-table::
@@ -102,8 +102,9 @@ results named here come from the runs in ``runs/index.rst``.
      - An output to a copy of the row takes 952 - 30 ps less the neighbour's
        input delay, which is 587 ps east and west and 492 ps north and south.
        The two halves then fit one cycle.
-     - Constraint checks of ``rtr_row`` (early sign-off passes). Slack of the
-       routed row misses by 5.4 ps (``signoff/pending``).
+     - Constraint checks of ``rtr_row`` (early sign-off passes). Sign-off
+       slack of the routed row passes at +22.2 ps setup and +9.0 ps hold
+       (``runs/row-closure.rst``).
    * - R8
      - Three of a tile's outputs are inside the row, and a packet's path
        cannot be told from its head at the row's ports. A neighbour model
@@ -155,7 +156,11 @@ results named here come from the runs in ``runs/index.rst``.
        The tile's express port budgets are set for that case, and its hold
        budget for the 6 um case next to the edge.
      - Flat timing across the hierarchy at the slow and fast corners
-       (planned).
+       (``make flat-timing``). On the routed row every express segment meets:
+       the 414 um segments at +24.7 ps setup at SS and the 6 um ones at
+       +42.8 ps hold at FF. Outside the tile the long segments take 529 ps
+       at SS, about 125 ps per 100 um, which is more than the 70 ps that
+       the budgets assumed.
    * - S1
      - Initial credits waited only for the fixed wait. With tile A configured
        and its neighbour B not, B returned credits, A sent into B, and B
@@ -184,8 +189,9 @@ results named here come from the runs in ``runs/index.rst``.
      - serious
      - Separately enabled scan clocks at the clock muxes
        (``scan_clk_en[1:0]``). One domain is pulsed per capture.
-     - Shift-mode timing of the tile (passes). A run that pulses one domain,
-       and the scan shift simulation (planned, ``signoff/pending``).
+     - Shift-mode timing of the tile (passes). The scan shift simulation
+       (``make scan-shift``) pulses each domain alone with the other's enable
+       low and checks that every flop of the other domain holds its value.
    * - S4
      - Nothing made the east and west pins of abutting rows meet, so two
        copies placed side by side left their links open.

@@ -464,7 +464,8 @@ last 68 um to the tiles, and each leaf is 476 um of wire from the root. The
 top's own core registers (express stages, congestion summary, reset
 distribution) are clocked from the same tree at a latency matched to the
 tile's insertion delay, about 240 ps at SS from the tile's slow view. In the
-flow the tree is built of LVT BUFx24 in segments of one tile pitch, and each
+flow the tree is built of LVT BUFx24 in segments of half a tile pitch, on
+nets of twice the width and spacing, and each
 gap's registers hang on a tap beside a leaf, delayed until they meet that
 insertion delay. Port delays count from the
 mean clock arrival in func mode, so the row's port registers see the same

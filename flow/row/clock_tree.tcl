@@ -74,9 +74,11 @@ foreach iterm [$root_net getITerms] {
 # The root sits midway between the outer pins, each half's node midway
 # between its four, each pair's between its two. With the tiles at one pitch
 # the branches from the root, the halves and the pairs are two pitches, one
-# and half a pitch long, and each is cut into segments of at most one pitch,
-# so that every leaf has the same buffers and wire.
-set ::segment [expr {[lindex $pins 1] - [lindex $pins 0]}]
+# and half a pitch long, and each is cut into segments of at most half a
+# pitch, so that every leaf has the same buffers and wire. With whole-pitch
+# segments a fork's 260 um of wire read up to 103 ps of slew at its far ends
+# at SS, even at double width.
+set ::segment [expr {([lindex $pins 1] - [lindex $pins 0]) / 2}]
 set middle [expr {([lindex $pins 0] + [lindex $pins 7]) / 2.0}]
 set root [clock_buffer clock_root $middle $trunk_y $root_net]
 set leaves {}
@@ -96,8 +98,7 @@ foreach half {0 1} {
   }
 }
 
-# The H-tree's nets are routed at twice the width and spacing. At one width
-# a fork's 260 um of wire read 102 ps of slew at the far end at SS.
+# The H-tree's nets are routed at twice the width and spacing.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(root|half|pair|leaf)_} [$inst getName]]} {

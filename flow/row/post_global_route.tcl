@@ -54,7 +54,7 @@ global_route -start_incremental
 while {$core_pins - $ring_pins > $step / 2 && $added < 16} {
   set before $ring_pins
   insert_buffer -buffer_cell $::env(ROW_CLOCK_DELAY_CELL) -load_pins $ring_loads -location $location \
-    -buffer_name ring_delay -net_name ring_delay
+    -buffer_name ring_delay -net_name ring_delay_net
   estimate_parasitics -global_routing
   set ring_pins [pin_arrival ring_clk]
   set step [expr {max(1.0, $ring_pins - $before)}]
@@ -101,7 +101,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer [odb::dbInst_create $block $master port_buffer_$buffers]
-  set load_net [odb::dbNet_create $block port_buffer_$buffers]
+  set load_net [odb::dbNet_create $block port_buffer_${buffers}_net]
   $load_net setSigType [$net getSigType]
   foreach iterm $loads {
     set inst [$iterm getInst]

@@ -174,7 +174,7 @@ dict for {gap sinks} $gap_sinks {
 proc trunk_repeater {name x y input_net} {
   set buffer [new_cell BUFx12f_ASAP7_75t_L $name $x $y]
   [$buffer findITerm A] connect $input_net
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$buffer findITerm Y] connect $net
   lappend ::scan_enable_buffers $buffer
   return $net

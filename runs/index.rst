@@ -19,6 +19,10 @@ row final                  row    5    routed        -5.4 (sign-off)   -30      
 tile-signoff-1             tile   5    sign-off      +40               0        -125 (shift)  -           0    8,231
 row rebuilt (row-final)    row    5    routed        -21.1 (sign-off)  -286     -62.3 (FF)    -           0    -
 tile-signoff-3             tile   5    sign-off      +27.4             0        +7.3 (FF)     -           0    8,267
+tile-signoff-5             tile   5    sign-off      +30.1             0        +4.9 (FF)     -           0    8,340
+row-closure, slack-1       row    5    sign-off      +6.4              0        +5.1 (FF)     -           0    -
+row-closure, express       row    5    sign-off      -234.4            -5,614   -1.4 (FF)     -           0    -
+row-closure, final         row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    -
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:
@@ -29,4 +33,6 @@ Records:
 - ``row-first-pass.rst``: the row's constraints, stage placement and clock
   tree, from -454 ps to -5.4 ps
 - ``tile-signoff.rst``: the tile's whole sign-off runs
+- ``row-closure.rst``: the row's port budgets, slew, clock trees and flat
+  timing
 - ``bench-mutants.rst``: the bench against the sign-off's mutants

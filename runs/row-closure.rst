@@ -45,9 +45,11 @@ Clock trees
 -----------
 
 The SDCs now limit clock-path slew to 80 ps at every corner. The row's H-tree
-forks read 102 ps at SS at the far end of 260 um of single-width wire; its nets
-are now routed at twice the width and spacing and read 77.8 ps, and the tile
-trees stay under 67 ps (``make clock-report``).
+forks read 102 ps at SS at the far ends of 260 um of wire. Double width and
+spacing brought that to 77.8 ps in one build and not in the next (102.8 ps),
+so the tree is now cut into segments of half a tile pitch: 33 BUFx24 in place
+of 25, and 67.9 ps worst on any tree pin of the row at SS. The tile's trees
+stay under 62 ps (``make clock-report``).
 
 Flat timing showed that in shift mode the ring-to-core crossings inside the
 tiles missed hold by up to 52 ps at FF: the row's two trees reach a tile's
@@ -58,3 +60,32 @@ out of the hold check (``sdc/rtr_row_shift_flat.sdc``); the scan shift
 simulation checks that every flop takes its SI in that mode. The row's post
 global-route step still lengthens the ring tree when the estimate shows it
 early at the tiles' pins.
+
+Results
+-------
+
+The final build of both levels, timed by the sign-off command's own
+extraction and the tile's views (``--only slack,electrical``), and by the
+project's scripts:
+
+=============================================  ==========================
+check                                          result
+=============================================  ==========================
+row setup / hold, worst of both modes          +21.0 ps / +9.5 ps
+row slew, capacitance, port buffers            pass
+clock-path slew, worst tree pin (row / tile)   67.9 ps / 61.6 ps at SS
+flat timing, func SS setup                     -15.4 ps on 8 endpoints
+flat timing, hold and shift mode               pass (worst +5.5 ps)
+express segments flat, setup SS / hold FF      +24.7 ps / +42.8 ps
+scan shift, 8 chains, 103,411 flops            pass, both domains alone
+four-state reset, 169 control bits             pass
+IR, eight placements at 1.25 x power           worst 1.35% of 3%
+=============================================  ==========================
+
+Flat timing still misses setup on u_tile_0's west mesh outputs to the row's
+ports. Inside the tile an INVx1 drives those pins (94 ps at SS), which the
+tile's Liberty view folds into its arcs without the derate on the tile's own
+tree, so the row's sign-off passes them. The miss is listed in
+``signoff/pending``; the fix is a tighter transition limit on the tile's
+outputs. The long express segments take 529 ps outside the tile at SS, about
+125 ps per 100 um against the 70 ps that the budgets assumed, and still meet.

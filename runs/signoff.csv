@@ -5,16 +5,16 @@ rtr_tile,bench_power_end_ns,9332
 rtr_tile,bench_power_start_ns,5880
 rtr_tile,bench_router_latency_cycles,6
 rtr_tile,bench_tile_flits_per_cycle,7
-rtr_tile,cell_area_um2,8229.91
+rtr_tile,cell_area_um2,8339.98
 rtr_tile,core_area_um2,9994.15
 rtr_tile,die_area_um2,10436.8
 rtr_tile,excepted_endpoints,1076
 rtr_tile,exceptions,10
-rtr_tile,hold_slack_ns,0.007294
+rtr_tile,hold_slack_ns,0.004868
 rtr_tile,max_delays_ns,0.952
 rtr_tile,period_ns,0.952
-rtr_tile,power_mw,13.6125
-rtr_tile,setup_slack_ns,0.027439
-rtr_tile,synth_cells,35977
+rtr_tile,power_mw,13.6439
+rtr_tile,setup_slack_ns,0.030148
+rtr_tile,synth_cells,36020
 rtr_tile,timed_endpoints,51812
-rtr_tile,wire_length_um,336189
+rtr_tile,wire_length_um,340521

@@ -58,3 +58,34 @@ Its figures: setup +27.4 ps at SS, hold +7.3 ps at FF in both modes, mutants
 lines and 99.4% of branches, IR drop 0.23%, 13.6 mW, 49,017 placed cells at
 82.7% utilization, 0 DRC markers and 0 router violations. ``runs/signoff.csv``
 holds the recorded figures and is written by ``signoff run --record``.
+
+For the row, the tile's port-fed inputs, its outputs and its loads changed
+(``row-closure.rst``), and the RTL was frozen with the ring frame type in the
+package. On that layout the fifth whole run, with ``--record``
+(tile-signoff-5), again gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 585 s
+   PASS  electrical   13 of 13 items passed, 573 s
+   PASS  mutants      2 of 2 items passed, 2876 s
+   PASS  ir           2 of 2 items passed, 2992 s
+   SIGNOFF PASS rtr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=============================  =================  =================
+figure                         tile-signoff-4     tile-signoff-5
+=============================  =================  =================
+setup, worst (ps)              +27.4              +30.1
+hold, worst (ps)               +7.3               +4.9
+mutants, all / control         86.7% / 95%        86.7% / 90%
+coverage, lines / branches     100% / 99.4%       100% / 99.4%
+IR drop (% of supply)          0.23               0.22
+power (mW, TT)                 13.6               13.6
+synthesized / placed cells     35,977 / 49,017    36,020 / 50,658
+utilization                    82.7%              83.6%
+=============================  =================  =================
+
+The mutant draw is the command's own and changes with the RTL; the one
+control mutant more that survives is listed with the others in the run's
+report. The deck ran on 36 of the die's 117 windows, as the command draws
+them, with no marker outside the rules that stock blocks break too.

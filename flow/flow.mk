@@ -247,7 +247,7 @@ handoff: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY) $(ROW_DIR)/stamps/abst
 	cp $(ROW_ABSTRACT)/rtr_row.lef $(ROW_ABSTRACT)/rtr_row_ss.lib $(ROW_ABSTRACT)/rtr_row_tt.lib \
 	  $(ROW_ABSTRACT)/rtr_row_ff.lib $(HANDOFF)/rtr_row/
 	cp $(ROOT)/sdc/rtr_row_func.sdc $(ROOT)/sdc/rtr_row_shift.sdc $(HANDOFF)/rtr_row/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@ls -l $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row
 
 # small picture of the routed row

@@ -57,15 +57,20 @@ south of a VDD bump. The checkerboard repeats every 100 um, which is why the
 width and the pitch in y are multiples of 100 um.
 
 Static IR drop is limited to 3% per rail at 1.25 times the peak workload's
-power, in each of the eight tile placements, at the row's own bumps. The
-per-placement results are a hand-off item and are not yet measured.
+power, in each of the eight tile placements, at the row's own bumps. At the
+tile's measured 13.6 mW, ``make ir-placements`` reads the worst placement at
+1.35% (``u_tile_1``, VSS bounce), of which the row's grid takes 1.02% and the
+tile's own 0.34% (``runs/row-closure.rst``).
 
 Port budgets
 ------------
 
 All delays count from the mean arrival of ``clk`` at the row's registers in
 func mode. The budgets assume a ``BUFx2_ASAP7_75t_L`` driving each input and
-the load given on each output.
+the load given on each output. The hold budget is 0 on every port except the
+east, west and scan ports, where it is -10 ps: the row holds its east, west
+and scan outputs at least 10 ps past the reference edge, and takes inputs that
+change up to 10 ps before it.
 
 =================================  ===========  ============  =======
 ports                              input delay  output delay  load
@@ -173,15 +178,19 @@ domain. For a capture only one bit is set, so that a path between the domains
 is never launched and captured by the same pulse. The controls are static in
 each mode.
 
-The row has eight chains, each roughly 9,000 flops long at the estimate. Each
-chain ends in a lockup latch before ``scan_out``, so the chains of abutting
-rows can be joined directly or brought out to the die's test logic.
+The row has eight chains of 12,917 to 12,932 flops, 103,411 in all, and the
+chains of abutting rows can be joined directly or brought out to the die's
+test logic. The kit's scan flops have only an inverted output, so a chain of
+odd length inverts: in the final layout chains 0 to 6 invert and chain 7 does
+not (``make scan-shift`` measures each and prints it).
 
 Hand-off views
 --------------
 
-The views are built from a clean checkout by make targets that are planned and
-do not exist yet. They are build outputs and are not committed.
+``make handoff`` builds the views of both levels from the final layouts into
+``build/handoff/`` with a checksum list. They are build outputs and are not
+committed. The Liberty views are written one corner to a session, from the
+SDC without ``set_driving_cell``.
 
 =============  =====================================================
 view           contents
@@ -197,14 +206,13 @@ SDC            constraints of the row in func and shift mode
 What is not signed off
 ----------------------
 
-Nothing has been synthesized, placed or signed off yet, and no figure on this
-page comes from a run. Open items before hand-off:
+The tile has passed a whole sign-off run (``runs/tile-signoff.rst``). The
+row's whole run and every open item stand in ``runs/`` and
+``signoff/pending`` with their figures, and the README states whether the
+design is signed off. Two items matter to integration:
 
-- the value of ``BUFFER_DEPTH``, set once from the first placed tile;
-- the row's final width, which follows from the same count;
-- the insertion delay of ``clk`` and the port timing from layout;
-- the peak-workload power and the IR results of the eight placements;
-- a sign-off run of the tile and the row at every corner and mode.
-
-Any miss that remains is listed in ``signoff/pending`` with its figure, and
-the README states whether the design is signed off.
+- flat timing across the hierarchy misses setup at SS by 15.4 ps on eight of
+  ``u_tile_0``'s west mesh outputs to the ``west_out_*`` ports, which the
+  row's own sign-off, timed through the tile's Liberty view, passes;
+- the long express segments take about 125 ps per 100 um at SS, not the
+  70 ps that the budgets assumed. They meet, with 24.7 ps to spare flat.

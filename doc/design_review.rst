@@ -8,8 +8,7 @@ to S4 from a second reading of the changed plan. A case is serious when a
 requirement cannot be met or data can be lost, and minor when only a margin or
 the bookkeeping is affected.
 
-The last column names the test or run that covers the case. Checks of the sign-off command that have not been run on the level are marked
-not yet run. The
+The last column names the test or run that covers the case. The
 results named here come from the runs in ``runs/index.rst``.
 
 .. list-table::
@@ -32,7 +31,7 @@ results named here come from the runs in ``runs/index.rst``.
        cluster may also inject class 1 with its own intermediate.
      - Permutation phase of the workload run with all three classes on the
        edge express ports: 7.00 flits per cycle on every tile at D = 5. The goal
-       ``tile_throughput_share`` in the row's sign-off (not yet run).
+       ``tile_throughput_share`` in the row's sign-off: 1.00 (row-signoff-1).
    * - R2
      - North, south and local inputs saw classes 0 and 2 only, and the edge
        inputs never saw class 1. 34 of the row's 168 input VCs stayed empty,
@@ -65,7 +64,8 @@ results named here come from the runs in ``runs/index.rst``.
      - The locked goal is ``tile_throughput_share``, the measured flits per
        cycle over 7 x min(D, 4) / 4, at least 0.99, with D printed by the
        testbench. The depth is chosen from the placed count.
-     - The goal in each sign-off run of the row (not yet run).
+     - The goal in each sign-off run of the row: 1.00 at D = 5, passes
+       (row-signoff-1).
    * - R5
      - A ring reset alone returned the update toggle to 0. The core saw an
        edge and copied the reset values, and tile 3 took itself for (3, 0)
@@ -136,8 +136,12 @@ results named here come from the runs in ``runs/index.rst``.
      - The split is 0.8% for the tile and 1.6% for the row at measured power,
        2.4% in all, which is 3% at 1.25 times the power. It is reviewed after
        the first grid trial with the total held.
-     - Sign-off IR check at both levels (not yet run). Per-placement script
-       for the eight placements (planned). The tile's own drop is 0.23%.
+     - Sign-off IR check at both levels: the tile passes at 0.22%
+       (tile-signoff-5), the row fails at 2.04% on VDD and 2.15% on VSS
+       (row-signoff-1, ``signoff/pending``). The per-placement script
+       (``make ir-placements``) reads at most 1.35% of 3% at 1.25 times the
+       power, with the router's own analysis, which reads the row's grid
+       lower than sign-off does.
    * - R11
      - The size check allows 1.5 times the locked cell count, so the real
        ceiling is three times the estimate.
@@ -145,8 +149,8 @@ results named here come from the runs in ``runs/index.rst``.
      - None. The locked count is twice the estimate on purpose, because
        synthesis settings alone move the count by half. The README reports
        the count against the estimate.
-     - Sign-off size check (tile: 35,967 of 82,000 planned cells, passes) and
-       the README's table of targets.
+     - Sign-off size check (tile: 36,020 of 82,000 planned cells, row: 5,384
+       of 32,000, both pass) and the README's table of targets.
    * - R12
      - The segment from ``u_tile_3`` or ``u_tile_4`` to the row's edge stage
        is about 420 um, three times an internal segment, and the tile is

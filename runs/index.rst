@@ -23,6 +23,7 @@ tile-signoff-5             tile   5    sign-off      +30.1             0        
 row-closure, slack-1       row    5    sign-off      +6.4              0        +5.1 (FF)     -           0    -
 row-closure, express       row    5    sign-off      -234.4            -5,614   -1.4 (FF)     -           0    -
 row-closure, final         row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    -
+row-signoff-1              row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    4,052 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:
@@ -35,4 +36,5 @@ Records:
 - ``tile-signoff.rst``: the tile's whole sign-off runs
 - ``row-closure.rst``: the row's port budgets, slew, clock trees and flat
   timing
+- ``row-signoff.rst``: the row's whole sign-off runs
 - ``bench-mutants.rst``: the bench against the sign-off's mutants

@@ -1,4 +1,24 @@
 name,figure,value
+rtr_row,bench_buffer_depth,5
+rtr_row,bench_express_link_cycles,2
+rtr_row,bench_power_end_ns,9332
+rtr_row,bench_power_start_ns,5880
+rtr_row,bench_router_latency_cycles,6
+rtr_row,bench_tile_flits_per_cycle,7
+rtr_row,cell_area_um2,4052.1
+rtr_row,core_area_um2,107301
+rtr_row,die_area_um2,110000
+rtr_row,excepted_endpoints,60
+rtr_row,exceptions,13
+rtr_row,hold_slack_ns,0.009484
+rtr_row,max_delays_ns,0.952
+rtr_row,period_ns,0.952
+rtr_row,power_mw,131.389
+rtr_row,setup_slack_ns,0.02099
+rtr_row,synth_cells,5394
+rtr_row,tile_throughput_share,1
+rtr_row,timed_endpoints,25474
+rtr_row,wire_length_um,808430
 rtr_tile,bench_buffer_depth,5
 rtr_tile,bench_express_link_cycles,2
 rtr_tile,bench_power_end_ns,9332

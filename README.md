@@ -12,32 +12,42 @@ row congestion summary and the root clocks and resets.
 
 ![routed row](runs/rtr_row.png)
 
-The design is **not signed off**. The tile has passed a whole sign-off run
-(SIGNOFF PASS, tile-signoff-4 in `runs/tile-signoff.rst`). The row is routed
-but misses timing at its port inputs and has had no whole sign-off run. Everything open stands in `signoff/pending`
-with its figure. The figures below come from the runs named in the last
-column, whose records are in [runs/index.rst](runs/index.rst). `bench-d5` is
-the sign-off bench of the row at `BUFFER_DEPTH` 5 (`runs/bench-mutants.rst`).
+The design is **not signed off**. The tile passes a whole sign-off run
+(SIGNOFF PASS, tile-signoff-5 in `runs/tile-signoff.rst`). The row has had one
+whole run (row-signoff-1 in `runs/row-signoff.rst`), which ends in SIGNOFF
+FAIL on gate-level simulation, equivalence, the RTL check, clock-domain
+crossings and IR drop, with the row's mutant score open; each is listed in
+`signoff/pending` with its figure and its planned fix. The figures below come
+from the layouts built at commit `8913f5e`; later commits change documents,
+checks and the hand-off target only. The RTL is frozen at commit `9415996`
+(see `doc/specification.rst`). Records of the runs are in
+[runs/index.rst](runs/index.rst); `bench-d5` is the sign-off bench at
+`BUFFER_DEPTH` 5 (`runs/bench-mutants.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +27.4 ps (SS), hold +7.3 ps (FF) | tile-signoff-4 |
-| core clock, row | 952 ps at SS, slack >= 0 | setup -21.1 ps (SS), hold -19.6 ps func and -62.3 ps shift (FF) | row-final |
-| router latency | at most 6 cycles | 6 | bench-d5 |
-| express link | exactly 2 register stages | 2 cycles | bench-d5 |
-| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | bench-d5 |
+| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +30.1 ps (SS), hold +4.9 ps (FF) | tile-signoff-5 |
+| core clock, row | 952 ps at SS, slack >= 0 | setup +21.0 ps (SS), hold +9.5 ps (FF), by the tile's views | row-signoff-1 |
+| flat timing across the hierarchy | slack >= 0 at SS and FF in both modes | setup -15.4 ps on 8 of u_tile_0's west outputs at SS, all else met | `make flat-timing` |
+| router latency | at most 6 cycles | 6 | row-signoff-1 |
+| express link | exactly 2 register stages | 2 cycles | row-signoff-1 |
+| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | row-signoff-1 |
 | buffer depth D | 2 to 6, placed count nearest 41,000 | 5 (39,399 placed at first placement) | tile-buffer-depth |
-| tile cells | estimate 41,000, limit 82,000 | 35,967 synthesized, 49,017 placed after repair | tile-signoff-4 |
-| top cells | estimate 16,000, limit 32,000 | 22,734 placed (own cells, buffers included) | row-final |
-| SLVT share | under 28% of cells | tile 3.9%, row 3.8% | `make check-vt` |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.23%; row and placements not yet run | tile-signoff-4 |
-| DRC, LVS, router rules | clean | tile clean; row 0 router violations, decks not yet run | tile-signoff-4, row-final |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile draw 26 of 30 (86.7%) and 19 of 20; row draw 23 and 19 | tile-signoff-4, bench-d5 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | bench-d5 |
+| tile cells | estimate 41,000, limit 82,000 | 36,020 synthesized, 50,658 placed after repair | tile-signoff-5 |
+| top cells | estimate 16,000, limit 32,000 | 5,384 synthesized, 37,414 placed with the tree, repair and scan | row-signoff-1 |
+| SLVT share | under 28% of cells | tile 5.4%, row 16.2% | `make check-vt` |
+| clock-path slew | 80 ps on every tree pin (SDC) | tile 61.6 ps, row 67.9 ps at SS | `make clock-report` |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.22%; row 2.04% VDD, 2.15% VSS; placements 1.35% worst by the router's own analysis | tile-signoff-5, row-signoff-1, `make ir-placements` |
+| DRC, LVS, router rules | clean | clean at both levels | tile-signoff-5, row-signoff-1 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 73.3% and 100% | tile-signoff-5, row-signoff-1 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-1 |
+| scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,932 | `make scan-shift` |
+| reset | no control output unknown after reset | 169 control bits known in every cycle | `make four-state-reset` |
 
 ## Using it
 
-The project needs the `signoff` command, OpenROAD-flow-scripts in
+The project needs the `signoff` command (only its SIGNOFF PASS signs a level
+off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout and the ASAP7 kit, plus the
 synthesis, place-and-route, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst). `rumur` (Debian package)
@@ -50,6 +60,11 @@ runs the protocol models.
 | `make bench`, `make bench-<run>` | the row testbench in Verilator |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
 | `make project-checks` | floorplan, abutment, scan and Vt targets |
+| `make flat-timing`, `make clock-report` | flat timing of the row with every tile copy, and the clock trees' skew, insertion delay and slew |
+| `make ir-placements` | the static drop of all eight tile placements at 1.25 times the measured power |
+| `make scan-shift`, `make four-state-reset` | the scan shift simulation of the routed row, and the four-state reset check of the RTL |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, then every project check above |
 | `signoff run signoff/rtr_tile.toml` | sign-off of the tile, then `signoff/rtr_row.toml` for the row |
 
 `build/` is kept outside the checkout (a link to a folder under `/var/cache`).

@@ -48,6 +48,13 @@ module input_port import rtr_pkg::*; (
   output logic [FLIT_WIDTH-1:0] st_flit
 );
 
+  // Checks start at the first reset. A two-state start, as in gate-level
+  // runs, can hold rst low before any reset has acted. The register drives
+  // nothing but the checks, so synthesis removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+
   localparam int DEPTH = BUFFER_DEPTH;
   localparam int ALLOC_WIDTH = NUM_PORTS + NUM_VCS + 2 * COORD_WIDTH + 1;
 
@@ -265,15 +272,14 @@ module input_port import rtr_pkg::*; (
 
     assign st_vc[c] = |st_select[c];
 
-    // Checks are off while rst is 1 or still unknown, so the X state before
-    // the first reset is never checked.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && in_valid
+    // Checks are off until the first reset, and while rst is 1 or unknown.
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(accept && in_valid
                                                        && in_flit[SB_CLASS_LSB +: 2] == 2'(c)
                                                        && (|(entry_valid & write_pointer))))
       else $error("input_port: flit written into a full VC");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !sa_grant[c] || (allocated[c] && front_valid[c]))
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !sa_grant[c] || (allocated[c] && front_valid[c]))
       else $error("input_port: switch grant without a flit");
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) (route_select & (route_select - 1'b1)) == '0)
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (route_select & (route_select - 1'b1)) == '0)
       else $error("input_port: route select not one-hot");
   end
 

@@ -20,6 +20,13 @@ module output_port import rtr_pkg::*; (
   output logic [NUM_VCS-1:0] credit_overflow
 );
 
+  // Checks start at the first reset. A two-state start, as in gate-level
+  // runs, can hold rst low before any reset has acted. The register drives
+  // nothing but the checks, so synthesis removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+
   localparam int DEPTH = BUFFER_DEPTH;
 
   // output register
@@ -70,9 +77,8 @@ module output_port import rtr_pkg::*; (
       end
     end
 
-    // Checks are off while rst is 1 or still unknown, so the X state before
-    // the first reset is never checked.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !spend[c] || level[0])
+    // Checks are off until the first reset, and while rst is 1 or unknown.
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !spend[c] || level[0])
       else $error("output_port: credit spent at zero");
   end
 

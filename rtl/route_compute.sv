@@ -42,6 +42,13 @@ module route_compute import rtr_pkg::*; #(
   output logic route_left_row
 );
 
+  // Checks start at the first reset. A two-state start, as in gate-level
+  // runs, can hold rst low before any reset has acted. The register drives
+  // nothing but the checks, so synthesis removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+
   logic [NUM_PORTS-1:0] dest_port;
   logic [NUM_PORTS-1:0] mid_port;
   logic [NUM_PORTS-1:0] next_port;
@@ -133,9 +140,8 @@ module route_compute import rtr_pkg::*; #(
     route_left_row <= next_left_row;
   end
 
-  // Checks are off while rst is 1 or still unknown, so the X state before the
-  // first reset is never checked.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid || ((next_port & (next_port - 1'b1)) == '0 && next_port != '0))
+  // Checks are off until the first reset, and while rst is 1 or unknown.
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !head_valid || ((next_port & (next_port - 1'b1)) == '0 && next_port != '0))
     else $error("route_compute: no single output port");
 
 endmodule

@@ -12,6 +12,13 @@ module vc_allocator import rtr_pkg::*; (
   output logic [NUM_INPUT_VCS-1:0] grant
 );
 
+  // Checks start at the first reset. A two-state start, as in gate-level
+  // runs, can hold rst low before any reset has acted. The register drives
+  // nothing but the checks, so synthesis removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+
   logic [NUM_INPUT_VCS-1:0] held;
   logic [NUM_INPUT_VCS-1:0] taken;
   logic [NUM_INPUT_VCS-1:0][NUM_INPUT_VCS-1:0] arbiter_request;
@@ -61,9 +68,8 @@ module vc_allocator import rtr_pkg::*; (
     end
   end
 
-  // Checks are off while rst is 1 or still unknown, so the X state before the
-  // first reset is never checked.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (release_vc & ~held) == '0)
+  // Checks are off until the first reset, and while rst is 1 or unknown.
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) (release_vc & ~held) == '0)
     else $error("vc_allocator: release of an output VC that is not held");
 
 endmodule

@@ -44,10 +44,12 @@ set_max_transition 150 [all_outputs]
 # the hold margin of its links, and the row adds no hold buffers on them.
 #
 # Flit and valid inputs that the row feeds straight from its ports get 40 ps
-# more on -max, and every such input -40 ps on -min. In the row those paths start from the row's mean arrival of
-# about 590 ps at SS and end behind the tile's own tree, so the 5% derates
-# act on both whole branches. The row's first routed pass read 21 ps of
-# setup and 23 ps of hold short there with the plain budgets.
+# more on -max, and every such input -40 ps on -min. In the row those paths
+# start from the row's mean arrival of about 590 ps at SS and end behind the
+# tile's own tree, so the 5% derates act on both whole branches. The row's
+# first routed pass read 21 ps of setup and 23 ps of hold short there with
+# the plain budgets. East and west mesh outputs get 30 ps more for the same
+# reason, where flat timing of the row read 15.4 ps short.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
@@ -64,7 +66,7 @@ set_input_delay {*}$core -max 405 $mesh_inputs
 set_input_delay {*}$core -min -40 $mesh_inputs
 set_input_delay {*}$core -max 365 $mesh_credits
 set_input_delay {*}$core -min -40 $mesh_credits
-set_output_delay {*}$core -max 617 $mesh_outputs
+set_output_delay {*}$core -max 647 $mesh_outputs
 set_output_delay {*}$core -min -25 $mesh_outputs
 
 # express links

@@ -61,3 +61,11 @@ set_output_delay {*}$scan -min -25 $other_outputs
 # asynchronous input.
 set_max_delay 952 -ignore_clock_latency -from [get_ports tile_index*]
 set_false_path -hold -from [get_ports tile_index*]
+
+# crossings between the core and ring domains
+# scan_en holds every scan flop on its SI leg in this mode, so the D pins of
+# the crossings' first stages are not sampled. The kit's scan flops still
+# carry a D hold check that no SE condition gates. The scan shift simulation
+# (make scan-shift) checks that every flop takes its SI here.
+set_false_path -hold -from [get_pins u_ring_node.*/CLK] -to [get_pins u_config_sync.*/D]
+set_false_path -hold -from [get_pins u_config_sync.*/CLK] -to [get_pins u_ring_node.*/D]

@@ -86,10 +86,10 @@ reason = "each reaches only its own two-flop sync_cell at the root"
 
 # scan is stitched in the layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the stitch rewires the tiles' scan_in pins, which a tile reads only while scan_en is 1"
 
 # lockup latches where a chain passes between the clk and ring_clk trees
 [[allow]]

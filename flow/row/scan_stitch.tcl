@@ -22,6 +22,9 @@ set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
 set tiles [lmap index {0 1 2 3 4 5 6 7} {$block findInst u_tile_$index}]
 set edges [row_gap_edges $block]
 set gap_count [expr {[llength $tiles] + 1}]
+# synchronizer pairs stay together in a chain
+lassign [sync_pairs $flops] flops followers
+
 set members {}
 foreach item $flops {
   set nearest [nearest_gap $edges [lindex $item 2]]
@@ -42,6 +45,10 @@ proc gap_band {members gap chain chains main ends} {
   set sorted [lsort -integer -index 3 [dict get $members $gap]]
   set count [llength $sorted]
   set band [lrange $sorted [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  return [order_band $band $gap $main $ends]
+}
+
+proc order_band {band gap main ends} {
   if {[llength $band] == 0} {
     return {}
   }
@@ -51,22 +58,116 @@ proc gap_band {members gap chain chains main ends} {
   return [swap_xy [chain_order [swap_xy $band] $main]]
 }
 
+# Lockups at a band's ends
+# The tiles' chains begin and end in the core domain. A band that starts or
+# ends in the ring domain gets a lockup latch there, clocked like the flop
+# before it: the core clock at the entry, the band's last flop at the exit.
+set core_clock NULL
+foreach item $flops {
+  if {[lindex $item 1] eq $main} {
+    set core_clock [[[lindex $item 0] findITerm CLK] getNet]
+    break
+  }
+}
+proc band_lockup {net clock name x y} {
+  set latch [new_cell DLLx1_ASAP7_75t_L $name $x $y]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock
+  set out [odb::dbNet_create [ord::get_db_block] ${name}_q]
+  [$latch findITerm Q] connect $out
+  incr ::scan_lockups
+  return $out
+}
+proc link_band {band net name main core_clock} {
+  if {[llength $band] == 0} {
+    return $net
+  }
+  lassign [lindex $band 0] first domain x y
+  if {$domain ne $main} {
+    set net [band_lockup $net $core_clock ${name}_lockup_entry $x $y]
+  }
+  set net [link_chain $band $net $name]
+  lassign [lindex $band end] last domain x y
+  if {$domain ne $main} {
+    set net [band_lockup $net [[$last findITerm CLK] getNet] ${name}_lockup_exit $x $y]
+  }
+  return $net
+}
+
 set ends [list 0 [expr {$gap_count - 1}]]
+
+# Bands of every gap and chain. A tile's scan_in pin takes no lockup from the
+# ring domain, so a band that ends at a tile with no core flop of its own
+# joins the nearest chain's band in its gap that has one, or else borrows a
+# core flop from a nearby gap.
+set bands {}
+for {set gap 0} {$gap < $gap_count} {incr gap} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    dict set bands $gap,$chain [gap_band $members $gap $chain $chains $main $ends]
+  }
+}
+set joined 0
+for {set gap 0} {$gap < $gap_count - 1} {incr gap} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [dict get $bands $gap,$chain]
+    if {[llength $band] == 0 || [lsearch -index 1 -exact $band $main] >= 0} {
+      continue
+    }
+    set done 0
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+      set other [expr {$chain + $step}]
+      if {$other < 0 || $other >= $chains} {
+        continue
+      }
+      set host [dict get $bands $gap,$other]
+      if {[lsearch -index 1 -exact $host $main] >= 0} {
+        dict set bands $gap,$other [order_band [concat $host $band] $gap $main $ends]
+        dict set bands $gap,$chain {}
+        incr joined
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      continue
+    }
+
+    # No band of the gap has a core flop: borrow one from the middle of the
+    # same chain's band in the nearest gap that has three or more.
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set other [expr {$gap + $step}]
+      if {$other < 0 || $other >= $gap_count} {
+        continue
+      }
+      set host [dict get $bands $other,$chain]
+      set cores [lsearch -all -index 1 -exact $host $main]
+      if {[llength $cores] >= 3} {
+        set index [lindex $cores [expr {[llength $cores] / 2}]]
+        set borrowed [lindex $host $index]
+        dict set bands $other,$chain [lreplace $host $index $index]
+        dict set bands $gap,$chain [order_band [concat $band [list $borrowed]] $gap $main $ends]
+        incr joined
+        break
+      }
+    }
+  }
+}
+utl::report "Scan: $joined ring-domain bands joined to a neighbour's or given a core flop"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set counts {}
 
   # scan_in to the west end's flops, then into u_tile_0
   set tile_in [[lindex $tiles 0] findITerm "scan_in\[$chain\]"]
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set band [gap_band $members 0 $chain $chains $main $ends]
-  set net [link_chain $band $in_net scan_west_$chain]
+  set band [with_followers [dict get $bands 0,$chain] $followers]
+  set net [link_band $band $in_net scan_west_$chain $main $core_clock]
   $tile_in disconnect
   $tile_in connect $net
   lappend counts [llength $band]
 
   # each channel's flops between its two tiles
   for {set gap 1} {$gap < $gap_count - 1} {incr gap} {
-    set band [gap_band $members $gap $chain $chains $main $ends]
+    set band [with_followers [dict get $bands $gap,$chain] $followers]
     lappend counts [llength $band]
     if {[llength $band] == 0} {
       continue
@@ -74,7 +175,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tile_out [[lindex $tiles [expr {$gap - 1}]] findITerm "scan_out\[$chain\]"]
     set tile_in [[lindex $tiles $gap] findITerm "scan_in\[$chain\]"]
     $tile_in disconnect
-    set net [link_chain $band [$tile_out getNet] scan_channel_[expr {$gap - 1}]_$chain]
+    set net [link_band $band [$tile_out getNet] scan_channel_[expr {$gap - 1}]_$chain $main $core_clock]
     $tile_in connect $net
   }
 
@@ -85,13 +186,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [odb::dbNet_create $block scan_tiles_$chain]
     $tile_out connect $net
   }
-  set band [gap_band $members [expr {$gap_count - 1}] $chain $chains $main $ends]
-  set net [link_chain $band $net scan_east_$chain]
+  set band [with_followers [dict get $bands [expr {$gap_count - 1}],$chain] $followers]
+  set net [link_band $band $net scan_east_$chain $main $core_clock]
   drive_scan_out "scan_out\[$chain\]" $net {*}[lrange [lindex $band end] 2 3]
   lappend counts [llength $band]
   utl::report "Scan chain $chain: [join $counts {, }] flops in the gaps from west to east"
 }
-utl::report "Scan: [llength $flops] top flops, main domain $main, $::scan_lockups lockup latches"
+utl::report "Scan: [expr {[llength $flops] + [dict size $followers]}] top flops, [dict size $followers] synchronizers, main domain $main, $::scan_lockups lockup latches"
 
 # Scan enable tree
 # Case analysis holds scan_en in both modes, so its tree is built for slew

@@ -92,6 +92,44 @@ proc chain_order {flops main} {
   return $band
 }
 
+# Synchronizer pairs
+# A synchronizer's first stage may feed nothing but its own second stage, so
+# each second stage leaves the flop list and is linked right behind its first.
+# Returns the other flops and a dict from a first stage's name to its second.
+proc sync_pairs {flops} {
+  set names [lmap item $flops {[lindex $item 0] getName}]
+  set followers {}
+  foreach item $flops name $names {
+    if {![regexp {^(.+)\.meta\$} $name -> prefix]} {
+      continue
+    }
+    set key "$prefix.q\$"
+    foreach other $flops other_name $names {
+      if {[string equal -length [string length $key] $key $other_name] && [lindex $other 1] eq [lindex $item 1]} {
+        dict set followers $name $other
+      }
+    }
+  }
+  set seconds [lmap entry [dict values $followers] {[lindex $entry 0] getName}]
+  set rest [lmap item $flops name $names {
+    if {$name in $seconds} continue
+    set item
+  }]
+  return [list $rest $followers]
+}
+
+proc with_followers {band followers} {
+  set out {}
+  foreach item $band {
+    lappend out $item
+    set name [[lindex $item 0] getName]
+    if {[dict exists $followers $name]} {
+      lappend out [dict get $followers $name]
+    }
+  }
+  return $out
+}
+
 # Links ordered flops from a start net, with a lockup latch wherever the
 # chain passes to another clock tree; returns the net of the last output.
 proc link_chain {band net name} {

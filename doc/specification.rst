@@ -636,6 +636,14 @@ that are its power pins. The row's grid uses M6 and M7 over everything, shared
 with top signals, and M8 and M9 for power alone. The tile is fed where the
 row's horizontal M6 straps cross its M5 pins.
 
+M8 carries each bump's current along the row, but the row's first whole
+sign-off run read 2.04% on VDD and 2.15% on VSS at the measured power, over
+the 1.6% share, because current reached the middle of the row between the
+two bump rows only through thin M7 straps. Each pad's outer M9 strap (west for
+VDD, east for VSS) therefore runs on towards the next pad, to 3 um short of it,
+and its middle strap to 1.5 um short of the midpoint, and both run to the
+row's edge on the other side.
+
 The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
 is linear in current, so that is 3% / 1.25 = 2.4% at the measured power. The
 levels' drops add, and the 2.4% is shared out as follows.
@@ -652,8 +660,9 @@ sum    2.4%                 15.1 mV            3.0%
 The row takes the larger share because each rail's bump serves 5,000 um²
 through thin M9, while the tile's current spreads over a dense grid of short
 straps. The split is reviewed after the first grid trial, with the sum held at
-2.4%. The power comes from the testbench's sustained run with ``u_tile_3`` as
-the power instance, and it is not yet measured.
+2.4%. The power comes from the testbench's sustained run: 13.6 mW for each
+tile and 131 mW for the row with its tiles (tile-signoff-5 and the row's
+whole run).
 
 The eight tile placements see the bumps at eight different offsets, as the
 column x mod 100 um in the row table shows. Each placement therefore has its
@@ -699,7 +708,8 @@ port buffer, and a north, south or local port crosses the 5 um strip. The
 row's input buffer alone costs about 20 ps at SS, so we give each tile port
 the row's delay plus 30 ps for the buffer and the wire. Flit and valid
 inputs fed straight from a row port get 40 ps more, and credit returns keep
-the plain budget. In the row such a path starts at the row's
+the plain budget. East and west mesh outputs get 30 ps more, since flat
+timing of the row read u_tile_0's west outputs 15.4 ps short at SS. In the row such a path starts at the row's
 mean clock arrival, about 590 ps at SS, and ends behind the tile's own tree,
 and the 5% derates on those two long branches took that much in the row's
 first routed pass.
@@ -707,7 +717,7 @@ first routed pass.
 ====================  =====  =======  ========================================
 tile ports            input  output   from
 ====================  =====  =======  ========================================
-east, west mesh       405    617      row east and west ports
+east, west mesh       405    647      row east and west ports
 north, south mesh     500    522      row north and south ports
 local                 545    505      row local ports
 east, west express    400    400      a 420 um segment to an express stage
@@ -720,8 +730,8 @@ ring, row registers   4 ns   4.03 ns  ``ring_clk``
 Every tile output also has a hold budget of -25 ps, about 8 ps of hold at the
 fast corner plus a tenth of the tile's insertion delay for OCV, so the row
 needs no hold buffers on those links. Between two tiles inside the row, a
-mesh output path of 952 - 30 - 617 = 305 ps and an input path of
-952 - 30 - 405 = 517 ps make 822 ps, which leaves 100 ps of 922 ps for the
+mesh output path of 952 - 30 - 647 = 275 ps and an input path of
+952 - 30 - 405 = 517 ps make 792 ps, which leaves 130 ps of 922 ps for the
 channel.
 
 The express budgets are set for the longest segment, about 414 um from

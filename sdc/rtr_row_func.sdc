@@ -77,8 +77,10 @@ set_output_delay {*}$core -max 587 [get_ports scan_out*]
 set_output_delay {*}$core -min -10 [get_ports scan_out*]
 
 # configuration ring
+# ring_in goes straight to the ring master's frame register, whose hold read
+# 0.6 ps short at FF after routing with a budget of 0, so it gets -10 ps.
 set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
-set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_input_delay {*}$ring -min -10 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 

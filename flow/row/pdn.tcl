@@ -44,6 +44,24 @@ for {set i 0} {25 + 50 * $i < [$die xMax] / $dbu} {incr i} {
     }
     $pin setPlacementStatus FIRM
     incr pads
+
+    # M9 runs out of the pad towards the row's edge and the next pad, which
+    # belongs to the other net: the outer strap (west for VDD, east for VSS)
+    # up to 3 um short of that pad, the middle one up to 1.5 um short of the
+    # midpoint.
+    set outer [expr {$net_name eq "VDD" ? -6.0 : 6.0}]
+    set next_pad [expr {$j == 0 ? 75.0 : 25.0}]
+    set edge [expr {$j == 0 ? 0.5 : [$die yMax] / double($dbu) - 0.5}]
+    foreach {offset far} [list $outer [expr {$next_pad + ($j == 0 ? -11.0 : 11.0)}] \
+                               0.0 [expr {50.0 + ($j == 0 ? -1.5 : 1.5)}]] {
+      set centre [expr {$x + round($offset * $dbu)}]
+      foreach end [list $far $edge] {
+        set y0 [expr {min($y, round($end * $dbu))}]
+        set y1 [expr {max($y, round($end * $dbu))}]
+        odb::dbSBox_create $wire($net_name) $m9 [expr {$centre - $half_strap}] $y0 \
+          [expr {$centre + $half_strap}] $y1 STRIPE
+      }
+    }
   }
 }
 utl::report "Row grid: $pads bump pads"

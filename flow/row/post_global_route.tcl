@@ -7,11 +7,11 @@
 # out here: it strung small buffers along the express links and cost 225 ps
 # on the longest. Setup and hold repair follow, since nothing repairs after
 # them. The setup margin covers the long express segments, which extraction
-# read up to 45 ps slower than global routing's estimate.
+# read up to 60 ps slower than global routing's estimate.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 40
+repair_timing -setup -setup_margin 120
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -9,3 +9,4 @@
 # (make scan-shift) checks that every flop takes its SI in this mode.
 set_false_path -hold -from [get_pins u_tile_*/u_ring_node.*/CLK] -to [get_pins u_tile_*/u_config_sync.*/D]
 set_false_path -hold -from [get_pins u_tile_*/u_config_sync.*/CLK] -to [get_pins u_tile_*/u_ring_node.*/D]
+set_false_path -hold -from [get_pins u_tile_*/ring_reset*/CLK] -to [get_pins u_tile_*/u_config_sync.*/D]

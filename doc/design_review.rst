@@ -31,7 +31,8 @@ results named here come from the runs in ``runs/index.rst``.
        cluster may also inject class 1 with its own intermediate.
      - Permutation phase of the workload run with all three classes on the
        edge express ports: 7.00 flits per cycle on every tile at D = 5. The goal
-       ``tile_throughput_share`` in the row's sign-off: 1.00 (row-signoff-1).
+       ``tile_throughput_share`` in the row's sign-off: 1.00 (row-signoff-1
+       and row-signoff-2).
    * - R2
      - North, south and local inputs saw classes 0 and 2 only, and the edge
        inputs never saw class 1. 34 of the row's 168 input VCs stayed empty,
@@ -103,8 +104,8 @@ results named here come from the runs in ``runs/index.rst``.
        input delay, which is 587 ps east and west and 492 ps north and south.
        The two halves then fit one cycle.
      - Constraint checks of ``rtr_row`` (early sign-off passes). Sign-off
-       slack of the routed row passes at +22.2 ps setup and +9.0 ps hold
-       (``runs/row-closure.rst``).
+       slack of the routed row: +9.9 ps hold, and setup met but for one
+       express endpoint 8.5 ps short (row-signoff-2, ``signoff/pending``).
    * - R8
      - Three of a tile's outputs are inside the row, and a packet's path
        cannot be told from its head at the row's ports. A neighbour model
@@ -136,12 +137,12 @@ results named here come from the runs in ``runs/index.rst``.
      - The split is 0.8% for the tile and 1.6% for the row at measured power,
        2.4% in all, which is 3% at 1.25 times the power. It is reviewed after
        the first grid trial with the total held.
-     - Sign-off IR check at both levels: the tile passes at 0.22%
-       (tile-signoff-5), the row fails at 2.04% on VDD and 2.15% on VSS
-       (row-signoff-1, ``signoff/pending``). The per-placement script
-       (``make ir-placements``) reads at most 1.35% of 3% at 1.25 times the
-       power, with the router's own analysis, which reads the row's grid
-       lower than sign-off does.
+     - Sign-off IR check at both levels: the tile passes at 0.20%
+       (tile-signoff-6), the row at 1.51% on both rails (row-signoff-2; it
+       read 2.04% before the M9 straps were extended). The per-placement
+       script (``make ir-placements``) reads at most 1.02% of 3% at 1.25
+       times the power, with the router's own analysis, which reads the
+       row's grid lower than sign-off does.
    * - R11
      - The size check allows 1.5 times the locked cell count, so the real
        ceiling is three times the estimate.
@@ -149,8 +150,8 @@ results named here come from the runs in ``runs/index.rst``.
      - None. The locked count is twice the estimate on purpose, because
        synthesis settings alone move the count by half. The README reports
        the count against the estimate.
-     - Sign-off size check (tile: 36,020 of 82,000 planned cells, row: 5,384
-       of 32,000, both pass) and the README's table of targets.
+     - Sign-off size check (tile: 36,045 of 82,000 planned cells, row about
+       5,400 of 32,000, both pass) and the README's table of targets.
    * - R12
      - The segment from ``u_tile_3`` or ``u_tile_4`` to the row's edge stage
        is about 420 um, three times an internal segment, and the tile is
@@ -160,9 +161,10 @@ results named here come from the runs in ``runs/index.rst``.
        The tile's express port budgets are set for that case, and its hold
        budget for the 6 um case next to the edge.
      - Flat timing across the hierarchy at the slow and fast corners
-       (``make flat-timing``). On the routed row every express segment meets:
-       the 414 um segments at +24.7 ps setup at SS and the 6 um ones at
-       +42.8 ps hold at FF. Outside the tile the long segments take 529 ps
+       (``make flat-timing``). On the final row the 414 um segment out of
+       ``u_tile_3`` reads -0.7 ps of setup at SS (8.5 ps short in sign-off,
+       ``signoff/pending``), the other long segments meet, and the 6 um ones
+       keep +32.0 ps of hold at FF. Outside the tile the long segments take 529 ps
        at SS, about 125 ps per 100 um, which is more than the 70 ps that
        the budgets assumed.
    * - S1

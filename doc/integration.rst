@@ -58,9 +58,10 @@ width and the pitch in y are multiples of 100 um.
 
 Static IR drop is limited to 3% per rail at 1.25 times the peak workload's
 power, in each of the eight tile placements, at the row's own bumps. At the
-tile's measured 13.6 mW, ``make ir-placements`` reads the worst placement at
-1.35% (``u_tile_1``, VSS bounce), of which the row's grid takes 1.02% and the
-tile's own 0.34% (``runs/row-closure.rst``).
+tile's measured 13.7 mW, ``make ir-placements`` reads the worst placement at
+1.02% (``u_tile_1``, VSS bounce), of which the row's grid takes 0.67% and the
+tile's own 0.34% (``runs/row-closure.rst``). The row's sign-off reads 1.51%
+at the measured power on both rails.
 
 Port budgets
 ------------
@@ -211,8 +212,10 @@ row's whole run and every open item stand in ``runs/`` and
 ``signoff/pending`` with their figures, and the README states whether the
 design is signed off. Two items matter to integration:
 
-- flat timing across the hierarchy misses setup at SS by 15.4 ps on eight of
-  ``u_tile_0``'s west mesh outputs to the ``west_out_*`` ports, which the
+- flat timing across the hierarchy misses setup at SS by 5.7 ps on 16 of
+  ``u_tile_7``'s east mesh outputs to the ``east_out_*`` ports, which the
   row's own sign-off, timed through the tile's Liberty view, passes;
+- one express endpoint from ``u_tile_3`` to the west edge stage misses setup
+  by 8.5 ps in the row's sign-off;
 - the long express segments take about 125 ps per 100 um at SS, not the
-  70 ps that the budgets assumed. They meet, with 24.7 ps to spare flat.
+  70 ps that the budgets assumed.

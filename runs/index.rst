@@ -24,6 +24,8 @@ row-closure, slack-1       row    5    sign-off      +6.4              0        
 row-closure, express       row    5    sign-off      -234.4            -5,614   -1.4 (FF)     -           0    -
 row-closure, final         row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    -
 row-signoff-1              row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    4,052 (own)
+tile-signoff-6             tile   5    sign-off      +22.7             0        +5.9 (FF)     -           0    8,358
+row-signoff-2              row    5    sign-off      -8.5              -8.5     +9.9 (FF)     -           0    4,304 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:

@@ -89,3 +89,11 @@ tree, so the row's sign-off passes them. The miss is listed in
 ``signoff/pending``; the fix is a tighter transition limit on the tile's
 outputs. The long express segments take 529 ps outside the tile at SS, about
 125 ps per 100 um against the 70 ps that the budgets assumed, and still meet.
+
+After the second pass (``row-signoff.rst``) the same scripts read on the new
+layouts: flat timing misses setup at SS by 5.7 ps on 16 of u_tile_7's east
+outputs, with hold and shift mode met; the worst clock-path slew is 65.9 ps
+in the row and 65.0 ps in the tile; the eight placements' worst total drop
+is 1.02% of 3% (``u_tile_1``, VSS); the scan shift simulation passes; and the
+four-state reset check sees every control bit known but fails on the
+simulator's warning about the new assertion flag (``signoff/pending``).

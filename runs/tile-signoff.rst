@@ -89,3 +89,11 @@ The mutant draw is the command's own and changes with the RTL; the one
 control mutant more that survives is listed with the others in the run's
 report. The deck ran on 36 of the die's 117 windows, as the command draws
 them, with no marker outside the rules that stock blocks break too.
+
+The RTL change for the row's gate-level runs, the second pass of the scan
+stitch and the tile's new output budgets made a new tile, whose sixth whole
+run (tile-signoff-6) passed with 25 checks: setup +22.7 ps, hold +5.9 ps,
+mutants 86.7% and 90%, coverage 100% of lines and 99.5% of branches, IR drop
+0.20%, 13.7 mW, 36,045 synthesized and 50,883 placed cells. The run was made
+from a second checkout of the same commits, where the lock comparison does not
+apply (N/A); the landing checks run it in the main checkout.

@@ -25,7 +25,7 @@ module output_port import rtr_pkg::*; (
   // nothing but the checks, so synthesis removes it.
   logic checks_on;
   initial checks_on = 1'b0;
-  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+  always @(posedge clk) if (rst) checks_on <= 1'b1;
 
   localparam int DEPTH = BUFFER_DEPTH;
 

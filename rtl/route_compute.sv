@@ -47,7 +47,7 @@ module route_compute import rtr_pkg::*; #(
   // nothing but the checks, so synthesis removes it.
   logic checks_on;
   initial checks_on = 1'b0;
-  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+  always @(posedge clk) if (rst) checks_on <= 1'b1;
 
   logic [NUM_PORTS-1:0] dest_port;
   logic [NUM_PORTS-1:0] mid_port;

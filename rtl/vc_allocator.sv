@@ -17,7 +17,7 @@ module vc_allocator import rtr_pkg::*; (
   // nothing but the checks, so synthesis removes it.
   logic checks_on;
   initial checks_on = 1'b0;
-  always_ff @(posedge clk) if (rst) checks_on <= 1'b1;
+  always @(posedge clk) if (rst) checks_on <= 1'b1;
 
   logic [NUM_INPUT_VCS-1:0] held;
   logic [NUM_INPUT_VCS-1:0] taken;

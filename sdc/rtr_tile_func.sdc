@@ -48,8 +48,11 @@ set_max_transition 150 [all_outputs]
 # start from the row's mean arrival of about 590 ps at SS and end behind the
 # tile's own tree, so the 5% derates act on both whole branches. The row's
 # first routed pass read 21 ps of setup and 23 ps of hold short there with
-# the plain budgets. East and west mesh outputs get 30 ps more for the same
-# reason, where flat timing of the row read 15.4 ps short.
+# the plain budgets. East and west mesh outputs get 83 ps more for the same
+# reason: flat timing of the row read 15.4 ps short at the edge ports with
+# none, and 5.7 ps with 30, because the row's hold buffers on its edge
+# outputs take about 100 ps at SS. The tile's own paths there had 28 to 64 ps
+# to spare, so only a budget past that makes them faster.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
@@ -57,8 +60,7 @@ set ring [at_mean_arrival ring_clk]
 # east and west mesh links
 # Tile to tile across a channel of at most 10 um, and at the row's edges the
 # row's 335 ps in and 587 ps out plus 30 ps for the row's port buffer and edge
-# strip. Between two tiles the paths inside them then take at most 862 ps of
-# the 922 ps, which leaves 60 ps for the channel.
+# strip, and the flat margin above on outputs.
 set mesh_inputs [get_ports {east_in_valid east_in_flit* west_in_valid west_in_flit*}]
 set mesh_credits [get_ports {east_out_credit* west_out_credit*}]
 set mesh_outputs [get_ports {east_out_valid east_out_flit* east_in_credit* west_out_valid west_out_flit* west_in_credit*}]
@@ -66,19 +68,21 @@ set_input_delay {*}$core -max 405 $mesh_inputs
 set_input_delay {*}$core -min -40 $mesh_inputs
 set_input_delay {*}$core -max 365 $mesh_credits
 set_input_delay {*}$core -min -40 $mesh_credits
-set_output_delay {*}$core -max 647 $mesh_outputs
+set_output_delay {*}$core -max 730 $mesh_outputs
 set_output_delay {*}$core -min -25 $mesh_outputs
 
 # express links
-# Set for the longest segment, about 420 um from tile 3 or tile 4 to the
-# stage at the row's edge, repeated in the channels (about 265 ps at the slow
-# corner with BUFx12 every 105 um). Hold is set by the shortest, about 6 um to
-# the edge stage beside tile 7, which the outputs' -25 ps covers.
+# Set for the longest segment, 414 um from tile 3 or tile 4 to the stage at
+# the row's edge. Inputs keep 400 ps. Outputs get 520 ps, because the routed
+# row's repeaters on that segment took 430 to 470 ps at SS and missed setup by
+# 8.5 ps on one bit, while the tile's west express outputs had 85 ps to
+# spare. Hold is set by the shortest, about 6 um to the edge stage beside
+# tile 7, which the outputs' -25 ps covers.
 set express_inputs [get_ports {east_express_in_valid east_express_in_flit* east_express_out_credit* west_express_in_valid west_express_in_flit* west_express_out_credit*}]
 set express_outputs [get_ports {east_express_out_valid east_express_out_flit* east_express_in_credit* west_express_out_valid west_express_out_flit* west_express_in_credit*}]
 set_input_delay {*}$core -max 400 $express_inputs
 set_input_delay {*}$core -min 0 $express_inputs
-set_output_delay {*}$core -max 400 $express_outputs
+set_output_delay {*}$core -max 520 $express_outputs
 set_output_delay {*}$core -min -25 $express_outputs
 
 # north and south mesh links

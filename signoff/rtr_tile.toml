@@ -21,7 +21,7 @@ sdc = ["sdc/rtr_tile_shift.sdc"]
 name = "east_express_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [-0.025, 0.400]
+output_ns = [-0.025, 0.520]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -29,7 +29,7 @@ load_ff = 4
 name = "west_express_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [-0.025, 0.400]
+output_ns = [-0.025, 0.520]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -69,7 +69,7 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "east_*"
 modes = ["func"]
 input_ns = [-0.040, 0.405]
-output_ns = [-0.025, 0.647]
+output_ns = [-0.025, 0.730]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -77,7 +77,7 @@ load_ff = 4
 name = "west_*"
 modes = ["func"]
 input_ns = [-0.040, 0.405]
-output_ns = [-0.025, 0.647]
+output_ns = [-0.025, 0.730]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

@@ -708,19 +708,21 @@ port buffer, and a north, south or local port crosses the 5 um strip. The
 row's input buffer alone costs about 20 ps at SS, so we give each tile port
 the row's delay plus 30 ps for the buffer and the wire. Flit and valid
 inputs fed straight from a row port get 40 ps more, and credit returns keep
-the plain budget. East and west mesh outputs get 30 ps more, since flat
-timing of the row read u_tile_0's west outputs 15.4 ps short at SS. In the row such a path starts at the row's
-mean clock arrival, about 590 ps at SS, and ends behind the tile's own tree,
-and the 5% derates on those two long branches took that much in the row's
-first routed pass.
+the plain budget. In the row such a path starts at the row's mean clock
+arrival, about 590 ps at SS, and ends behind the tile's own tree, and the 5%
+derates on those two long branches took that much in the row's first routed
+pass. East and west mesh outputs get 113 ps more. Flat timing of the row
+read the edge outputs 15.4 ps short at SS with none and 5.7 ps short with
+30 ps, and the tile's own output paths still had 28 to 64 ps to spare, so
+only a budget beyond that makes the tile's repair shorten them.
 
 ====================  =====  =======  ========================================
 tile ports            input  output   from
 ====================  =====  =======  ========================================
-east, west mesh       405    647      row east and west ports
+east, west mesh       405    730      row east and west ports
 north, south mesh     500    522      row north and south ports
 local                 545    505      row local ports
-east, west express    400    400      a 420 um segment to an express stage
+east, west express    400    520      a 414 um segment to an express stage
 ``row_congestion``    450    -        summary in the north strip, up to 550 um
 ``congestion_out``    -      500      the same path in the other direction
 ``core_rst``          600    -        distribution register in the north strip
@@ -730,17 +732,17 @@ ring, row registers   4 ns   4.03 ns  ``ring_clk``
 Every tile output also has a hold budget of -25 ps, about 8 ps of hold at the
 fast corner plus a tenth of the tile's insertion delay for OCV, so the row
 needs no hold buffers on those links. Between two tiles inside the row, a
-mesh output path of 952 - 30 - 647 = 275 ps and an input path of
-952 - 30 - 405 = 517 ps make 792 ps, which leaves 130 ps of 922 ps for the
+mesh output path of 952 - 30 - 730 = 192 ps and an input path of
+952 - 30 - 405 = 517 ps make 709 ps, which leaves 213 ps of 922 ps for the
 channel.
 
 The express budgets are set for the longest segment, about 414 um from
-``u_tile_3`` or ``u_tile_4`` to the edge stage. We plan with about 70 ps per
-100 um of repeated M6 and M7 wire at the slow corner, which puts that segment
-near 300 ps and leaves the rest of the 400 ps for the stage's clock-to-output
-or setup. The internal segments of about 140 um take a third of that. The wire
-figure is an assumption until the first flat timing run across the hierarchy
-measures it.
+``u_tile_3`` or ``u_tile_4`` to the edge stage. We planned with about 70 ps
+per 100 um of repeated M6 and M7 wire at the slow corner, which put that
+segment near 300 ps. The routed row's repeaters on it took 430 to 470 ps at
+SS instead (row-signoff-2), and one bit missed setup by 8.5 ps, so the
+outputs now get 520 ps. The internal segments of about 140 um take a third
+of that.
 
 Those inputs also have a hold budget of -40 ps, and ``scan_in`` one of
 -80 ps. The tile pads them, since the routed row missed hold on them by up to

@@ -347,6 +347,7 @@ module rtr_row_tb;
   localparam int CHOICE_FREE = 0;
   localparam int CHOICE_MINIMAL = 1;
   localparam int CHOICE_VALIANT = 2;
+  localparam int CHOICE_MOVED = 3;
 
   function automatic int make_packet(input int link, input int packet_class,
                                      input int dest_x, input int dest_y,
@@ -600,11 +601,20 @@ module rtr_row_tb;
     endcase
   endfunction
 
+  // probes held in a tile while the row moved, and those that left in class 1 or 2
+  int moved_total [8];
+  int moved_valiant [8];
+
   function automatic void check_choice(input int slot, input int link, input logic [FLIT_WIDTH-1:0] flit);
     int source;
     int target;
     int hop;
     int port;
+    if (pkt_choice[slot] == CHOICE_MOVED) begin
+      moved_total[pkt_choice_tile[slot]]++;
+      if (flit[SB_CLASS_LSB +: 2] != 0) moved_valiant[pkt_choice_tile[slot]]++;
+      return;
+    end
     source = link_tile(pkt_link[slot]);
     target = pkt_choice_tile[slot];
     hop = (source == target) ? 0 : 1;
@@ -641,7 +651,7 @@ module rtr_row_tb;
     first_hop_total[k]++;
     if (pkt_valiant_hop[slot] == 0) begin
       first_hop_valiant[k]++;
-      first_hop_mids[k][{flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8]}] = 1;
+      first_hop_mids[k][{flit[HEAD_MID_X_LSB +: 8], flit[HEAD_MID_Y_LSB +: 8]}]++;
     end
   endfunction
 
@@ -1848,6 +1858,84 @@ module rtr_row_tb;
     check_idle_credits();
   endtask
 
+  // In adaptive mode with a bias of 1 and at most one class 0 credit at the
+  // minimal output, every candidate whose output holds two or more class 1
+  // credits is taken. The bench keeps two class 1 entries of each south
+  // output, so a head from each cluster must turn south whenever it draws
+  // the tile below. The draw is random, so each cluster streams packets long
+  // enough for that intermediate to come up many times.
+  task automatic run_held_south();
+    int below;
+    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'd1});
+    hold_north(D - 1);
+    for (int k = 0; k < tile_count; k++) begin
+      for (int i = receive_withhold[LINK_SOUTH + k][1]; i < 2; i++)
+        request_packet(LINK_NORTH + k, 1, tile_x(k), config_set.y - 3, tile_x(k), config_set.y - 3, 1);
+      receive_withhold[LINK_SOUTH + k][1] = 2;
+    end
+    wait_cycles(60);
+
+    for (int k = 0; k < tile_count; k++) begin
+      first_hop_total[k] = 0;
+      first_hop_valiant[k] = 0;
+      first_hop_mids[k].delete();
+    end
+    first_hop_tally = 1;
+    for (int k = 0; k < tile_count; k++) set_stream(LINK_LOCAL + k, tile_x(k), config_set.y + 3, 3'b001, 1);
+    wait_cycles(1600);
+    drain();
+    first_hop_tally = 0;
+
+    for (int k = 0; k < tile_count; k++) begin
+      below = (tile_x(k) << 8) | (config_set.y - 1);
+      $display("tile %0d: %0d of %0d class 0 packets Valiant at the first hop with the south output held, %0d toward the tile below",
+               k, first_hop_valiant[k], first_hop_total[k], first_hop_mids[k].exists(below) ? first_hop_mids[k][below] : 0);
+      if (!first_hop_mids[k].exists(below))
+        fail($sformatf("tile %0d: no packet from its cluster turned toward the tile below, whose output holds D - 2 class 1 credits",
+                       k));
+    end
+    release_holds();
+    check_idle_credits();
+  endtask
+
+  // A head that waits for VA is routed again in every cycle, so an update
+  // that moves the row routes it from the tile's new position. Probes from
+  // the next cluster east wait in tiles 0 to 6 behind a north output VC that
+  // a blocked packet holds. The row then moves one place west, which turns
+  // their minimal output east, and in the alternate adaptive mode a row
+  // penalty of 15 at threshold 0 over a bias of 10 makes every candidate win
+  // there. One tile further on, their minimal output is north, where the bias
+  // keeps them minimal, so a probe that left in class 0 did not turn at its
+  // tile.
+  task automatic run_moved_heads();
+    configure_default(MODE_MINIMAL);
+    hold_north(D);
+    for (int k = 0; k < tile_count - 1; k++) request_packet(LINK_SOUTH + k, 0, tile_x(k), config_set.y + 3, 0, 0, 2);
+    wait_cycles(30);
+    for (int k = 0; k < tile_count - 1; k++) begin
+      moved_total[k] = 0;
+      moved_valiant[k] = 0;
+      for (int i = 0; i < 3; i++)
+        request_packet(LINK_LOCAL + k + 1, 0, tile_x(k), config_set.y + 3, 0, 0, 1, CHOICE_MOVED, k);
+    end
+    wait_cycles(60);
+
+    positions_moving = 1;
+    adapt_value = {20'h0, 4'd15, 4'd0, 4'd10};
+    configure(config_set.x_base - 1, config_set.y, config_set.x_max, config_set.y_max, MODE_ADAPTIVE_ALT);
+    wait_cycles(120);
+    release_holds();
+    for (int k = 0; k < tile_count - 1; k++) begin
+      $display("tile %0d: %0d of %0d probes held over the move left in class 1 or 2", k, moved_valiant[k], moved_total[k]);
+      if (moved_total[k] != 3) fail($sformatf("tile %0d: %0d of 3 probes held over the move left the row", k, moved_total[k]));
+      else if (moved_valiant[k] == 0)
+        fail($sformatf("tile %0d: no probe held over the move turned Valiant from the new position", k));
+    end
+    positions_moving = 0;
+    adapt_value = 32'h241;
+    check_idle_credits();
+  endtask
+
   task automatic run_modes();
     int valiant_before;
     int adaptive_before;
@@ -1867,6 +1955,8 @@ module rtr_row_tb;
     check_first_hops();
 
     run_held_choices();
+    run_held_south();
+    run_moved_heads();
 
     // adaptive mode with a low bias and row penalty, under heavy load
     adapt_value = {20'h0, 4'd3, 4'd1, 4'd0};

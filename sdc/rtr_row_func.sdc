@@ -40,16 +40,21 @@ set ring [at_mean_arrival ring_clk]
 # east and west links to the abutting copies
 # An output's delay is 952 - 30 ps less the neighbour's input delay, so an
 # output path here and the input path in the next copy fit one cycle. The
-# hold budgets cover shift mode and flat timing, which the flow does not
-# repair in. With 0 they read up to 9 ps short at FF, and with -10 the edge
-# express stages' outputs still read 4.1 ps short in shift mode, because
-# their delay buffers match the tiles' trees at SS and run ahead at FF.
+# -10 ps hold budgets cover shift mode and flat timing, which the flow does
+# not repair in: with 0 they read up to 9 ps short at FF.
 set edge_inputs [get_ports {east_* west_*} -filter "direction == input"]
 set edge_outputs [get_ports {east_* west_*} -filter "direction == output"]
 set_input_delay {*}$core -max 335 $edge_inputs
 set_input_delay {*}$core -min -10 $edge_inputs
 set_output_delay {*}$core -max 587 $edge_outputs
-set_output_delay {*}$core -min -20 $edge_outputs
+set_output_delay {*}$core -min -10 $edge_outputs
+
+# The edge express stages' outputs need -40 ps. Their delay buffers match the
+# tiles' trees at SS and run ahead at FF, and with the west stages on the
+# other half of the H-tree from the middle tiles, flat timing read them 14 ps
+# short of hold at FF with -20 and 4.1 ps short in shift mode with -10.
+set express_edge_outputs [get_ports {east_express_* west_express_*} -filter "direction == output"]
+set_output_delay {*}$core -min -40 $express_edge_outputs
 
 # north and south links to the rows above and below
 set ns_inputs [get_ports {north_* south_*} -filter "direction == input"]

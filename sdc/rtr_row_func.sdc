@@ -49,13 +49,6 @@ set_input_delay {*}$core -min -10 $edge_inputs
 set_output_delay {*}$core -max 587 $edge_outputs
 set_output_delay {*}$core -min -10 $edge_outputs
 
-# The edge express stages' outputs need -40 ps. Their delay buffers match the
-# tiles' trees at SS and run ahead at FF, and with the west stages on the
-# other half of the H-tree from the middle tiles, flat timing read them 14 ps
-# short of hold at FF with -20 and 4.1 ps short in shift mode with -10.
-set express_edge_outputs [get_ports {east_express_* west_express_*} -filter "direction == output"]
-set_output_delay {*}$core -min -40 $express_edge_outputs
-
 # north and south links to the rows above and below
 set ns_inputs [get_ports {north_* south_*} -filter "direction == input"]
 set ns_outputs [get_ports {north_* south_*} -filter "direction == output"]

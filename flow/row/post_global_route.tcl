@@ -12,7 +12,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 120
+
+# Flat timing reads the row's own registers at the edge about 30 ps earlier
+# against the tiles' registers at FF than this view does, because their delay
+# buffers match the tiles' trees at SS. The ports that they drive are
+# repaired for hold with 40 ps more, and the SDC is read again afterwards.
+set edge_register_outputs [get_ports {east_express_* west_express_* scan_out*} -filter "direction == output"]
+set_output_delay {*}[at_mean_arrival clk] -min -50 $edge_register_outputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(POST_CTS_SDC)
 detailed_placement
 global_route -end_incremental
 

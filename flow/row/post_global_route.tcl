@@ -17,6 +17,9 @@ repair_timing -setup -setup_margin 120
 # against the tiles' registers at FF than this view does, because their delay
 # buffers match the tiles' trees at SS. The ports that they drive are
 # repaired for hold with 40 ps more, and the SDC is read again afterwards.
+# The stage reads its constraints as written, so the SDC is sourced first for
+# its helpers.
+source $::env(POST_CTS_SDC)
 set edge_register_outputs [get_ports {east_express_* west_express_* scan_out*} -filter "direction == output"]
 set_output_delay {*}[at_mean_arrival clk] -min -50 $edge_register_outputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -17,13 +17,17 @@ repair_timing -setup -setup_margin 120
 # against the tiles' registers at FF than this view does, because their delay
 # buffers match the tiles' trees at SS. The ports that they drive are
 # repaired for hold with 40 ps more, and the SDC is read again afterwards.
-# The stage reads its constraints as written, so the SDC is sourced first for
-# its helpers.
-source $::env(POST_CTS_SDC)
+# The stage reads its constraints as written, so the SDC is read first for
+# its helpers, with the tree marked as built: otherwise every port budget
+# counts from an ideal clock and hold repair pads every input.
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
 set edge_register_outputs [get_ports {east_express_* west_express_* scan_out*} -filter "direction == output"]
 set_output_delay {*}[at_mean_arrival clk] -min -50 $edge_register_outputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-source $::env(POST_CTS_SDC)
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 

@@ -51,7 +51,9 @@ to drain.
 
 Between flits, every flit output of the row keeps the last flit sent on it,
 and in test mode every flop of the row changes only on a rising edge of
-``scan_clk``.
+``scan_clk``. A core reset is the exception: while it flushes the pipeline,
+a flit output can change once, about four to six cycles after ``rst_n``
+falls, to a flit that is never sent, with its valid low.
 
 A sender may send a flit on VC c only while it holds a credit for c, and
 spends one credit for each flit. A receiver has D entries for each VC. It

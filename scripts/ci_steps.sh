@@ -37,7 +37,7 @@ step project_checks make project-checks
 step clock_report make clock-report
 step flat_timing listed_if_failing flat-timing make flat-timing
 step scan_shift make scan-shift
-step four_state_reset listed_if_failing four-state-reset make four-state-reset
+step four_state_reset make four-state-reset
 
 # last netlist of the flow against the RTL
 step equivalence_tile make equiv-tile

@@ -6,14 +6,6 @@ source scripts/steps.sh
 
 threads=${CI_THREADS:-8}
 
-# A project check that fails passes here only while signoff/pending lists it.
-listed_if_failing() {
-  local key=$1
-  shift
-  "$@" && return 0
-  grep -q "^$key " signoff/pending && echo "listed in signoff/pending: $key"
-}
-
 # bench, coverage and mutants on the RTL
 step bench_tile signoff run signoff/rtr_tile.toml -j "$threads" --only lock,design,bench --out build/signoff_ci/bench_tile
 step bench_row signoff run signoff/rtr_row.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_row
@@ -35,7 +27,7 @@ step project_checks make project-checks
 
 # clock trees, flat timing and the scan and reset simulations
 step clock_report make clock-report
-step flat_timing listed_if_failing flat-timing make flat-timing
+step flat_timing make flat-timing
 step scan_shift make scan-shift
 step four_state_reset make four-state-reset
 

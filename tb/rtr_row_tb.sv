@@ -317,6 +317,13 @@ module rtr_row_tb;
   bit hold_seen [NUM_LINKS];
   logic [FLIT_WIDTH-1:0] hold_flit [NUM_LINKS];
 
+  // the same across a core reset, which may change a row output once
+  bit reset_watch [NUM_LINKS];
+  int reset_changes [NUM_LINKS];
+  int reset_first_change [NUM_LINKS];
+  logic [FLIT_WIDTH-1:0] reset_flit [NUM_LINKS];
+  int reset_fall_cycle = 0;
+
   // one credit beyond the entries, which the row must drop and report
   int extra_credit_link = NO_LINK;
   int extra_credit_vc = 0;
@@ -1313,6 +1320,17 @@ module rtr_row_tb;
   endfunction
 
   task automatic assert_core_reset();
+    // Express outputs are not watched, because their edge stage copies its
+    // input flit in every cycle and shows up to three flits with valid low
+    // while the tiles flush.
+    if (rst_n === 1'b1) begin
+      reset_fall_cycle = cycle;
+      for (int link = 0; link < link_count; link++) begin
+        reset_watch[link] = !link_is_express(link);
+        reset_changes[link] = 0;
+        reset_flit[link] = out_flit[link];
+      end
+    end
     rst_n <= 1'b0;
     neighbour_reset = 1;
     for (int link = 0; link < link_count; link++) neighbour_release[link] = NEVER;
@@ -1321,6 +1339,25 @@ module rtr_row_tb;
     credit_allowed_cycle = NEVER;
     positions_moving = 0;
   endtask
+
+  // Watch each row output from the fall of rst_n to its first flit after the
+  // release. The receiver models are idle over that span, so they do not see it.
+  always @(posedge core_domain_clock) begin
+    for (int link = 0; link < link_count; link++) begin
+      if (!reset_watch[link]) continue;
+      if (out_valid[link] === 1'b1) begin
+        reset_flit[link] = out_flit[link];
+        if (rst_n === 1'b1) reset_watch[link] = 0;
+      end else if (out_flit[link] !== reset_flit[link]) begin
+        reset_changes[link]++;
+        if (reset_changes[link] == 1) reset_first_change[link] = cycle - reset_fall_cycle;
+        else
+          fail($sformatf("%s out: flit changed again with valid low %0d cycles after rst_n fell, first change at %0d",
+                         link_name(link), cycle - reset_fall_cycle, reset_first_change[link]));
+        reset_flit[link] = out_flit[link];
+      end
+    end
+  end
 
   // The network's core reset: the row and every neighbour model. A neighbour
   // leaves reset neighbour_skew cycles after the row, before it when negative.

@@ -51,9 +51,11 @@ to drain.
 
 Between flits, every flit output of the row keeps the last flit sent on it,
 and in test mode every flop of the row changes only on a rising edge of
-``scan_clk``. A core reset is the exception: while it flushes the pipeline,
-a flit output can change once, about four to six cycles after ``rst_n``
-falls, to a flit that is never sent, with its valid low.
+``scan_clk``. A core reset is the exception. While it flushes the pipeline,
+four to six cycles after ``rst_n`` falls, a mesh or local flit output can
+change once and an express flit output up to three times, to flits that are
+never sent, with valid low. An express output's edge stage passes on the
+flits in flight behind it.
 
 A sender may send a flit on VC c only while it holds a credit for c, and
 spends one credit for each flit. A receiver has D entries for each VC. It

@@ -317,8 +317,10 @@ module rtr_row_tb;
   bit hold_seen [NUM_LINKS];
   logic [FLIT_WIDTH-1:0] hold_flit [NUM_LINKS];
 
-  // the same across a core reset, which may change a row output once
+  // the same across a core reset, which may change a mesh or local output
+  // once and an express output three times
   bit reset_watch [NUM_LINKS];
+  int reset_limit [NUM_LINKS];
   int reset_changes [NUM_LINKS];
   int reset_first_change [NUM_LINKS];
   logic [FLIT_WIDTH-1:0] reset_flit [NUM_LINKS];
@@ -1320,13 +1322,13 @@ module rtr_row_tb;
   endfunction
 
   task automatic assert_core_reset();
-    // Express outputs are not watched, because their edge stage copies its
-    // input flit in every cycle and shows up to three flits with valid low
-    // while the tiles flush.
+    // An express output's edge stage copies its input flit in every cycle,
+    // so it shows up to three flits with valid low while the tiles flush.
     if (rst_n === 1'b1) begin
       reset_fall_cycle = cycle;
       for (int link = 0; link < link_count; link++) begin
-        reset_watch[link] = !link_is_express(link);
+        reset_watch[link] = 1;
+        reset_limit[link] = link_is_express(link) ? 3 : 1;
         reset_changes[link] = 0;
         reset_flit[link] = out_flit[link];
       end
@@ -1351,9 +1353,9 @@ module rtr_row_tb;
       end else if (out_flit[link] !== reset_flit[link]) begin
         reset_changes[link]++;
         if (reset_changes[link] == 1) reset_first_change[link] = cycle - reset_fall_cycle;
-        else
-          fail($sformatf("%s out: flit changed again with valid low %0d cycles after rst_n fell, first change at %0d",
-                         link_name(link), cycle - reset_fall_cycle, reset_first_change[link]));
+        if (reset_changes[link] > reset_limit[link])
+          fail($sformatf("%s out: flit changed %0d times with valid low, the last %0d cycles after rst_n fell, first change at %0d",
+                         link_name(link), reset_changes[link], cycle - reset_fall_cycle, reset_first_change[link]));
         reset_flit[link] = out_flit[link];
       end
     end

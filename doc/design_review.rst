@@ -32,7 +32,7 @@ results named here come from the runs in ``runs/index.rst``.
      - Permutation phase of the workload run with all three classes on the
        edge express ports: 7.00 flits per cycle on every tile at D = 5. The goal
        ``tile_throughput_share`` in the row's sign-off: 1.00 (row-signoff-1
-       and row-signoff-2).
+       to row-signoff-4).
    * - R2
      - North, south and local inputs saw classes 0 and 2 only, and the edge
        inputs never saw class 1. 34 of the row's 168 input VCs stayed empty,
@@ -104,8 +104,8 @@ results named here come from the runs in ``runs/index.rst``.
        input delay, which is 587 ps east and west and 492 ps north and south.
        The two halves then fit one cycle.
      - Constraint checks of ``rtr_row`` (early sign-off passes). Sign-off
-       slack of the routed row: +9.9 ps hold, and setup met but for one
-       express endpoint 8.5 ps short (row-signoff-2, ``signoff/pending``).
+       slack of the routed row: +33.2 ps setup and +6.0 ps hold
+       (row-signoff-4).
    * - R8
      - Three of a tile's outputs are inside the row, and a packet's path
        cannot be told from its head at the row's ports. A neighbour model
@@ -137,12 +137,12 @@ results named here come from the runs in ``runs/index.rst``.
      - The split is 0.8% for the tile and 1.6% for the row at measured power,
        2.4% in all, which is 3% at 1.25 times the power. It is reviewed after
        the first grid trial with the total held.
-     - Sign-off IR check at both levels: the tile passes at 0.20%
-       (tile-signoff-6), the row at 1.51% on both rails (row-signoff-2; it
-       read 2.04% before the M9 straps were extended). The per-placement
-       script (``make ir-placements``) reads at most 1.02% of 3% at 1.25
-       times the power, with the router's own analysis, which reads the
-       row's grid lower than sign-off does.
+     - Sign-off IR check at both levels: the tile passes at 0.24%
+       (tile-signoff-8), the row at 1.52% (row-signoff-4; it read 2.04%
+       before the M9 straps were extended). The per-placement script
+       (``make ir-placements``) reads at most 1.03% of 3% at 1.25 times the
+       power, with the router's own analysis, which reads the row's grid
+       lower than sign-off does.
    * - R11
      - The size check allows 1.5 times the locked cell count, so the real
        ceiling is three times the estimate.
@@ -162,11 +162,11 @@ results named here come from the runs in ``runs/index.rst``.
        budget for the 6 um case next to the edge.
      - Flat timing across the hierarchy at the slow and fast corners
        (``make flat-timing``). On the final row the 414 um segment out of
-       ``u_tile_3`` reads -0.7 ps of setup at SS (8.5 ps short in sign-off,
-       ``signoff/pending``), the other long segments meet, and the 6 um ones
-       keep +32.0 ps of hold at FF. Outside the tile the long segments take 529 ps
-       at SS, about 125 ps per 100 um, which is more than the 70 ps that
-       the budgets assumed.
+       ``u_tile_3`` reads +34.3 ps of setup at SS, the one out of ``u_tile_4``
+       +63.8 ps, and the 6 um ones keep +46.3 ps of hold at FF. Outside the
+       tile the long segments take 489 to 581 ps at SS, about 120 to 140 ps
+       per 100 um, far more than the 70 ps that the budgets first assumed,
+       so the tile's express outputs now take 520 ps outside.
    * - S1
      - Initial credits waited only for the fixed wait. With tile A configured
        and its neighbour B not, B returned credits, A sent into B, and B

@@ -208,14 +208,13 @@ What is not signed off
 ----------------------
 
 The tile has passed a whole sign-off run (``runs/tile-signoff.rst``). The
-row's whole run and every open item stand in ``runs/`` and
-``signoff/pending`` with their figures, and the README states whether the
-design is signed off. Two items matter to integration:
+row's whole run passes every check but the mutant score, which is open at
+25 of 30 against 26 (``runs/row-signoff.rst``), and the README states
+whether the design is signed off. Open items stand in ``signoff/pending``
+with their figures. Two facts matter to integration:
 
-- flat timing across the hierarchy misses setup at SS by 5.7 ps on 16 of
-  ``u_tile_7``'s east mesh outputs to the ``east_out_*`` ports, which the
-  row's own sign-off, timed through the tile's Liberty view, passes;
-- one express endpoint from ``u_tile_3`` to the west edge stage misses setup
-  by 8.5 ps in the row's sign-off;
-- the long express segments take about 125 ps per 100 um at SS, not the
-  70 ps that the budgets assumed.
+- during a core reset a flit output can change with valid low, once on a
+  mesh or local port and up to three times on an express port
+  (``doc/interface.rst``), so a receiver must qualify flits by valid;
+- the long express segments take about 120 to 140 ps per 100 um at SS, not
+  the 70 ps that the budgets first assumed.

@@ -26,3 +26,16 @@ Of the seven survivors left, six cannot be seen at the row's ports by a check
 taken from the specification, and one shows on about one draw in 64. They are
 listed in ``signoff/pending``. The tile's own draw in ``tile-signoff-1`` caught 25
 of 30 and 19 of 20 with the first bench.
+
+A later look at those survivors from the specification found checks for
+three of them. In the modes run, adaptive heads must turn toward the tile
+below when its output holds two class 1 entries, and heads that wait for a
+VC must be routed from the tile's new position after an update moves the
+row. These catch a class 1 credit-count bit and a mode compare of a Valiant
+candidate. A flit output may change only once with valid low during a core
+reset, or three times on an express output. That check catches an
+always-enabled clock gate on an output register. Each was seen to fail on
+the mutated netlist of the sign-off's draw. The row's draw went from 22 to 25
+of 30 (row-signoff-4). The five survivors left need 4.2 million flits on one
+output, or a packet that the interface forbids, or differ only in unreset
+state. They are listed in ``signoff/pending``.

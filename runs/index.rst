@@ -26,6 +26,12 @@ row-closure, final         row    5    sign-off      +21.0             0        
 row-signoff-1              row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    4,052 (own)
 tile-signoff-6             tile   5    sign-off      +22.7             0        +5.9 (FF)     -           0    8,358
 row-signoff-2              row    5    sign-off      -8.5              -8.5     +9.9 (FF)     -           0    4,304 (own)
+row, tile budgets          row    5    sign-off      +34.3             0        +9.5 (FF)     -           0    -
+row, ideal-clock hold fix  row    5    sign-off      -454.2            -151,400 +6.8 (FF)     -           0    -
+tile-signoff-7             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
+row-signoff-3              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-8             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
+row-signoff-4              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:

@@ -94,3 +94,76 @@ does not apply there (N/A). The one setup miss is on the 414 um express segment 
 west edge stage. Its worst endpoint moved by up to 20 ps between builds with
 the same settings, and a larger setup margin in the row's repair after global
 routing did not hold it; it is listed in ``signoff/pending``.
+
+Third pass
+----------
+
+The express miss came from the tile's side as much as the row's. The tile's
+west express outputs had 85 to 99 ps to spare against their 400 ps budget,
+because their output registers sit well inside the tile behind a weak scan
+flop (140 ps from clock to QN at SS), so repair left them alone. On the row's
+side the repeaters on the 414 um segment took 430 to 470 ps at SS. The
+tile's express outputs now take 520 ps outside, which made the tile's repair
+shorten them, and its east and west mesh outputs 730 ps, for flat timing's
+edge outputs (``doc/specification.rst``, Tile ports).
+
+Flat timing then read the row's edge express stages up to 26.9 ps short of
+hold at FF. The row's own view put them at +1.9 ps, since their clock comes
+through delay buffers matched to the tiles' trees at SS, which run ahead of
+those trees at FF. A larger hold budget in the SDC only moved the miss from
+the west stages to the east ones, since flat timing reads the same budget.
+The row's hold repair after global routing now adds 40 ps on the ports that
+the edge registers drive and then reads the SDC again. A first version of
+that step read the SDC without marking the tree as built, so every port
+budget counted from an ideal clock, hold repair padded every input, and
+setup fell to -454 ps; the fix is in the same script.
+
+The assertion flag of four RTL modules is now written from a plain
+``always`` block, for the four-state reset check (an RTL change under the
+freeze, for that failing check).
+
+row-signoff-3 ran on the new layouts while the bench was being changed in
+the checkout, so its mutant figure stands for no single commit:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 719 s
+   PASS  gatesim      24 of 24 items passed, 763 s
+   PASS  ir           2 of 2 items passed, 926 s
+   OPEN  mutants      1 of 2 items passed, 3363 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 4230 s
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants
+
+row-signoff-4 repeats it on the committed bench, whose new check of the
+flit outputs across a core reset catches one mutant more:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 173 s
+   PASS  gatesim      24 of 24 items passed, 614 s
+   PASS  ir           2 of 2 items passed, 880 s
+   OPEN  mutants      1 of 2 items passed, 1617 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2587 s
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants
+
+=============================  =================  =================  =================
+figure                         row-signoff-2      row-signoff-3      row-signoff-4
+=============================  =================  =================  =================
+setup, worst (ps)              -8.5 (1 endpoint)  +33.2              +33.2
+hold, worst (ps)               +9.9               +6.0               +6.0
+IR drop, worst (%)             1.51               1.52               1.52
+mutants, all / control         73.3% / 100%       80.0% / 100%       83.3% / 100%
+power (mW, TT)                 133.0              133.3              133.3
+own cell area (um2)            4,304              4,084              4,084
+=============================  =================  =================  =================
+
+The DRC deck took 70 minutes of row-signoff-3's 71, and 43 of
+row-signoff-4's 59, and found no marker outside the rules that stock blocks
+break too. The bench's twelve runs took 41.6 s in row-signoff-4, over the 40
+s that the command asks for, on a loaded machine (36.4 s earlier in the
+day). Flat timing of these layouts (``make flat-timing``) meets setup by
+16.5 ps at SS and hold by 6.9 ps at FF in both modes. The five mutants that
+survive are listed with their reasons in ``signoff/pending``: no legal
+stimulus that the specification allows reaches them in the bench's time.

@@ -5,36 +5,36 @@ rtr_row,bench_power_end_ns,9332
 rtr_row,bench_power_start_ns,5880
 rtr_row,bench_router_latency_cycles,6
 rtr_row,bench_tile_flits_per_cycle,7
-rtr_row,cell_area_um2,4303.65
+rtr_row,cell_area_um2,4084.05
 rtr_row,core_area_um2,107301
 rtr_row,die_area_um2,110000
-rtr_row,excepted_endpoints,36
+rtr_row,excepted_endpoints,32
 rtr_row,exceptions,13
-rtr_row,hold_slack_ns,0.009919
+rtr_row,hold_slack_ns,0.005996
 rtr_row,max_delays_ns,0.952
 rtr_row,period_ns,0.952
-rtr_row,power_mw,133.025
-rtr_row,setup_slack_ns,-0.008467
+rtr_row,power_mw,133.294
+rtr_row,setup_slack_ns,0.03316
 rtr_row,synth_cells,5394
 rtr_row,tile_throughput_share,1
-rtr_row,timed_endpoints,25476
-rtr_row,wire_length_um,807258
+rtr_row,timed_endpoints,25472
+rtr_row,wire_length_um,812535
 rtr_tile,bench_buffer_depth,5
 rtr_tile,bench_express_link_cycles,2
 rtr_tile,bench_power_end_ns,9332
 rtr_tile,bench_power_start_ns,5880
 rtr_tile,bench_router_latency_cycles,6
 rtr_tile,bench_tile_flits_per_cycle,7
-rtr_tile,cell_area_um2,8357.81
-rtr_tile,core_area_um2,9994.15
-rtr_tile,die_area_um2,10436.8
+rtr_tile,cell_area_um2,8322.95
+rtr_tile,core_area_um2,9980.46
+rtr_tile,die_area_um2,10422.8
 rtr_tile,excepted_endpoints,1185
 rtr_tile,exceptions,12
-rtr_tile,hold_slack_ns,0.005873
+rtr_tile,hold_slack_ns,0.005853
 rtr_tile,max_delays_ns,0.952
 rtr_tile,period_ns,0.952
-rtr_tile,power_mw,13.7323
-rtr_tile,setup_slack_ns,0.022676
-rtr_tile,synth_cells,36045
+rtr_tile,power_mw,13.8215
+rtr_tile,setup_slack_ns,0.015688
+rtr_tile,synth_cells,35878
 rtr_tile,timed_endpoints,51812
-rtr_tile,wire_length_um,342399
+rtr_tile,wire_length_um,341892

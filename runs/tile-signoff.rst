@@ -97,3 +97,35 @@ mutants 86.7% and 90%, coverage 100% of lines and 99.5% of branches, IR drop
 0.20%, 13.7 mW, 36,045 synthesized and 50,883 placed cells. The run was made
 from a second checkout of the same commits, where the lock comparison does not
 apply (N/A); the landing checks run it in the main checkout.
+
+The third pass gave the tile larger output budgets (520 ps on express
+outputs, 730 ps on east and west mesh outputs) and the plain ``always``
+block for its assertion flag. tile-signoff-7 passed on that tile, but its
+bench was being changed in the checkout while it ran. tile-signoff-8 repeats
+it on the committed bench:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 423 s
+   PASS  drc          3 of 3 items passed, 1000 s
+   PASS  mutants      2 of 2 items passed, 2182 s
+   PASS  gatesim      24 of 24 items passed, 2197 s
+   PASS  ir           2 of 2 items passed, 2731 s
+   SIGNOFF PASS rtr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=============================  =================  =================
+figure                         tile-signoff-6     tile-signoff-8
+=============================  =================  =================
+setup, worst (ps)              +22.7              +15.7
+hold, worst (ps)               +5.9               +5.9
+mutants, all / control         86.7% / 90%        86.7% / 90%
+coverage, lines / branches     100% / 99.5%       100% / 99.5%
+IR drop (% of supply)          0.20               0.24
+power (mW, TT)                 13.7               13.8
+synthesized / placed cells     36,045 / 50,883    35,878 / 50,198
+utilization                    -                  83.8%
+=============================  =================  =================
+
+tile-signoff-7, on the same layout, read the same slack and power, and
+caught 27 of its 30 drawn mutants against the uncommitted bench. Each run
+took about an hour.

@@ -13,34 +13,35 @@ row congestion summary and the root clocks and resets.
 ![routed row](runs/rtr_row.png)
 
 The design is **not signed off**. The tile passes a whole sign-off run
-(SIGNOFF PASS, tile-signoff-6 in `runs/tile-signoff.rst`). The row's second
-whole run (row-signoff-2 in `runs/row-signoff.rst`) ends in SIGNOFF FAIL with 26 checks passed,
-on one express endpoint that misses setup by 8.5 ps, with the row's mutant score open at 73.3%. Every miss
-stands in `signoff/pending` with its figure. The figures below come from the
-layouts built at commit `f4e8db1`, and the first row run (row-signoff-1)
-from those at `8913f5e`. The RTL was frozen at commit `9415996` (see
-`doc/specification.rst`), and changed once since, for the row's failing
-gate-level runs. Records of the runs are in [runs/index.rst](runs/index.rst).
+(SIGNOFF PASS, tile-signoff-8 in `runs/tile-signoff.rst`). The row's whole
+run (row-signoff-4 in `runs/row-signoff.rst`) ends in SIGNOFF OPEN: every
+check passes but the mutant score, which stays at 25 of 30 against a bar of
+26, with the survivors' reasons in `signoff/pending`. The figures below come
+from the layouts built at commit `72fa3b4`; later commits change only the
+bench, documents and the open list. The RTL was frozen at commit `9415996`
+(see `doc/specification.rst`) and changed twice since, for the row's failing
+gate-level runs and for the four-state reset check. Records of the runs are
+in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +22.7 ps (SS), hold +5.9 ps (FF) | tile-signoff-6 |
-| core clock, row | 952 ps at SS, slack >= 0 | setup -8.5 ps on 1 endpoint (SS), hold +9.9 ps (FF), by the tile's views | row-signoff-2 |
-| flat timing across the hierarchy | slack >= 0 at SS and FF in both modes | setup -5.7 ps on 16 of u_tile_7's east outputs at SS, all else met | `make flat-timing` |
-| router latency | at most 6 cycles | 6 | row-signoff-2 |
-| express link | exactly 2 register stages | 2 cycles | row-signoff-2 |
-| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | row-signoff-2 |
+| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +15.7 ps (SS), hold +5.9 ps (FF) | tile-signoff-8 |
+| core clock, row | 952 ps at SS, slack >= 0 | setup +33.2 ps (SS), hold +6.0 ps (FF), by the tile's views | row-signoff-4 |
+| flat timing across the hierarchy | slack >= 0 at SS and FF in both modes | setup +16.5 ps (SS), hold +6.9 ps (FF), both modes met | `make flat-timing` |
+| router latency | at most 6 cycles | 6 | row-signoff-4 |
+| express link | exactly 2 register stages | 2 cycles | row-signoff-4 |
+| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | row-signoff-4 |
 | buffer depth D | 2 to 6, placed count nearest 41,000 | 5 (39,399 placed at first placement) | tile-buffer-depth |
-| tile cells | estimate 41,000, limit 82,000 | 36,045 synthesized, 50,883 placed after repair | tile-signoff-6 |
-| top cells | estimate 16,000, limit 32,000 | 5,394 synthesized, 39,195 placed with the tree, repair and scan | row-signoff-2 |
-| SLVT share | under 28% of cells | tile 5.2%, row 17.8% | `make check-vt` |
-| clock-path slew | 80 ps on every tree pin (SDC) | tile 65.0 ps, row 65.9 ps at SS | `make clock-report` |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.20%; row 1.51% on both rails; placements 1.02% worst by the router's own analysis | tile-signoff-6, row-signoff-2, `make ir-placements` |
-| DRC, LVS, router rules | clean | clean at both levels | tile-signoff-6, row-signoff-2 |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 73.3% and 100% | tile-signoff-6, row-signoff-2 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-2 |
+| tile cells | estimate 41,000, limit 82,000 | 35,878 synthesized, 50,198 placed after repair | tile-signoff-8, `make check-vt` |
+| top cells | estimate 16,000, limit 32,000 | 5,394 synthesized, 37,990 placed with the tree, repair and scan | row-signoff-4 |
+| SLVT share | under 28% of cells | tile 6.0%, row 18.2% | `make check-vt` |
+| clock-path slew | 80 ps on every tree pin (SDC) | tile 63.2 ps, row 67.4 ps at SS | `make clock-report` |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.24%; row 1.52%; placements 1.03% worst by the router's own analysis | tile-signoff-8, row-signoff-4, `make ir-placements` |
+| DRC, LVS, router rules | clean | clean at both levels | tile-signoff-8, row-signoff-4 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 83.3% and 100% | tile-signoff-8, row-signoff-4 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-4 |
 | scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,932 | `make scan-shift` |
-| reset | no control output unknown after reset | 169 control bits known in every cycle, but the run fails on a simulator warning (`signoff/pending`) | `make four-state-reset` |
+| reset | no control output unknown after reset | 169 control bits known in every cycle | `make four-state-reset` |
 
 ## Using it
 

@@ -167,3 +167,9 @@ day). Flat timing of these layouts (``make flat-timing``) meets setup by
 16.5 ps at SS and hold by 6.9 ps at FF in both modes. The five mutants that
 survive are listed with their reasons in ``signoff/pending``: no legal
 stimulus that the specification allows reaches them in the bench's time.
+
+Both levels were then built again from a second checkout of commit
+``cfb4b44`` into an empty build folder at 8 threads. The routed DEFs and
+final netlists of the tile and the row came out the same as the signed
+ones, apart from their folder paths. The row's stages up to the clock tree
+had been built at 6 threads in the first build.

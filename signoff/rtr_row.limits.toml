@@ -114,3 +114,8 @@ max = 6
 figure = "bench_express_link_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 1,100 x 100 um, eight tiles at 62% starting utilization, channels of at most 10 um, whole bump periods
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -38,3 +38,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 1.4:1 at 62% starting utilization of the frozen tile
+[[goal]]
+figure = "die_area_um2"
+max = 10450

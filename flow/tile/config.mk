@@ -16,9 +16,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# floorplan
-export TILE_UTILIZATION = 0.62
-export TILE_ASPECT = 1.4
+# Floorplan. The core was sized at the RTL freeze for 62% starting
+# utilization at 1.4:1 (2,187 sites by 313 rows, a die of 120.258 x 86.670 um,
+# 10,422.8 um2), and stays so. A start over 65% is refused.
+export TILE_CORE_WIDTH = 118.098
+export TILE_CORE_HEIGHT = 84.510
+export TILE_MAX_UTILIZATION = 0.65
 
 # Edge strips for the ports' cells stay empty. The placer closes a region to
 # every other cell, and at a 62% start on M2 to M5, strips that held whole

@@ -4,23 +4,33 @@ cd "$(dirname "$0")/.."
 step_folder=build/ci
 source scripts/steps.sh
 
+# The layout keeps its thread count, since the flow's results follow it.
+# Checks that do not touch the layout share the other cores.
 threads=${CI_THREADS:-8}
+side_threads=${CI_SIDE_THREADS:-6}
 
-# bench, coverage and mutants on the RTL
-step bench_tile signoff run signoff/rtr_tile.toml -j "$threads" --only lock,design,bench --out build/signoff_ci/bench_tile
-step bench_row signoff run signoff/rtr_row.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_row
+# bench, coverage and mutants on the RTL, beside the layout at full size
+(
+  step bench_tile signoff run signoff/rtr_tile.toml -j "$side_threads" --only lock,design,bench --out build/signoff_ci/bench_tile
+  step bench_row signoff run signoff/rtr_row.toml -j "$side_threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_row
+) &
+(
+  step flow_tile make tile-final tile-abstract NUM_CORES="$threads"
+  step flow_row make row-final NUM_CORES="$threads"
+) &
+wait
 
-# layout at full size, as far as each level goes
-step flow_tile make tile-final NUM_CORES="$threads"
-step flow_row make row-final NUM_CORES="$threads"
-
-# constraints on the placed layouts
-step early_tile signoff run signoff/rtr_tile.toml -j "$threads" --early build/flow/tile/results/asap7/rtr_tile/base/3_place.def --out build/signoff_ci/early_tile
-step early_row signoff run signoff/rtr_row.toml -j "$threads" --early build/flow/row/results/asap7/rtr_row/base/3_place.def --out build/signoff_ci/early_row
-
-# routed layouts: router rules, opens, supplies, constraints and slack
-step routed_tile signoff run signoff/rtr_tile.toml -j "$threads" --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_tile
-step routed_row signoff run signoff/rtr_row.toml -j "$threads" --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_row
+# constraints on the placed layouts, then the routed layouts' router rules,
+# opens, supplies, constraints and slack, one level beside the other
+(
+  step early_tile signoff run signoff/rtr_tile.toml -j 7 --early build/flow/tile/results/asap7/rtr_tile/base/3_place.def --out build/signoff_ci/early_tile
+  step routed_tile signoff run signoff/rtr_tile.toml -j 7 --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_tile
+) &
+(
+  step early_row signoff run signoff/rtr_row.toml -j 7 --early build/flow/row/results/asap7/rtr_row/base/3_place.def --out build/signoff_ci/early_row
+  step routed_row signoff run signoff/rtr_row.toml -j 7 --only routing,grid,constrained,exceptions,slack --out build/signoff_ci/routed_row
+) &
+wait
 
 # floorplan and scan targets, Vt share
 step project_checks make project-checks

@@ -123,6 +123,14 @@ proc tree_pins {clock} {
 proc arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
+proc extremes {pins} {
+  if {![llength $pins]} {
+    return "- -"
+  }
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  format "%.1f %.1f" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
 proc spread {values} {
   if {![llength $values]} {
     return "0 - - -"
@@ -130,6 +138,22 @@ proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   format "%d %.1f %.1f %.1f" [llength $values] $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# data ports, without the clocks, resets, test controls and straps
+set data_inputs {}
+set data_outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set port_name [get_full_name $port]
+  if {[regexp {^(clk|ring_clk|scan_clk|.*rst.*|test_mode|scan_.*|tile_index.*)$} $port_name]} continue
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  } else {
+    lappend data_outputs $port
+  }
+}
+if {![llength $data_inputs] || ![llength $data_outputs]} {
+  error "no data ports found"
 }
 
 foreach clock [all_clocks] {
@@ -147,15 +171,51 @@ foreach clock [all_clocks] {
   # sinks
   set registers {}
   set macros {}
+  set register_pins {}
+  set macro_pins {}
+  set sink_of {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {$name ni [clock_names $pin]} continue
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    set cell [get_cells -of_objects $pin]
+    dict set sink_of [get_full_name $cell] $pin
+    if {[get_property $cell is_macro]} {
       lappend macros [arrival $pin]
+      lappend macro_pins $pin
     } else {
       lappend registers [arrival $pin]
+      lappend register_pins $pin
     }
   }
   puts $results "sinks $name registers [spread $registers] macros [spread $macros]"
+  puts $results "insertion $name registers [extremes $register_pins] macros [extremes $macro_pins]"
+  puts $results [format "source_slew %s %.1f" $name \
+    [tcl::mathfunc::max {*}[lmap source [get_property $clock sources] {get_property $source slew_max}]]]
+
+  # Sinks next to the data ports: the first register after an input and
+  # the last before an output, with no other register between.
+  set edge_cells {}
+  foreach object [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $object} cell] || $cell eq ""} continue
+    dict set edge_cells [get_full_name $cell] 1
+  }
+  set edge_registers {}
+  set edge_macros {}
+  set edge_register_pins {}
+  set edge_macro_pins {}
+  foreach cell [dict keys $edge_cells] {
+    if {![dict exists $sink_of $cell]} continue
+    set pin [dict get $sink_of $cell]
+    if {[get_property [get_cells $cell] is_macro]} {
+      lappend edge_macros [arrival $pin]
+      lappend edge_macro_pins $pin
+    } else {
+      lappend edge_registers [arrival $pin]
+      lappend edge_register_pins $pin
+    }
+  }
+  puts $results "edge $name registers [spread $edge_registers] macros [spread $edge_macros]"
+  puts $results "edge_insertion $name registers [extremes $edge_register_pins] macros [extremes $edge_macro_pins]"
 
   # slew at each tree pin, the source port included
   set worst {0 -}

@@ -6,9 +6,10 @@ source scripts/steps.sh
 
 threads=${SIGNOFF_THREADS:-8}
 
-# Only a PASS verdict counts here: an OPEN run exits 0 as well.
+# SIGNOFF_ARGS adds options to both whole runs, such as --release --record
+# for a release. Only a PASS verdict counts here: an OPEN run exits 0 as well.
 signed_off() {
-  signoff run "$1" -j "$threads" && tail -n 1 "$step_folder/$2.log" | grep -q '^SIGNOFF PASS'
+  signoff run "$1" -j "$threads" ${SIGNOFF_ARGS:-} && tail -n 1 "$step_folder/$2.log" | grep -q '^SIGNOFF PASS'
 }
 
 # layout of both levels and the hand-off views

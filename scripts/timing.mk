@@ -3,6 +3,7 @@
 CHECK_TILE_RESULTS ?= $(BUILD)/flow/tile/results/asap7/rtr_tile/base
 CHECK_ROW_RESULTS ?= $(BUILD)/flow/row/results/asap7/rtr_row/base
 CHECK_TILE_ABSTRACT ?= $(BUILD)/flow/tile/abstract
+CHECK_ROW_ABSTRACT ?= $(BUILD)/flow/row/abstract
 TIMING_SDC_DIR ?= $(ROOT)/sdc
 
 # Each run is one router session. They go one at a time unless make is given
@@ -44,7 +45,7 @@ CLOCK_REPORT_DIR := $(BUILD)/checks/clock_report
 CLOCK_REPORT_RUNS := $(foreach level,tile row,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
 
 clock-report: $(patsubst %,$(CLOCK_REPORT_DIR)/%.txt,$(CLOCK_REPORT_RUNS))
-	python3 $(ROOT)/scripts/timing_summary.py clock $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_RUNS)
+	python3 $(ROOT)/scripts/timing_summary.py clock $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_RUNS) --views $(CHECK_ROW_ABSTRACT)
 
 # the row holds the tile as a macro, timed by the tile's view for the corner
 clock_results_tile = $(CHECK_TILE_RESULTS)

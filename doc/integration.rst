@@ -13,9 +13,12 @@ of the router row*.
 Outline and abutment
 --------------------
 
-The row is 1,100 x 100 um at the estimate. Its final width is a multiple of
-100 um and follows from the first placed tile, which is not yet measured. The
-height stays 100 um.
+The row is 1,100 x 100 um (110,000 um2), and its outline is fixed. It holds
+eight copies of the tile, each 120.258 x 86.670 um, at a pitch of 130.032 um
+from x = 34.56 um, all at y = 6.48 um, so that the channels between the tiles
+are 9.774 um wide. The tile's outline was set at the RTL freeze for 62%
+starting utilization at 1.4:1, and the tile's floorplan refuses a netlist
+that would start above 65% in it.
 
 - The row is placed in orientation R0 only, because its east and west pins
   pair by position and a mirrored copy would not meet its neighbours.
@@ -105,8 +108,28 @@ port           period      notes
 =============  ==========  ==========================================
 
 The three clocks are asynchronous to each other. The row builds its own trees
-from its pins, and the Liberty view gives the insertion delay of ``clk``,
-which is not yet measured.
+from its pins. ``make clock-report`` measures the insertion delay of ``clk``
+on the routed row at each corner, with the early and late derates of the
+SDC, and matches the latest arrival at the row's registers with the
+``max_clock_tree_path`` of the row's Liberty view (within 5 ps at every
+corner). The registers inside the tiles see the arrival at the tile's
+``clk`` pin plus the tile's own tree.
+
+======  ===================  ===================  ===================  ==========================
+corner  row registers (ps)   tile registers (ps)  Liberty view (ps)    port registers, skew (ps)
+======  ===================  ===================  ===================  ==========================
+SS      532.5 to 633.6       541.8 to 669.7       556.8 to 629.7       574.5 to 626.9, 52.4
+TT      407.3 to 484.3       414.2 to 509.2       426.1 to 479.3       442.0 to 477.2, 35.2
+FF      334.2 to 397.1       340.6 to 418.4       349.8 to 394.4       363.9 to 392.6, 28.7
+======  ===================  ===================  ===================  ==========================
+
+The first three columns give the earliest and latest arrival with the
+derates. The view's earliest arrival lies 16 to 24 ps above the earliest
+that the clock report finds at the row's registers, and the cause of that is
+not known. The last column gives the midway arrival at the registers next to
+the data ports (the first register after an input and the last before an
+output, inside the tiles for the mesh and local ports), and their spread. The
+figures come from the layouts of row-signoff-4.
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
 the row synchronizes them. Both clocks must run while a reset is asserted.
@@ -179,11 +202,34 @@ domain. For a capture only one bit is set, so that a path between the domains
 is never launched and captured by the same pulse. The controls are static in
 each mode.
 
-The row has eight chains of 12,917 to 12,932 flops, 103,411 in all, and the
-chains of abutting rows can be joined directly or brought out to the die's
-test logic. The kit's scan flops have only an inverted output, so a chain of
-odd length inverts: in the final layout chains 0 to 6 invert and chain 7 does
-not (``make scan-shift`` measures each and prints it).
+The row has eight chains, 103,411 flops in all. Chain i runs from
+``scan_in[i]`` on the west edge through the row's own flops at the west end,
+the eight tiles from ``u_tile_0`` to ``u_tile_7`` and the row's flops at the
+east end, to ``scan_out[i]``. The chains of abutting rows can be joined
+directly or brought out to the die's test logic. The kit's scan flops have
+only an inverted output, so a chain with an odd number of inverting stages
+inverts. ``make scan-shift`` traces each chain in the routed netlists, shifts
+it in the simulator, and writes the order of every chain, one flop a line, to
+``build/tb/scan/run/scan_chains.txt``.
+
+=====  ============  ===========
+chain  length        inverts
+=====  ============  ===========
+0      12,917        yes
+1      12,922        no
+2      12,918        no
+3      12,923        yes
+4      12,918        no
+5      12,921        yes
+6      12,919        yes
+7      12,973        yes
+=====  ============  ===========
+
+A test starts in shift mode (``test_mode`` 1, ``scan_en`` 1,
+``scan_clk_en`` 3) and loads the chains. It then drops ``scan_en`` and sets
+one bit of ``scan_clk_en`` for the capture pulses, so that only one domain
+captures, sets ``scan_en`` and both bits again and unloads. ``scan_clk`` runs
+at 10 ns.
 
 Hand-off views
 --------------

@@ -40,7 +40,7 @@ in [runs/index.rst](runs/index.rst).
 | DRC, LVS, router rules | clean | clean at both levels | tile-signoff-8, row-signoff-4 |
 | mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 83.3% and 100% | tile-signoff-8, row-signoff-4 |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-4 |
-| scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,932 | `make scan-shift` |
+| scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,973 | `make scan-shift` |
 | reset | no control output unknown after reset | 169 control bits known in every cycle | `make four-state-reset` |
 
 ## Using it

@@ -85,6 +85,10 @@ ports                              input delay  output delay  load
 ``ring_in_*``, ``ring_out_*``      4 ns         4 ns          4 fF
 =================================  ===========  ============  =======
 
+In shift mode every data port takes 4 ns of input delay and 6 ns of output
+delay from the mean arrival of ``scan_clk``, with the same drivers and
+loads, and ``scan_in`` and ``scan_out`` are the only ports that carry data.
+
 For the east, west, north and south links the neighbour is another copy of the
 row, and the two copies fit one cycle between them by construction. The die's
 only part in that is the clock. The 30 ps setup and 8 ps hold uncertainty must

@@ -3,9 +3,13 @@
 
 import argparse
 import csv
+import hashlib
+import json
+import math
 import re
 import sys
 import tomllib
+from datetime import datetime, timezone
 from pathlib import Path
 
 NETS = ("VDD", "VSS")
@@ -148,7 +152,8 @@ def table(args):
     row_limit = scale * row_share
     tile_limit = scale * tile_share
     lines = [
-        f"Static IR drop of each tile placement at {scale} times the workload's power",
+        f"Static IR drop of each tile placement at {scale} times the workload's power, "
+        "from the router's own analysis (a cross-check of the sign-off table)",
         f"(percent of the {supply} V supply; the row's drop is its worst at the tile's own pins)",
         "",
         f"row grid: {row_power['total_w'] * 1000:.2f} mW, of which the row's own cells "
@@ -187,9 +192,9 @@ def table(args):
                  f"{sum(pct(row_drop[net][both] + tile_drop[net]) for net in NETS):.2f}")
     if shares:
         lines.append(f"over the level's share (total still judged): {', '.join(shares)}")
-    verdict = (f"FAIL ir-placements: {len(failed)} of {2 * len(placements)} placement rails over {limit:.2f}%"
-               if failed else
-               f"PASS ir-placements: all {len(placements)} placements within {limit:.2f}% on both rails")
+    verdict = (f"FAIL ir-placements-router: {len(failed)} of {2 * len(placements)} placement rails over "
+               f"{limit:.2f}%" if failed else
+               f"PASS ir-placements-router: all {len(placements)} placements within {limit:.2f}% on both rails")
     lines.append(verdict)
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
@@ -197,9 +202,201 @@ def table(args):
     return 1 if failed else 0
 
 
+# Placement table from the sign-off runs
+
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+
+class InputError(Exception):
+    pass
+
+
+def read_voltages(path, net, supply):
+    """Every line of a sign-off voltage file as (instance, x, y, drop in volts)"""
+    if not path.is_file():
+        raise InputError(f"missing {path}")
+    text = path.read_text()
+    if not text.endswith("\n"):
+        raise InputError(f"{path} ends inside a line")
+    lines = text.splitlines()
+    if not lines or lines[0].split(",") != VOLTAGE_HEADER:
+        raise InputError(f"{path}:1 is not the header {','.join(VOLTAGE_HEADER)}")
+    entries = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split(",")
+        try:
+            if len(fields) != len(VOLTAGE_HEADER) or fields[1] != net or not fields[0]:
+                raise ValueError
+            x, y, volts = (float(field) for field in fields[3:])
+            if not all(math.isfinite(value) for value in (x, y, volts)):
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number} unparsed: {line[:80]!r}") from None
+        drop = supply - volts if net == "VDD" else volts
+        entries.append((fields[0], x, y, drop))
+    if not entries:
+        raise InputError(f"{path} holds no voltages")
+    return entries
+
+
+def log_figures(path):
+    """Supply and worst drop that the solver printed for one net"""
+    if not path.is_file():
+        raise InputError(f"missing {path}")
+    text = path.read_text()
+    supply = re.search(r"^Supply voltage\s*:\s*(\S+) V", text, re.M)
+    worst = re.search(r"^Worstcase IR drop\s*:\s*(\S+) V", text, re.M)
+    if not supply or not worst:
+        raise InputError(f"{path} gives no supply or worst drop")
+    return float(supply.group(1)), worst.group(1)
+
+
+def printed_tolerance(figure):
+    """Half a unit in the last printed digit of a figure such as 1.07e-02"""
+    mantissa, _, exponent = figure.lower().partition("e")
+    decimals = len(mantissa.partition(".")[2])
+    return 0.5 * 10.0 ** (int(exponent or 0) - decimals)
+
+
+def file_stamp(path):
+    when = datetime.fromtimestamp(path.stat().st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
+    return f"{path.name} {when} sha256 {digest}"
+
+
+def read_run(folder, design, supply):
+    """A sign-off run's identity and the drop of every line of its voltage files"""
+    folder = Path(folder)
+    report_path = folder / "report.json"
+    if not report_path.is_file():
+        raise InputError(f"missing {report_path}")
+    try:
+        report = json.loads(report_path.read_text())
+        name = report["name"]
+        verdict = report["verdict"]
+        ir_status = report["checks"]["ir"]["status"]
+        ir_pct = report["figures"]["ir_drop_pct"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{report_path} is unreadable: {error}") from None
+    if name != design:
+        raise InputError(f"{report_path} is a run of {name}, not {design}")
+
+    run = {"name": name, "stamps": [file_stamp(report_path)],
+           "summary": f"{name}, verdict {verdict}, ir check {ir_status} at {ir_pct:.4f}%"}
+    for net in NETS:
+        voltage_path = folder / "ir" / f"{net}.voltage.csv"
+        entries = read_voltages(voltage_path, net, supply)
+        log_supply, log_worst = log_figures(folder / "ir" / f"{net}.log")
+
+        # A file cut at a line boundary parses cleanly, so its worst line is
+        # held against the worst that the solver printed.
+        worst = max(entries, key=lambda entry: entry[3])
+        if abs(worst[3] - float(log_worst)) > printed_tolerance(log_worst) + 1e-9:
+            raise InputError(f"{voltage_path} is incomplete: its worst drop is {worst[3] * 1000:.3f} mV "
+                             f"and {net}.log gives {log_worst} V")
+        if net == "VDD" and abs(log_supply - supply) > printed_tolerance(f"{log_supply:.2e}") + 1e-9:
+            raise InputError(f"the {name} run took {log_supply} V and the Liberty view gives {supply} V")
+        run[net] = entries
+        run[f"worst_{net}"] = worst
+        run["stamps"].append(file_stamp(voltage_path))
+    return run
+
+
+def check_signoff(args):
+    tiles = args.tiles
+    try:
+        supply = nominal_voltage(args.liberty)
+        row = read_run(args.row, args.row_design, supply)
+        tile = read_run(args.tile, args.block, supply)
+    except (InputError, KeyError, OSError) as error:
+        return fail(str(error))
+
+    # The row's run models a tile as one node per rail, fed from the middle
+    # of each of its M5 pin straps, and draws the whole tile's current there.
+    terminals = {net: {} for net in NETS}
+    for net in NETS:
+        for name, x, y, drop in row[net]:
+            if name in tiles:
+                if name in terminals[net]:
+                    return fail(f"{args.row}/ir/{net}.voltage.csv has {name} twice")
+                terminals[net][name] = (x, y, drop)
+        absent = [name for name in tiles if name not in terminals[net]]
+        if absent:
+            return fail(f"{args.row}/ir/{net}.voltage.csv has no {net} terminal for {', '.join(absent)}")
+
+    def pct(volts):
+        return 100.0 * volts / supply
+
+    scale = args.scale
+    limit = args.limit
+    lines = [
+        f"Static IR drop of each tile placement from the sign-off runs, at {scale} times their power",
+        f"supply {supply} V from {Path(args.liberty).name}, limit {limit:.2f}% per rail, "
+        "VSS drop taken as the rise above 0 V",
+        f"row run:  {row['summary']}",
+        *(f"  {stamp}" for stamp in row["stamps"]),
+        f"tile run: {tile['summary']}",
+        *(f"  {stamp}" for stamp in tile["stamps"]),
+        "row drop at the tile instance's own supply terminal (x is the centre of its pins), "
+        "tile drop the worst line of the tile's run",
+        "tile run worst: " + ", ".join(
+            f"{net} {pct(tile[f'worst_{net}'][3]):.3f}% at {tile[f'worst_{net}'][0]}" for net in NETS),
+        "",
+        f"{'tile':<10}{'rail':<6}{'x (um)':>9}{'x mod 100':>11}{'row mV':>9}"
+        f"{'row %':>8}{'tile %':>8}{'total %':>9}{'limit %':>9}  result",
+        f"{'':<10}{'':<6}{'':>9}{'':>11}{'at 1x':>9}{f'at {scale}x':>25}",
+    ]
+    rows = []
+    failed = []
+    for name in tiles:
+        for net in NETS:
+            x, _, drop = terminals[net][name]
+            row_pct = scale * pct(drop)
+            tile_pct = scale * pct(tile[f"worst_{net}"][3])
+            total = row_pct + tile_pct
+            result = "PASS" if total <= limit else "FAIL"
+            if result == "FAIL":
+                failed.append(f"{name} {net} {total:.2f}%")
+            rows.append({"instance": name, "rail": net, "x_um": f"{x:.3f}", "row_drop_mv": f"{1000 * drop:.3f}",
+                         "row_pct": f"{row_pct:.3f}", "tile_pct": f"{tile_pct:.3f}", "scale": scale,
+                         "total_pct": f"{total:.3f}", "limit_pct": f"{limit:.2f}", "result": result})
+            lines.append(f"{name:<10}{net:<6}{x:>9.3f}{x % 100:>11.3f}{1000 * drop:>9.3f}"
+                         f"{row_pct:>8.3f}{tile_pct:>8.3f}{total:>9.3f}{limit:>9.2f}  {result}")
+
+    worst = max(rows, key=lambda entry: float(entry["total_pct"]))
+    lines.append("")
+    if failed:
+        lines.append(f"FAIL ir-placements: {len(failed)} of {len(rows)} placement rails over {limit:.2f}%: "
+                     + ", ".join(failed))
+    else:
+        lines.append(f"PASS ir-placements: all {len(tiles)} placements within {limit:.2f}% on both rails, "
+                     f"worst {worst['instance']} {worst['rail']} {float(worst['total_pct']):.2f}%")
+    text = "\n".join(lines) + "\n"
+
+    out = Path(args.out)
+    (out / "ir_placements.txt").write_text(text)
+    with open(out / "ir_placements.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+    print(text, end="")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
+
+    check = steps.add_parser("signoff", help="the placement table from the sign-off runs of both levels")
+    check.add_argument("--row", required=True, help="folder of the row's sign-off run")
+    check.add_argument("--tile", required=True, help="folder of the tile's sign-off run")
+    check.add_argument("--row-design", default="rtr_row")
+    check.add_argument("--block", default="rtr_tile")
+    check.add_argument("--tiles", nargs="+", required=True, help="every tile instance of the row")
+    check.add_argument("--liberty", required=True, help="the tile's view at the power corner, for its supply")
+    check.add_argument("--scale", type=float, required=True)
+    check.add_argument("--limit", type=float, required=True, help="percent per rail, both levels")
+    check.add_argument("--out", required=True)
 
     first = steps.add_parser("prepare", help="feed point files and settings for the router's runs")
     first.add_argument("--sources", required=True, help="configuration with [power.sources]")
@@ -225,7 +422,7 @@ def main():
     last.add_argument("--out", required=True)
 
     args = parser.parse_args()
-    return prepare(args) if args.step == "prepare" else table(args)
+    return {"signoff": check_signoff, "prepare": prepare, "table": table}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -139,10 +139,10 @@ results named here come from the runs in ``runs/index.rst``.
        the first grid trial with the total held.
      - Sign-off IR check at both levels: the tile passes at 0.24%
        (tile-signoff-8), the row at 1.52% (row-signoff-4; it read 2.04%
-       before the M9 straps were extended). The per-placement script
-       (``make ir-placements``) reads at most 1.03% of 3% at 1.25 times the
-       power, with the router's own analysis, which reads the row's grid
-       lower than sign-off does.
+       before the M9 straps were extended). The per-placement check
+       (``make ir-placements``) reads at most 2.20% of 3% at 1.25 times the
+       power (``u_tile_4``, VSS), from the voltage files of row-signoff-4 and
+       tile-signoff-8.
    * - R11
      - The size check allows 1.5 times the locked cell count, so the real
        ceiling is three times the estimate.

@@ -60,11 +60,31 @@ south of a VDD bump. The checkerboard repeats every 100 um, which is why the
 width and the pitch in y are multiples of 100 um.
 
 Static IR drop is limited to 3% per rail at 1.25 times the peak workload's
-power, in each of the eight tile placements, at the row's own bumps. At the
-tile's measured 13.7 mW, ``make ir-placements`` reads the worst placement at
-1.02% (``u_tile_1``, VSS bounce), of which the row's grid takes 0.67% and the
-tile's own 0.34% (``runs/row-closure.rst``). The row's sign-off reads 1.51%
-at the measured power on both rails.
+power, in each of the eight tile placements, at the row's own bumps.
+``make ir-placements`` takes each placement's drop at the tile's supply
+terminal from the row's sign-off analysis, adds the tile's own worst drop from
+the tile's sign-off analysis, and scales both by 1.25. At the measured power
+of row-signoff-4 (133.3 mW at TT for the workload run, of which 110.6 mW in the
+eight tiles at 13.82 mW each) and tile-signoff-8, every placement passes
+(``runs/ir-placements.rst``):
+
+========  ===========  ===========
+tile      VDD drop     VSS rise
+========  ===========  ===========
+u_tile_0  1.95%        2.04%
+u_tile_1  1.96%        2.08%
+u_tile_2  2.07%        2.16%
+u_tile_3  2.09%        2.18%
+u_tile_4  2.11%        2.20%
+u_tile_5  2.13%        2.19%
+u_tile_6  2.10%        2.17%
+u_tile_7  2.08%        2.13%
+========  ===========  ===========
+
+The row's analysis draws each tile's whole current at the middle of its pin
+straps, so these figures are pessimistic. The router's own analysis, which
+spreads the current along the straps, reads the worst placement at 1.03%
+(``make ir-placements-router``).
 
 Port budgets
 ------------

@@ -46,3 +46,5 @@ Records:
   timing
 - ``row-signoff.rst``: the row's whole sign-off runs
 - ``bench-mutants.rst``: the bench against the sign-off's mutants
+- ``ir-placements.rst``: the static drop of the eight tile placements from
+  the sign-off analyses of both levels

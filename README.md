@@ -36,7 +36,7 @@ in [runs/index.rst](runs/index.rst).
 | top cells | estimate 16,000, limit 32,000 | 5,394 synthesized, 37,990 placed with the tree, repair and scan | row-signoff-4 |
 | SLVT share | under 28% of cells | tile 6.0%, row 18.2% | `make check-vt` |
 | clock-path slew | 80 ps on every tree pin (SDC) | tile 63.2 ps, row 67.4 ps at SS | `make clock-report` |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.24%; row 1.52%; placements 1.03% worst by the router's own analysis | tile-signoff-8, row-signoff-4, `make ir-placements` |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.24%; row 1.52%; placements 2.20% worst (u_tile_4, VSS) from the sign-off analyses | tile-signoff-8, row-signoff-4, `make ir-placements` |
 | DRC, LVS, router rules | clean | clean at both levels | tile-signoff-8, row-signoff-4 |
 | mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 83.3% and 100% | tile-signoff-8, row-signoff-4 |
 | coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-4 |

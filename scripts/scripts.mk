@@ -42,6 +42,18 @@ check-bumps:
 	python3 $(ROOT)/scripts/bump_sources.py --check --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
 	  --config $(ROOT)/signoff/rtr_row.toml
 
+# cells of both levels by kind at each stage, listed by the router from each
+# stage's database
+CELL_GROWTH_DIR := $(BUILD)/checks/cell_growth
+CELL_GROWTH_THREADS ?= 2
+.PHONY: cell-growth
+cell-growth: override NUM_CORES = $(CELL_GROWTH_THREADS)
+cell-growth:
+	python3 $(ROOT)/scripts/cell_growth.py --level tile --results $(CHECK_TILE_RESULTS) \
+	  --work $(CELL_GROWTH_DIR) --reader '$(PNR_RUN)'
+	python3 $(ROOT)/scripts/cell_growth.py --level row --results $(CHECK_ROW_RESULTS) \
+	  --work $(CELL_GROWTH_DIR) --reader '$(PNR_RUN)'
+
 # flat timing across the hierarchy and the clock tree reports
 include $(ROOT)/scripts/timing.mk
 

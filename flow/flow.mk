@@ -139,6 +139,21 @@ tile-picture: $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
 	  IMAGE_PNG=$(TILE_PICTURE) $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
 	@size=$$(stat -c %s $(TILE_PICTURE)); echo "$(TILE_PICTURE): $$size bytes"; test $$size -le 300000
 
+# The placed tile with the cells of each unit of PLACE_UNITS in a colour of
+# their own. The drawing is cut to 32 colours, because its rows of cells
+# make a PNG of about 1 MB otherwise.
+TILE_UNIT_PICTURE := $(BUILD)/pictures/rtr_tile_units.png
+TILE_UNIT_DEF ?= $(TILE_RESULTS)/6_final.def
+TILE_UNITS = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(ROOT)/flow/tile/config.mk | sed -n 's/^export PLACE_UNITS = //p')
+.PHONY: tile-unit-picture
+tile-unit-picture: $(TILE_UNIT_DEF)
+	mkdir -p $(dir $(TILE_UNIT_PICTURE))
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$(TILE_UNIT_DEF) IMAGE_WIDTH=800 \
+	  IMAGE_UNITS='$(TILE_UNITS)' IMAGE_PNG=$(basename $(TILE_UNIT_PICTURE))_full.png \
+	  $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/unit_image.tcl
+	magick $(basename $(TILE_UNIT_PICTURE))_full.png -colors 32 PNG8:$(TILE_UNIT_PICTURE)
+	@size=$$(stat -c %s $(TILE_UNIT_PICTURE)); echo "$(TILE_UNIT_PICTURE): $$size bytes"; test $$size -le 300000
+
 # row
 ROW_DIR := $(FLOW_BUILD)/row
 ROW_RESULTS := $(ROW_DIR)/results/asap7/rtr_row/base

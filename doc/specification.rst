@@ -25,15 +25,21 @@ failing test, named in its commit message.
 Levels and names
 ----------------
 
-======  ============  =========================================  ===============  ===========
-level   module        instances                                  estimated cells  cells limit
-======  ============  =========================================  ===============  ===========
-tile    ``rtr_tile``  ``u_tile_0`` to ``u_tile_7``, west to      41,000           82,000
+======  ============  =========================================  ===============  ============  ===========
+level   module        instances                                  estimated cells  placed cells  cells limit
+======  ============  =========================================  ===============  ============  ===========
+tile    ``rtr_tile``  ``u_tile_0`` to ``u_tile_7``, west to      41,000           50,198        82,000
                       east, all in orientation R0
-row     ``rtr_row``   the top                                    16,000 (own)     32,000
-======  ============  =========================================  ===============  ===========
+row     ``rtr_row``   the top                                    16,000 (own)     37,990 (own)  32,000
+======  ============  =========================================  ===============  ============  ===========
 
-With eight tiles the row comes to about 344,000 cells as placed. Each level
+The estimates gave the row about 344,000 cells as placed. As built it has
+439,574, eight tiles of 50,198 and 37,990 of the top's own (tile-signoff-8,
+row-signoff-4). Synthesis came in under the estimates, at 35,878 and 5,394
+cells, and the layout added hold, port and repair buffers, the clock trees
+and the scan cells (``runs/cell-growth.rst``). The limits apply to the
+synthesized cells other than buffers and ties. Recovering area and power from
+the added cells is a later change, and timing is not traded for it. Each level
 has a sign-off configuration (``signoff/rtr_tile.toml``,
 ``signoff/rtr_row.toml``) that includes its locked limits file. The modes are
 ``func`` and ``shift``, and the corners are the kit's SS, TT and FF.

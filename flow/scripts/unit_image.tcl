@@ -75,7 +75,8 @@ while {$next < [llength $queue]} {
 }
 
 # Cells and centre of each unit. An output port's logic is spread over the
-# centre, so its label is left out and only its colour marks it.
+# centre, so its label is left out and only its colour marks it. A label
+# that would cover another is moved below it.
 set members [dict create]
 set centres [dict create]
 dict for {inst prefix} $unit {
@@ -97,8 +98,15 @@ foreach {prefix group label} $prefixes {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [expr {[llength $points] / 2}]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
   if {![string match out* $label]} {
-    lappend labels [expr {$sum_x / $count}] [expr {$sum_y / $count}] $label
+    foreach {other_x other_y other} $labels {
+      if {abs($other_x - $x) < 10.0 && abs($other_y - $y) < 3.0} {
+        set y [expr {$other_y - 3.0}]
+      }
+    }
+    lappend labels $x $y $label
   }
   puts [format "%-22s %-6s group %d %6d cells at (%5.1f, %5.1f)" $prefix $label $group $count \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]

@@ -150,7 +150,7 @@ port's logic spreads over the middle of the tile, so it is not labelled.
 
 The input ports' buffer entries fill most of the tile, each port drawn
 towards its own edge (the local port to the south). The crossbar lies in two
-blocks below the centre with the output ports' registers around it, the
+blocks in the lower half with the output ports' registers around it, the
 allocators sit left of the centre, and the ring node and status counters lie
 along the north edge with their pins.
 

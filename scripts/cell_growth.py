@@ -91,7 +91,10 @@ class Stage:
 def list_stage(reader, database, listing, script):
     if not database.exists():
         sys.exit(f"cell_growth: missing stage {database}")
-    if listing.exists() and listing.stat().st_mtime > database.stat().st_mtime:
+    status = database.stat()
+    source = f"{database.resolve()} {status.st_size} {status.st_mtime_ns}\n"
+    record = listing.with_suffix(".source")
+    if listing.exists() and record.exists() and record.read_text() == source:
         return
     environment = {"CELL_GROWTH_DB": str(database), "CELL_GROWTH_LIST": str(listing)}
     result = subprocess.run(shlex.split(reader) + [str(script)], capture_output=True, text=True,
@@ -99,6 +102,7 @@ def list_stage(reader, database, listing, script):
     if result.returncode != 0 or not listing.exists():
         sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
         sys.exit(f"cell_growth: could not list {database}")
+    record.write_text(source)
 
 
 def classify(stage, synthesized):

@@ -126,8 +126,9 @@ The output was made with::
 
     make cell-growth
 
-It reads ``build/flow/tile`` and ``build/flow/row``, and took 40 s with two
-threads. With ``4_cts.odb`` of the tile removed it stopped with
+It reads ``build/flow/tile`` and ``build/flow/row``, and took 31 to 40 s
+with two threads, or 25 s where the listings of an earlier run still match
+the databases. With ``4_cts.odb`` of the tile removed it stopped with
 ``missing stage .../4_cts.odb``. With 1,500 cells of an unknown name added
 to the final stage's listing it failed at 2.9% of the stage's cells.
 

@@ -48,3 +48,9 @@ Records:
 - ``bench-mutants.rst``: the bench against the sign-off's mutants
 - ``ir-placements.rst``: the static drop of the eight tile placements from
   the sign-off analyses of both levels
+- ``cell-growth.rst``: where the cells between synthesis and the routed
+  layout come from, at both levels
+
+Pictures: ``rtr_row.png`` (the routed row), ``rtr_tile.png`` (the routed
+tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
+``make tile-unit-picture``; its legend is in ``cell-growth.rst``).

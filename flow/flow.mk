@@ -34,7 +34,7 @@ layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF
 	IMAGE_PNG=$(basename $(1)).png $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
 
 # scripts that only read a layout stay out of the stages' keys
-FLOW_SCRIPTS := $(filter-out %/image.tcl %/netlist.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl))
+FLOW_SCRIPTS := $(filter-out %/image.tcl %/netlist.tcl %/handoff_sdc.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl))
 
 # tile
 TILE_DIR := $(FLOW_BUILD)/tile
@@ -231,22 +231,86 @@ $(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY): $(ROW_DIR)/stamps/final.$(ROW_FI
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
 # SPEF and the constraints of both modes
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(FLOW_BUILD)/handoff_checks
+
+# The hand-off SDC must read without the sign-off helper, so each use of the
+# mean clock arrival is resolved against the final layout at SS, TT and FF.
+# $(1) top, $(2) results, $(3) output folder, $(4) extra LEF, $(5) extra Liberty without its corner
+define resolve_sdc
+	rm -rf $(3)
+	mkdir -p $(3)
+	for mode in func shift; do \
+	  HANDOFF_LEFS='$(KIT_LEFS) $(4)' HANDOFF_DEF=$(2)/6_final.def HANDOFF_SPEF=$(2)/6_final.spef \
+	  HANDOFF_LIBS_SS='$(call kit_libs,SS) $(if $(5),$(5)_ss.lib)' \
+	  HANDOFF_LIBS_TT='$(call kit_libs,TT) $(if $(5),$(5)_tt.lib)' \
+	  HANDOFF_LIBS_FF='$(call kit_libs,FF) $(if $(5),$(5)_ff.lib)' \
+	  HANDOFF_SDC_IN=$(ROOT)/sdc/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(3)/$(1)_$$mode.sdc \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/handoff_sdc.tcl > $(3)/$(1)_$$mode.log 2>&1 || { tail $(3)/$(1)_$$mode.log; exit 1; }; \
+	  grep -h '^[a-z]*: [a-z_]* from ' $(3)/$(1)_$$mode.log | sed "s/^/$(1) $$mode /"; \
+	done
+endef
+
+TILE_HANDOFF_SDC := $(TILE_DIR)/handoff_sdc
+TILE_SDC_KEY := $(call content_key,$(wildcard $(ROOT)/sdc/rtr_tile_*.sdc) $(ROOT)/flow/scripts/handoff_sdc.tcl,$(TILE_FINAL_KEY))
+$(TILE_DIR)/stamps/sdc.$(TILE_SDC_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
+	rm -f $(TILE_DIR)/stamps/sdc.*
+	$(call resolve_sdc,rtr_tile,$(TILE_RESULTS),$(TILE_HANDOFF_SDC))
+	touch $@
+
+ROW_HANDOFF_SDC := $(ROW_DIR)/handoff_sdc
+ROW_SDC_KEY := $(call content_key,$(wildcard $(ROOT)/sdc/rtr_row_*.sdc) $(ROOT)/flow/scripts/handoff_sdc.tcl,$(ROW_FINAL_KEY))
+$(ROW_DIR)/stamps/sdc.$(ROW_SDC_KEY): $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY)
+	rm -f $(ROW_DIR)/stamps/sdc.*
+	$(call resolve_sdc,rtr_row,$(ROW_RESULTS),$(ROW_HANDOFF_SDC),$(TILE_LEF),$(TILE_ABSTRACT)/rtr_tile)
+	touch $@
+
+# $(1) top, $(2) netlist, $(3) extra Liberty at SS
+define check_sdc
+	for mode in func shift; do \
+	  bash $(ROOT)/scripts/handoff_sdc_check.sh $(1) $(2) $(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	    $(HANDOFF_CHECKS)/$(1)_$$mode.log $(call kit_libs,SS) $(3) || exit 1; \
+	done
+endef
+
 .PHONY: handoff
-handoff: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY) $(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row
+handoff: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY) $(ROW_DIR)/stamps/abstract.$(ROW_ABSTRACT_KEY) \
+	  $(TILE_DIR)/stamps/sdc.$(TILE_SDC_KEY) $(ROW_DIR)/stamps/sdc.$(ROW_SDC_KEY)
+	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row $(HANDOFF_CHECKS)
+
+# tile
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/rtr_tile/rtr_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/rtr_tile/rtr_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rtr_tile/rtr_tile.spef
 	cp $(TILE_ABSTRACT)/rtr_tile.lef $(TILE_ABSTRACT)/rtr_tile_ss.lib $(TILE_ABSTRACT)/rtr_tile_tt.lib \
 	  $(TILE_ABSTRACT)/rtr_tile_ff.lib $(HANDOFF)/rtr_tile/
-	cp $(ROOT)/sdc/rtr_tile_func.sdc $(ROOT)/sdc/rtr_tile_shift.sdc $(HANDOFF)/rtr_tile/
+	cp $(TILE_HANDOFF_SDC)/rtr_tile_func.sdc $(TILE_HANDOFF_SDC)/rtr_tile_shift.sdc $(HANDOFF)/rtr_tile/
+
+# row
 	cp $(ROW_RESULTS)/6_final.gds $(HANDOFF)/rtr_row/rtr_row.gds
 	cp $(ROW_RESULTS)/6_final.v $(HANDOFF)/rtr_row/rtr_row.v
-	cp $(ROW_RESULTS)/6_final.spef $(HANDOFF)/rtr_row/rtr_row.spef
 	cp $(ROW_ABSTRACT)/rtr_row.lef $(ROW_ABSTRACT)/rtr_row_ss.lib $(ROW_ABSTRACT)/rtr_row_tt.lib \
 	  $(ROW_ABSTRACT)/rtr_row_ff.lib $(HANDOFF)/rtr_row/
-	cp $(ROOT)/sdc/rtr_row_func.sdc $(ROOT)/sdc/rtr_row_shift.sdc $(HANDOFF)/rtr_row/
+	cp $(ROW_HANDOFF_SDC)/rtr_row_func.sdc $(ROW_HANDOFF_SDC)/rtr_row_shift.sdc $(HANDOFF)/rtr_row/
+
+# SPEF by corner
+# The platform has a single RC rule set, which the final stage extracts
+# with, so every corner gets that extraction. It is also the one that the
+# Liberty views were timed on.
+	for corner in ss tt ff; do \
+	  cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rtr_tile/rtr_tile_$$corner.spef; \
+	  cp $(ROW_RESULTS)/6_final.spef $(HANDOFF)/rtr_row/rtr_row_$$corner.spef; \
+	done
+
+# checks
+	python3 $(ROOT)/scripts/handoff_check.py gds $(HANDOFF)/rtr_row/rtr_row.gds $(HANDOFF)/rtr_tile/rtr_tile.gds \
+	  $(HANDOFF)/rtr_tile/rtr_tile.lef
+	python3 $(ROOT)/scripts/handoff_check.py lef $(HANDOFF)/rtr_tile/rtr_tile.lef
+	python3 $(ROOT)/scripts/handoff_check.py lef --bumps $(HANDOFF)/rtr_row/rtr_row.lef
+	python3 $(ROOT)/scripts/handoff_check.py liberty $(HANDOFF)/rtr_tile/rtr_tile_{ss,tt,ff}.lib
+	python3 $(ROOT)/scripts/handoff_check.py liberty $(HANDOFF)/rtr_row/rtr_row_{ss,tt,ff}.lib
+	$(call check_sdc,rtr_tile,$(HANDOFF)/rtr_tile/rtr_tile.v)
+	$(call check_sdc,rtr_row,$(HANDOFF)/rtr_row/rtr_row.v,$(HANDOFF)/rtr_tile/rtr_tile_ss.lib)
+
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@ls -l $(HANDOFF)/rtr_tile $(HANDOFF)/rtr_row
 

@@ -188,21 +188,87 @@ not (``make scan-shift`` measures each and prints it).
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the final layouts into
-``build/handoff/`` with a checksum list. They are build outputs and are not
-committed. The Liberty views are written one corner to a session, from the
-SDC without ``set_driving_cell``.
+``make handoff`` gathers the views of both levels from the final layouts into
+``build/handoff/``, one folder for each level, and adds ``SHA256SUMS``. The
+views are build outputs and are not committed. Every flow stage before it is
+skipped when its stamp matches the sources, so the target normally only copies,
+resolves the SDC and runs the checks below.
 
-=============  =====================================================
-view           contents
-=============  =====================================================
-GDS            the routed row, with the tiles merged in
-LEF            the row's abstract: outline, pins, blockages
-Liberty        timing of the row's ports at the SS, TT and FF corners
-netlist        the routed gate-level netlist of the row and the tile
-SPEF           parasitics of the row and the tile at each corner
-SDC            constraints of the row in func and shift mode
-=============  =====================================================
+=====================================  =====  =============================================
+file                                   level  made by
+=====================================  =====  =============================================
+``rtr_tile.gds``                       tile   ``make tile-final``, GDS merge after the
+                                              final stage
+``rtr_row.gds``                        row    ``make row-final``, GDS merge after the final
+                                              stage, with the tile's GDS merged in
+``rtr_tile.lef``                       tile   ``make tile-abstract``, from the final
+                                              database
+``rtr_row.lef``                        row    ``make row-abstract``, from the final
+                                              database
+``rtr_tile_{ss,tt,ff}.lib``            tile   ``make tile-abstract``, one session for each
+                                              corner, final database and SPEF
+``rtr_row_{ss,tt,ff}.lib``             row    ``make row-abstract``, as for the tile, with
+                                              the tile's views at the same corner
+``rtr_tile.v``, ``rtr_row.v``          both   ``make tile-final`` and ``make row-final``,
+                                              netlist of the final stage
+``rtr_tile_{ss,tt,ff}.spef``,          both   extraction in the final stage, one copy for
+``rtr_row_{ss,tt,ff}.spef``                   each corner
+``rtr_tile_{func,shift}.sdc``,         both   ``make handoff``, the files in ``sdc/`` with
+``rtr_row_{func,shift}.sdc``                  the clock arrival resolved on the final
+                                              layout
+``SHA256SUMS``                         both   ``make handoff``
+=====================================  =====  =============================================
+
+The tile's GDS cell is merged into the row's GDS, so ``rtr_row.gds`` stands
+alone. The row's LEF carries ``VDD`` and ``VSS`` as pins on M9 at the bump
+pads, drawn as the three 2 um straps of each pad that the power grid places.
+
+The platform has one RC rule set for ASAP7, so an extraction for each corner
+would give the same parasitics three times. We therefore take the final stage's
+extraction, which also timed the Liberty views, and copy it for each corner.
+
+The SDC files in ``sdc/`` take their port delays from the mean clock arrival,
+which the sign-off helper computes in the session. For the hand-off, each use
+is evaluated once on the final layout with its SPEF at SS, TT and FF. The copy
+names the reference register (the one nearest the mean at every corner) and
+gives the mean arrival in a comment. The line that sourced the helper becomes
+``set_propagated_clock [all_clocks]``, which the helper did on a built tree.
+The means of the last layouts were these.
+
+===========  ==========  ======  ======  ======
+level, mode  clock       SS      TT      FF
+===========  ==========  ======  ======  ======
+tile, func   clk         261 ps  192 ps  153 ps
+tile, func   ring_clk    267 ps  197 ps  156 ps
+tile, shift  scan_clk    261 ps  193 ps  153 ps
+row, func    clk         583 ps  447 ps  367 ps
+row, func    ring_clk    566 ps  425 ps  343 ps
+row, shift   scan_clk    636 ps  483 ps  393 ps
+===========  ==========  ======  ======  ======
+
+The Liberty views are timed with propagated clocks, so the clock pins carry
+the insertion delay as clock tree path arcs. For ``clk`` at a 20 ps input slew
+the rising edge reads as follows.
+
+=====  ================  ================
+view   tile (min/max)    row (min/max)
+=====  ================  ================
+SS     232/281 ps        558/631 ps
+TT     174/208 ps        428/481 ps
+FF     140/168 ps        351/396 ps
+=====  ================  ================
+
+``make handoff`` fails unless every view passes these checks:
+
+- the row's GDS holds eight copies of ``rtr_tile``, equal to the tile's own
+  cell and of its LEF size, and neither GDS refers to a cell it lacks;
+- every signal pin of both LEFs reaches the outline, and each east or north
+  pin meets its partner on the west or south edge on the same layer, at the
+  same position and width;
+- each of the row's 44 bumps is covered by its own supply pin on M9;
+- every Liberty view has clock tree path arcs on ``clk``;
+- each hand-off SDC reads in OpenSTA on its level's netlist without the helper,
+  with no warning and no error.
 
 What is not signed off
 ----------------------

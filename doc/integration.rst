@@ -258,6 +258,20 @@ TT     174/208 ps        428/481 ps
 FF     140/168 ps        351/396 ps
 =====  ================  ================
 
+Timed in OpenSTA from the hand-off files alone (netlist, SPEF and SDC, with
+the tile's Liberty in the row), func mode reads close to sign-off. The small
+differences come from the sign-off run's own extraction and from its choice of
+reference register, which it makes for each corner on its own.
+
+=============  ===================  =================
+level, corner  setup (sign-off)     hold (sign-off)
+=============  ===================  =================
+tile, SS       13.6 ps (15.7 ps)    22.2 ps (22.9 ps)
+tile, FF       114.7 ps (115.1 ps)  7.0 ps (6.3 ps)
+row, SS        34.1 ps (33.2 ps)    33.0 ps (32.4 ps)
+row, FF        192.8 ps (194.8 ps)  10.0 ps (6.0 ps)
+=============  ===================  =================
+
 ``make handoff`` fails unless every view passes these checks:
 
 - the row's GDS holds eight copies of ``rtr_tile``, equal to the tile's own

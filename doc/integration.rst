@@ -232,9 +232,9 @@ the eight tiles from ``u_tile_0`` to ``u_tile_7`` and the row's flops at the
 east end, to ``scan_out[i]``. The chains of abutting rows can be joined
 directly or brought out to the die's test logic. The kit's scan flops have
 only an inverted output, so a chain with an odd number of inverting stages
-inverts. ``make scan-shift`` traces each chain in the routed netlists, shifts
-it in the simulator, and writes the order of every chain, one flop a line, to
-``build/tb/scan/run/scan_chains.txt``.
+inverts. ``make scan-shift`` traces each chain in the routed netlists and
+shifts it in the simulator. The hand-off gives the order of every chain, one
+flop a line, in ``rtr_row_scan_chains.txt``.
 
 =====  ============  ===========
 chain  length        inverts
@@ -286,6 +286,8 @@ file                                   level  made by
 ``rtr_tile_{func,shift}.sdc``,         both   ``make handoff``, the files in ``sdc/`` with
 ``rtr_row_{func,shift}.sdc``                  the clock arrival resolved on the final
                                               layout
+``rtr_row_scan_chains.txt``            row    ``make handoff``, the order of each scan
+                                              chain traced in both final netlists
 ``SHA256SUMS``                         both   ``make handoff``
 =====================================  =====  =============================================
 

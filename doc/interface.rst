@@ -267,7 +267,8 @@ lengths are:
 reset           minimum asserted length     clears
 ==============  ==========================  ===============================
 ``rst_n``       16 ``clk`` cycles           every core register, credits,
-                                            buffers, counters, shadow copy
+                                            buffers, live counters, shadow
+                                            copy (not the snapshots)
 ``ring_rst_n``  4 ``ring_clk`` cycles       ring nodes, ring master, staged
                                             and committed registers
 ==============  ==========================  ===============================
@@ -419,7 +420,7 @@ address      value
 ===========  ======================================================  =======
 
 Other status addresses read 0. Snapshot registers are undefined until the
-first snapshot after power-up.
+first snapshot after power-up, and a core reset leaves them as they are.
 
 Requests that meet
 ------------------

@@ -268,7 +268,7 @@ signal                    from             to               rule
 ========================  ===============  ===============  ==================================================
 ``committed``             ring_node        config_sync      stable except at an update
 ``update_toggle``         ring_node        config_sync      flips at each update, synchronized in the core
-``reload_toggle``         config_sync      ring_node        flips once after each core reset ends
+``reload_toggle``         config_sync      ring_node        low during a core reset, high after it
 ``status_toggle``         ring_node        config_sync      flips when a status command starts
 ``status_op``, ``_addr``  ring_node        config_sync      held stable while the command is busy
 ``status_ack_toggle``     config_sync      ring_node        flips when the result is held
@@ -426,8 +426,9 @@ Each reset can also come alone.
 - A ring reset alone clears the ring side, including the committed set, and
   drops any frame in flight. The core keeps routing on its shadow copy and
   does not copy the reset values.
-- A core reset alone clears the core. When it ends, the core flips
-  ``reload_toggle``, the ring side answers with an update, and the core copies
+- A core reset alone clears the core. ``reload_toggle`` is low while the core
+  is in reset and high after it, the ring side answers each change with an
+  update, and the core copies
   the committed set that was in place before the reset. The initial credits
   then follow as above.
 - After both resets, in either order, the committed set holds its reset values

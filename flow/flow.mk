@@ -34,7 +34,7 @@ layout_image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(KIT_LEFS) $(2)' IMAGE_DEF
 	IMAGE_PNG=$(basename $(1)).png $(LAYOUT_VIEWER) -no_init -exit $(ROOT)/flow/scripts/image.tcl
 
 # scripts that only read a layout stay out of the stages' keys
-FLOW_SCRIPTS := $(filter-out %/image.tcl %/netlist.tcl %/handoff_sdc.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl))
+FLOW_SCRIPTS := $(filter-out %/image.tcl %/unit_image.tcl %/netlist.tcl %/handoff_sdc.tcl,$(wildcard $(ROOT)/flow/scripts/*.tcl))
 
 # tile
 TILE_DIR := $(FLOW_BUILD)/tile
@@ -315,6 +315,11 @@ handoff: $(TILE_DIR)/stamps/abstract.$(TILE_ABSTRACT_KEY) $(ROW_DIR)/stamps/abst
 	  cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/rtr_tile/rtr_tile_$$corner.spef; \
 	  cp $(ROW_RESULTS)/6_final.spef $(HANDOFF)/rtr_row/rtr_row_$$corner.spef; \
 	done
+
+# scan chain order, traced in the routed netlists
+	python3 $(ROOT)/tb/scan/scan_flops.py --row $(ROW_RESULTS)/6_final.v --tile $(TILE_RESULTS)/6_final.v \
+	  --models $(PLATFORM_DIR)/verilog/stdcell --out $(HANDOFF_CHECKS)/scan/scan_flops.svh > $(HANDOFF_CHECKS)/scan_flops.log
+	cp $(HANDOFF_CHECKS)/scan/scan_chains.txt $(HANDOFF)/rtr_row/rtr_row_scan_chains.txt
 
 # checks
 	python3 $(ROOT)/scripts/handoff_check.py gds $(HANDOFF)/rtr_row/rtr_row.gds $(HANDOFF)/rtr_tile/rtr_tile.gds \

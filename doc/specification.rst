@@ -222,6 +222,47 @@ left open, and the RTL follows them:
   never meets a counter already at D in a correct network, so the RTL flags a
   pulse at D as an error without looking at the decrement.
 
+Known redundancies
+~~~~~~~~~~~~~~~~~~
+
+All seven input ports share one design, and every output VC has its own VA
+arbiter. Two parts of that uniform design are present in every tile although
+no legal packet ever uses them:
+
+- The Valiant candidate and the Valiant side of RC on the north and south
+  inputs. A packet arrives there from another row, so its left-source-row bit
+  is set, and RC offers a Valiant path only to a class 0 head that is still in
+  its source row.
+- The VA arbiter for class 1 on the local output (output VC 19). A class 1
+  head becomes class 2 at its intermediate, so no class 1 head ever requests
+  the local output.
+
+===============================================  =====  =====
+unit                                             flops  cells
+===============================================  =====  =====
+north input, Valiant candidate and choice        24     330
+south input, Valiant candidate and choice        24     332
+local output, class 1 VA arbiter                 14     143
+total                                            62     805
+===============================================  =====  =====
+
+The 805 cells are 2.2% of the 35,878 cells in the tile's synthesized netlist
+(D = 5). Only flops keep their hierarchical names in that netlist, so we
+counted each unit from its named flops (``g_input[0].u_candidate``,
+``g_input[1].u_candidate`` and ``u_vc_allocator.g_output_vc[19].u_arbiter``).
+A gate is counted when it lies in the fan-out of those flops but not in the
+fan-out of the same unit on another input or output VC, or when every load of
+its output is a cell already counted. Gates that the unit shares with other
+logic, such as the OR of VA grants for one input VC, are left out, so the
+figures are a lower bound.
+
+The logic is kept. Mutations inside it cannot change any port or register
+that the interface defines, so the mutant check leaves them as survivors
+(``runs/bench-mutants.rst``). The Valiant logic of the inputs that face the
+row's ends (the west input of ``u_tile_0``, the west express inputs of
+``u_tile_0`` to ``u_tile_3`` and their mirrors at the east end) is idle only
+in those placements.
+
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 

@@ -39,3 +39,74 @@ the mutated netlist of the sign-off's draw. The row's draw went from 22 to 25
 of 30 (row-signoff-4). The five survivors left need 4.2 million flits on one
 output, or a packet that the interface forbids, or differ only in unreset
 state. They are listed in ``signoff/pending``.
+
+Survivors of row-signoff-4
+--------------------------
+
+We read the five survivors of row-signoff-4 again against the interface (the
+ports, the ring and status registers and the resets), looking for an outcome
+that legal traffic, a ring access or a reset can show within the bench's
+time. None of them has one, so no check was added and the bench is
+unchanged. The row's draw, run again on it, gives the same result:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1331 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           note: survivor 8 (all): rtl/status_counters.sv:74: u_tile_4.u_status_counters.flits_snapshot[86] stuck at 0 (Yosys's $dff, pin Q, bit 22 of 32)
+           note: survivor 13 (all): rtl/config_sync.sv:88: '!core_rst' inverted, in the logic of u_tile_1.u_config_sync.reload_toggle
+
+===  ===========================================  ==========================================
+no.  mutant                                       why it survives
+===  ===========================================  ==========================================
+8    bit 22 of ``u_tile_4``'s snapshot of flits   needs 4,194,304 flits on one output
+     sent on its east output, stuck at 0          after a core reset
+12   class 1 VA arbiter of ``u_tile_0``'s local   no legal packet requests that output VC
+     output, one masked request stuck at 1
+13   ``u_tile_1``'s reload request toggle         differs only in the start value of four
+     inverted                                     unreset flops
+24   mode compare of ``u_tile_2``'s north input   no legal packet reaches it
+     Valiant candidate, inverted
+30   ``u_tile_2``'s south input candidate valid   no legal packet reaches it
+     bit, inverted
+===  ===========================================  ==========================================
+
+Mutant 8. No status op and no ring register preloads a counter. The live
+counters start at 0 at the end of every core reset, and a core reset in the
+middle of counting starts them again from 0. The snapshot register can
+therefore hold bit 22 only after 2^22 flits on that output since the last
+core reset, which at one flit per cycle is 4.0 ms of ``clk``. The workload
+run simulates about 2,000 cycles per second, so this would take some 35
+minutes against the 42 s that the mutant check gives each run. Before the
+first snapshot after power-up the register is undefined, and no check can
+read it then.
+
+Mutant 13. The inverted toggle is high in reset and low after it instead of
+the reverse. The ring side answers either change with an update, and its
+synchronizer and edge detector have no reset, so a few ``ring_clk`` edges
+after power-up each flop of that path holds the inverse of its value in the
+original. The detector compares two of them and sees every later request at
+the same edge. The two designs differ only in whether the first core reset
+after power-up sends one request or two, which the interface leaves open,
+and each answer copies the same committed set. A core or ring reset in any
+cycle of the reload transfer cannot tell them apart, so the reset runs need
+no check for it either.
+
+Mutants 12, 24 and 30 sit in logic that every tile carries and no legal
+packet uses. Every packet on a north or south input has left its source row,
+so RC never offers it a Valiant path, and a class 1 head becomes class 2 at
+its intermediate, so it never requests the local output. These parts are
+described in the specification under *Known redundancies*, with 805 cells of
+the tile's synthesized netlist counted as a lower bound, and they are kept.
+
+=================================  ==================  ======================
+run                                all (bar 26 of 30)  control (bar 14 of 20)
+=================================  ==================  ======================
+row-signoff-4, whole run           25, 1 equivalent    20
+``--only mutants``, same bench     25, 1 equivalent    20
+=================================  ==================  ======================
+
+The check stays open in ``signoff/pending`` at 25 of 30. The bench's own
+runs were not repeated, because no bench file changed. The cell counts rest
+on the synthesized netlist alone, and no synthesis was run with the
+redundant logic removed.

@@ -54,6 +54,8 @@ class Macro:
     height: float = 0.0
     kind: str = ""
     pins: dict = field(default_factory=dict)
+    shapes: dict = field(default_factory=dict)
+    obstructions: set = field(default_factory=set)
 
 
 def statements(lines):
@@ -251,10 +253,14 @@ def read_special(design, tokens):
 
 
 def read_lefs(paths):
+    """Macros with their size, class, pin directions, pin shapes as
+    {pin: [(layer, x0, y0, x1, y1)]} and obstruction layers."""
     macros = {}
     for path in paths:
         macro = None
         pin = None
+        layer = None
+        in_obstruction = False
         with open_text(path) as handle:
             for line in handle:
                 words = line.split()
@@ -274,10 +280,22 @@ def read_lefs(paths):
                 elif words[0] == "PIN":
                     pin = words[1]
                     macro.pins[pin] = ""
+                    macro.shapes[pin] = []
                 elif words[0] == "DIRECTION" and pin is not None:
                     macro.pins[pin] = words[1]
                 elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
                     pin = None
+                elif words[0] == "OBS":
+                    in_obstruction = True
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                    if in_obstruction:
+                        macro.obstructions.add(layer)
+                elif words[0] == "END" and len(words) == 1:
+                    in_obstruction = False
+                    layer = None
+                elif words[0] == "RECT" and pin is not None:
+                    macro.shapes[pin].append((layer, *(float(value) for value in words[-5:-1])))
     return macros
 
 

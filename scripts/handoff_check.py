@@ -5,6 +5,11 @@ import argparse
 import gzip
 import re
 import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from defread import read_lefs  # noqa: E402
 
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
@@ -31,38 +36,12 @@ def fail(message):
 
 
 def read_lef(path):
-    """Size, pins as {name: [(layer, x0, y0, x1, y1)]} and obstruction layers of the first macro."""
-    size = None
-    pins = {}
-    obstructions = set()
-    pin = None
-    layer = None
-    in_obs = False
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "SIZE":
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-                pins[pin] = []
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-            elif words[0] == "OBS":
-                in_obs = True
-            elif words[0] == "LAYER":
-                layer = words[1]
-                if in_obs:
-                    obstructions.add(layer)
-            elif words[0] == "END" and len(words) == 1:
-                in_obs = False
-                layer = None
-            elif words[0] == "RECT" and pin is not None:
-                x0, y0, x1, y1 = (float(value) for value in words[-5:-1])
-                pins[pin].append((layer, x0, y0, x1, y1))
-    return size, pins, obstructions
+    """Size, pin shapes and obstruction layers of the first macro."""
+    macros = read_lefs([path])
+    if not macros:
+        return None, {}, set()
+    macro = next(iter(macros.values()))
+    return (macro.width, macro.height), macro.shapes, macro.obstructions
 
 
 def check_lef(path, bumps):

@@ -313,6 +313,9 @@ module rtr_row_tb;
   // entries that a receiver keeps without freeing, to hold a row output's credits down
   int receive_withhold [NUM_LINKS][3];
 
+  // receivers that free every flit as late as a head
+  bit receive_as_head [NUM_LINKS];
+
   // last flit seen on each row output, which must hold until the next one
   bit hold_seen [NUM_LINKS];
   logic [FLIT_WIDTH-1:0] hold_flit [NUM_LINKS];
@@ -806,7 +809,7 @@ module rtr_row_tb;
   function automatic int free_delay(input int link, input int kind);
     int delay;
     if (receive_fast[link]) return 0;
-    delay = (kind == FLIT_HEAD || kind == FLIT_SINGLE) ? 3 : 1;
+    delay = (kind == FLIT_HEAD || kind == FLIT_SINGLE || receive_as_head[link]) ? 3 : 1;
     if (link_is_express(link)) delay += 2;
     return delay;
   endfunction
@@ -1711,7 +1714,18 @@ module rtr_row_tb;
     real express_rate;
     int mesh_spacing;
     int express_spacing;
+    int mesh_loop;
+    int express_loop;
     bring_up();
+
+    // One VC alone on a mesh and an express output, in eight-flit packets whose
+    // body flits leave whenever a credit allows. Their receivers free every
+    // entry as late as a head, so a flit and the one D flits after it on the VC
+    // are one credit loop apart.
+    receive_as_head[LINK_NORTH + 7] = 1;
+    receive_as_head[LINK_WEST_EXPRESS + 2] = 1;
+    set_stream(LINK_LOCAL + 7, tile_x(7), config_set.y + 1, 3'b001, MAX_LENGTH);
+    set_stream(LINK_LOCAL + 2, tile_x(-2), config_set.y, 3'b001, MAX_LENGTH);
 
     // two sources into one output VC: the output's loop limits the VC
     set_stream(LINK_LOCAL + 3, tile_x(3), config_set.y + 1, 3'b001, 1);
@@ -1744,7 +1758,18 @@ module rtr_row_tb;
     check_spacing("input", LINK_LOCAL + 6, 2, send_min_spacing[LINK_LOCAL + 6][2], mesh_spacing);
     check_spacing("input", LINK_WEST_EXPRESS + 0, 0, send_min_spacing[LINK_WEST_EXPRESS + 0][0], express_spacing);
     check_spacing("input", LINK_EAST_EXPRESS + 3, 1, send_min_spacing[LINK_EAST_EXPRESS + 3][1], express_spacing);
+
+    mesh_loop = receive_min_spacing[LINK_NORTH + 7][0];
+    express_loop = receive_min_spacing[LINK_WEST_EXPRESS + 2][0];
+    $display("FIGURE mesh_loop_cycles %0d", mesh_loop);
+    $display("FIGURE express_loop_cycles %0d", express_loop);
+    if (mesh_loop != 8)
+      fail($sformatf("mesh credit loop of %s is %0d cycles, expected 8", link_name(LINK_NORTH + 7), mesh_loop));
+    if (express_loop != 12)
+      fail($sformatf("express credit loop of %s is %0d cycles, expected 12", link_name(LINK_WEST_EXPRESS + 2), express_loop));
     drain();
+    receive_as_head[LINK_NORTH + 7] = 0;
+    receive_as_head[LINK_WEST_EXPRESS + 2] = 0;
 
     // one flit a cycle with two VCs of a mesh link and three of an express link
     mesh_rate = (2.0 * D / 8.0 > 1.0) ? 1.0 : 2.0 * D / 8.0;
@@ -2610,6 +2635,7 @@ module rtr_row_tb;
       generate_mode[link] = GENERATE_NONE;
       receive_stall[link] = 0;
       receive_fast[link] = 0;
+      receive_as_head[link] = 0;
     end
     restore_lags();
     clear_links();

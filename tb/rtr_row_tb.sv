@@ -1259,7 +1259,7 @@ module rtr_row_tb;
   endtask
 
   // A status command goes to every tile in one broadcast write, and each
-  // tile's result is read ten ring cycles later, past the stated eight. Ring
+  // tile's result is read nine ring cycles after it, past the stated eight. Ring
   // order keeps a read ahead of the next command at every node, so commands
   // for consecutive addresses overlap with the reads before them.
   logic [31:0] status_value [8][64];
@@ -1277,7 +1277,7 @@ module rtr_row_tb;
       seq_command[a] = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD,
                                             {22'h0, op[1:0], 8'(first_address + a)}));
       ring_drain();
-      wait_ring(10);
+      while (ring_cycle < ring_send_cycle[seq_command[a] % RING_SLOTS] + 9) @(posedge ring_domain_clock);
       for (int k = 0; k < tile_count; k++) begin
         if (check_state) seq_state[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_STATE, 0));
         if (op == STATUS_READ) seq_data[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_DATA, 0));
@@ -1510,6 +1510,14 @@ module rtr_row_tb;
     generate_rate[link] = 256;
   endtask
 
+  // every sender holds all of the row's entries and every receiver has freed its own
+  function automatic bit row_idle();
+    for (int link = 0; link < link_count; link++)
+      for (int vc = 0; vc < vc_count; vc++)
+        if (credits_returned[link][vc] - sent_since_reset[link][vc] != D || receive_count[link][vc] != 0) return 0;
+    return 1;
+  endfunction
+
   task automatic drain(input int limit = 4000);
     int start;
     int shown;
@@ -1528,7 +1536,8 @@ module rtr_row_tb;
           shown++;
         end
     end
-    wait_cycles(20);
+    start = cycle;
+    while (!row_idle() && cycle - start < 20) @(posedge core_domain_clock);
   endtask
 
   // after a drain the row holds no flit, so every entry's credit is back
@@ -1553,7 +1562,8 @@ module rtr_row_tb;
     else if (latency != expected_cycles)
       fail($sformatf("probe from %s to %s: head took %0d cycles, expected %0d", link_name(link),
                      link_name(expected_link), latency, expected_cycles));
-    wait_cycles(12);
+    start = cycle;
+    while (!row_idle() && cycle - start < 12) @(posedge core_domain_clock);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2194,14 +2204,16 @@ module rtr_row_tb;
 
   task automatic run_core_reset();
     int first;
+    int start;
     bring_up(0);
 
     // a row left unconfigured returns no credit
-    wait_cycles(300);
+    start = cycle;
+    check_identity(0, 0, 0, 0, 0);
+    while (cycle - start < 300) @(posedge core_domain_clock);
     first = NEVER;
     for (int link = 0; link < link_count; link++) if (first_credit_cycle[link] < first) first = first_credit_cycle[link];
     if (first != NEVER) fail("an unconfigured row returned credits");
-    check_identity(0, 0, 0, 0, 0);
     configure_default();
     wait_credits();
     random_phase(300, 80);
@@ -2340,6 +2352,7 @@ module rtr_row_tb;
 
   task automatic run_sweep_ring();
     logic [31:0] value;
+    int seq;
 
     // both resets at their minimum lengths from the start state
     set_random_skew();
@@ -2355,9 +2368,14 @@ module rtr_row_tb;
       update_and_command();
       wait_ring(offset);
       ring_reset(4);
-      ring_read(1, REG_STATUS_STATE, value);
-      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h busy after a ring reset", value));
+
+      // The state read goes ahead of the shadow check's command, so it sees
+      // the tile before that command.
+      seq = ring_post(ring_frame(RING_READ, 0, 1, REG_STATUS_STATE, 0));
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
+      ring_wait(seq);
+      value = ring_response[seq % RING_SLOTS][31:0];
+      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h busy after a ring reset", value));
       configure_set(0);
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     end
@@ -2553,9 +2571,14 @@ module rtr_row_tb;
     traffic_all(GENERATE_UNIFORM, 256);
     wait_cycles(400);
     $display("FIGURE power_start_ns %0d", $rtoi($realtime));
+    window_start = cycle;
     status_snapshot();
     status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
     for (int k = 0; k < tile_count; k++) for (int v = 0; v < input_vc_count; v++) start_writes[k][v] = status_value[k][v];
+
+    // The power window is held at about 3,450 ns whatever the status reads
+    // take, so that the power figure does not move with the bench's speed.
+    while (cycle < window_start + 3530) @(posedge core_domain_clock);
     status_snapshot();
     $display("FIGURE power_end_ns %0d", $rtoi($realtime));
     status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);

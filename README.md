@@ -54,16 +54,18 @@ runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under sign-off, the layout of both levels as far as it goes, early sign-off on the placed layouts, routed-layout checks, the floorplan and Vt checks and equivalence |
+| `make ci` | the test command, run by `.ci/run` in a new, empty build folder: bench, coverage and mutants under sign-off beside the layout of both levels, early sign-off on the placed layouts, routed-layout checks of both levels side by side, the floorplan and Vt checks, the clock report, flat timing, the scan and reset simulations and equivalence |
 | `make tile-final`, `make row-route` | the layout flow by stage (see `flow/flow.mk`); a stage reruns when the content of its inputs changes |
 | `make bench`, `make bench-<run>` | the row testbench in Verilator |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
 | `make project-checks` | floorplan, abutment, scan and Vt targets |
 | `make flat-timing`, `make clock-report` | flat timing of the row with every tile copy, and the clock trees' skew, insertion delay and slew |
-| `make ir-placements` | the static drop of all eight tile placements at 1.25 times the measured power |
+| `make ir-placements` | the static drop of all eight tile placements at 1.25 times the measured power, from the voltage files of both levels' sign-off runs (`make ir-placements-router` gives the router's own analysis for comparison) |
+| `make cell-growth` | the cells that each flow stage adds, by kind, at both levels |
+| `make tile-unit-picture` | the routed tile coloured by unit |
 | `make scan-shift`, `make four-state-reset` | the scan shift simulation of the routed row, and the four-state reset check of the RTL |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, then every project check above |
+| `make handoff` | the views for die integration in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC of both levels, the scan chains' order and a checksum list, each checked (see `doc/integration.rst`) |
+| `make signoff` | both levels to GDS and the hand-off views, a whole sign-off run of each, then every project check above; `SIGNOFF_ARGS="--release --record"` makes it a release run |
 | `signoff run signoff/rtr_tile.toml` | sign-off of the tile, then `signoff/rtr_row.toml` for the row |
 
 `build/` is kept outside the checkout (a link to a folder under `/var/cache`).

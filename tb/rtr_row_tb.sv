@@ -2177,13 +2177,48 @@ module rtr_row_tb;
     for (int link = 0; link < link_count; link++) send_lag[link] = link_is_express(link) ? 5 : 3;
   endtask
 
-  task automatic core_reset_in_traffic(input int skew, input bit random_skew);
+  // Neighbours that enter reset after the row keep sending into it. The
+  // tiles are in reset from the sixth cycle of rst_n low. The heads carry
+  // packet number 0, which the bench never makes, and a credit that the row
+  // counts there overflows on the initial credits.
+  task automatic transfers_into_reset();
+    logic [FLIT_WIDTH-1:0] flit;
+    wait (rst_n === 1'b0);
+    wait_cycles(6);
+    for (int i = 0; i < D; i++) begin
+      @(negedge core_domain_clock);
+      for (int link = 0; link < link_count; link++) begin
+        flit = {random32(), random32(), random32()};
+        flit[SB_CLASS_LSB +: 2] = 2'(i % 3);
+        flit[SB_TYPE_LSB +: 2] = FLIT_SINGLE;
+        flit[HEAD_DEST_X_LSB +: 8] = 8'(config_set.x_base + random_below(tile_count));
+        flit[HEAD_DEST_Y_LSB +: 8] = 8'(config_set.y);
+        flit[HEAD_MID_X_LSB +: 8] = flit[HEAD_DEST_X_LSB +: 8];
+        flit[HEAD_MID_Y_LSB +: 8] = flit[HEAD_DEST_Y_LSB +: 8];
+        flit[HEAD_LEFT_ROW_BIT] = (link < LINK_LOCAL || link >= LINK_WEST);
+        flit[HEAD_PAYLOAD_LSB +: ID_BITS] = '0;
+        in_valid[link] <= 1'b1;
+        in_flit[link] <= flit;
+        out_credit[link] <= 3'b111;
+      end
+    end
+    if (rst_n !== 1'b0) fail("transfers into the core reset outlasted it");
+  endtask
+
+  task automatic core_reset_in_traffic(input int skew, input bit random_skew, input bit late_transfers = 0);
     traffic_all(GENERATE_UNIFORM, 120);
     wait_cycles(150);
     traffic_stop();
     if (random_skew) set_random_skew();
     else set_skew(skew);
-    core_reset();
+
+    // The neighbour models hold their links idle in reset with nonblocking
+    // writes at each rising edge, so the transfers are written at the falling
+    // edge before and are sampled by the row first.
+    fork
+      core_reset();
+      if (late_transfers) transfers_into_reset();
+    join
     preload_one_per_vc();
     wait_credits();
     check_first_access();
@@ -2207,7 +2242,7 @@ module rtr_row_tb;
     random_phase(300, 80);
 
     // core reset alone in mid-traffic, neighbours late, early and spread
-    core_reset_in_traffic(RELEASE_SKEW_CYCLES, 0);
+    core_reset_in_traffic(RELEASE_SKEW_CYCLES, 0, 1);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     core_reset_in_traffic(-RELEASE_SKEW_CYCLES, 0);
     core_reset_in_traffic(0, 1);
@@ -2236,21 +2271,37 @@ module rtr_row_tb;
     wait_cycles(300);
     for (int i = 0; i < 6; i++) seq = ring_post(ring_frame(RING_READ, 0, random_below(9), random_below(4), 0));
     wait_ring(3);
-    ring_reset_part(4);
 
-    // frames in each cycle after the release
-    first_answered = -1;
-    for (int i = 0; i < 10; i++) seq = ring_post(ring_frame(RING_READ, 0, 1 + i % 8, REG_COMMITTED, 0));
+    // frames in each cycle from the last one of the reset on
+    first_answered = NEVER;
+    fork
+      ring_reset_part(4);
+      begin
+        wait_ring(3);
+        for (int i = 0; i < 12; i++) seq = ring_post(ring_frame(RING_READ, 0, 1 + i % 8, REG_COMMITTED, 0));
+      end
+    join
     ring_wait(seq);
-    for (int i = seq - 9; i <= seq; i++) begin
-      if (ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] == RING_RESPONSE && first_answered < 0)
+    $display("ring: frames sent %0d to %0d ring cycles after ring_rst_n rose",
+             ring_send_cycle[(seq - 11) % RING_SLOTS] - ring_release_cycle,
+             ring_send_cycle[seq % RING_SLOTS] - ring_release_cycle);
+    for (int i = seq - 11; i <= seq; i++) begin
+      if (ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] == RING_RESPONSE && first_answered == NEVER)
         first_answered = ring_send_cycle[i % RING_SLOTS] - ring_release_cycle;
-      if (first_answered >= 0 && ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] != RING_RESPONSE)
+
+      // A frame that may be dropped is not compared by the ring monitor, but
+      // one that is answered must read the committed register at reset.
+      if (ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] == RING_RESPONSE &&
+          ((ring_response[i % RING_SLOTS] ^ ring_expect[i % RING_SLOTS]) & ring_expect_mask[i % RING_SLOTS]) != 0)
+        fail($sformatf("ring frame sent %0d cycles after the ring reset: expected %h, got %h",
+                       ring_send_cycle[i % RING_SLOTS] - ring_release_cycle, ring_expect[i % RING_SLOTS],
+                       ring_response[i % RING_SLOTS]));
+      if (first_answered != NEVER && ring_response[i % RING_SLOTS][RING_OP_LSB +: 2] != RING_RESPONSE)
         fail($sformatf("ring frame sent %0d cycles after the ring reset was dropped after an earlier one was answered",
                        ring_send_cycle[i % RING_SLOTS] - ring_release_cycle));
     end
     $display("ring: first frame answered was sent %0d ring cycles after ring_rst_n rose", first_answered);
-    if (first_answered < 0 || first_answered > 5) fail("the ring took no frame 5 cycles after its reset");
+    if (first_answered > 5) fail("the ring took no frame 5 cycles after its reset");
     traffic_stop();
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     traffic_all(GENERATE_UNIFORM, 100);
@@ -2370,6 +2421,8 @@ module rtr_row_tb;
 
   task automatic run_sweep_core();
     int set;
+    int seq;
+    int reloaded;
     bring_up();
 
     // core reset started in each core cycle around the first tiles' transfers
@@ -2387,6 +2440,36 @@ module rtr_row_tb;
       config_set.mode = mode_set[set];
       check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set]);
     end
+
+    // The ring reset takes four ring cycles to reach the nodes, against four
+    // core cycles for the core reset, so it starts from three ring cycles
+    // before rst_n falls to one after, across the reload request and the
+    // update that answers it. The core keeps the reloaded set or comes back
+    // unconfigured, never with the reset values.
+    for (int offset = -3; offset < 2; offset++) begin
+      set = 1 - set;
+      stage_set(set);
+      seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+      ring_wait(seq);
+      enable_before_reset = committed_enable();
+      fork
+        begin
+          wait_ring(3);
+          core_reset();
+        end
+        begin
+          wait_ring(3 + offset);
+          ring_reset_part(4);
+          wait_ring(3);
+        end
+      join
+      enable_before_reset = 0;
+      check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set], 1);
+      reloaded = 0;
+      for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
+      $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", offset, reloaded);
+    end
+
     configure_set(0);
     check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     random_phase(300, 80);

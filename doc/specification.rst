@@ -809,3 +809,95 @@ The credit and VC protocol is model-checked before its RTL, with one model of
 a five-tile row with express links and one of a tile's credit, RC and VA
 pipeline, cycle by cycle. The models and what they leave out are described in
 ``doc/model.rst``. They have not been run yet.
+
+Reset cases
+~~~~~~~~~~~
+
+The reset rules of ``doc/interface.rst`` are checked by four runs of the
+testbench and by the four-state reset check (``make four-state-reset``, source
+in ``tb/four_state/``). The table gives, for each case, the run that makes it
+and what is checked there. Every run also starts with both resets from
+power-up (20 ``clk`` and 5 ``ring_clk`` cycles) before its own cases.
+
+=================================  ================  ==================================================
+case                               run               what is checked
+=================================  ================  ==================================================
+core reset alone in mid-traffic    ``core_reset``    Uniform traffic runs for 150 cycles, then ``rst_n``
+                                                     is low for 16 cycles, with the neighbour models
+                                                     released 16 cycles after the row, 16 before it and
+                                                     at random skews. A mesh or local output changes at
+                                                     most once and an express output three times with
+                                                     valid low. No credit comes back before 64 cycles
+                                                     and a valid copy, every sender then holds exactly
+                                                     D per VC, and no credit error is set. The core
+                                                     reloads the committed set and not a staged one.
+transfers into the core while      ``core_reset``    With the neighbours 16 cycles late, every input
+in reset                                             link gets a head flit and every output link a
+                                                     credit pulse on all three bits in each of D cycles,
+                                                     from the sixth cycle of ``rst_n`` low. No such head
+                                                     leaves the row, no credit is returned for one, and
+                                                     the initial credits set no credit error.
+ring reset alone in mid-traffic    ``ring_reset``    ``ring_rst_n`` is low for 4 ring cycles under
+                                                     traffic with six reads in flight. Every packet
+                                                     still leaves on a legal path, the shadow status
+                                                     keeps the configured set, and every staged and
+                                                     committed register reads its reset value. A second ring reset during an
+                                                     update leaves the old shadow copy, and the next
+                                                     update loads a new set.
+flit in the first cycle after      ``core_reset``    Each sender holds one packet per VC and sends it in
+the core reset                                       the cycle in which its first credit arrives, on
+                                                     every link.
+credit after the core reset        ``core_reset``    With the neighbours 16 cycles early, their initial
+                                                     credits reach the row 52 cycles after its own
+                                                     release, before its wait ends, and every packet is
+                                                     delivered. An earlier credit would need a larger
+                                                     skew than the network allows.
+ring access in the first cycles    ``ring_reset``    A read is sent in each ring cycle from the last one
+after the ring reset                                 of ``ring_rst_n`` low to 10 after the release.
+                                                     Reads may be dropped up to the first one that is
+                                                     answered but none after it, the first one answered
+                                                     was sent at most 5 cycles after the release, and
+                                                     every answer holds the reset value of
+                                                     COMMITTED_CTRL.
+core reset at 16 cycles            ``core_reset``,   Every core reset of these runs lasts exactly 16
+                                   ``sweep_core``,   ``clk`` cycles, apart from the power-up reset.
+                                   ``sweep_ring``
+ring reset at 4 cycles             ``ring_reset``,   Every ring reset of these runs lasts exactly 4 ring
+                                   ``sweep_ring``,   cycles, apart from the power-up reset.
+                                   ``sweep_core``
+both resets together               ``sweep_ring``,   At 16 and 4 cycles with random neighbour skews,
+                                   ``sweep_core``    once from the start state, where the row comes back
+                                                     unconfigured and returns no credit, and three times
+                                                     during an update under traffic, where every tile
+                                                     holds the old set, the new one or none. The row is
+                                                     then configured again, and traffic routes by the
+                                                     new set.
+random start state                 four-state        The simulator starts every flop unknown and both
+                                   reset check       resets run at 16 and 4 cycles. No control output is
+                                                     unknown from the cycle after each side leaves
+                                                     reset, no credit or valid flit comes out through
+                                                     the 64-cycle wait while unconfigured, and each
+                                                     credit bit gives exactly D pulses after an update.
+ring reset in each cycle of an     ``sweep_ring``    An update to every node and a status command to
+update and a status command                          ``u_tile_0`` are sent back to back, and the ring
+                                                     reset starts 0 to 10 ring cycles after them.
+                                                     ``u_tile_0`` is not left busy, every tile holds
+                                                     either set and never the reset values, and the next
+                                                     update loads its set.
+core reset in each cycle of an     ``sweep_core``    The same frames, with the core reset starting in
+update and a status command                          each of the 24 core cycles from 8 to 31 after them.
+                                                     Every tile reloads the new committed set, and a new
+                                                     status command is answered with it.
+ring reset in each cycle of the    ``sweep_core``    The ring reset starts in each ring cycle from 3
+reload after a core reset                            before ``rst_n`` falls to 1 after, across the
+                                                     reload request and the update that answers it.
+                                                     Every tile holds the reloaded set or none, never
+                                                     the reset values.
+=================================  ================  ==================================================
+
+Two cases are open. The testbench runs start from the simulator's all-zero
+state, and a random two-state start would need a run option in the bench list
+of ``design.json``. The core reset sweep ends 31 core cycles after the status
+command, while its acknowledge may reach the ring side up to 8 ring cycles
+(67 core cycles) after it, so a core reset in the later cycles of that return
+transfer is not placed.

@@ -897,7 +897,16 @@ reload after a core reset                            before ``rst_n`` falls to 1
 
 Two cases are open. The testbench runs start from the simulator's all-zero
 state, and a random two-state start would need a run option in the bench list
-of ``design.json``. The core reset sweep ends 31 core cycles after the status
-command, while its acknowledge may reach the ring side up to 8 ring cycles
-(67 core cycles) after it, so a core reset in the later cycles of that return
-transfer is not placed.
+of ``design.json``. Run by hand with random initial values, ``sweep_ring``
+passes on five of six seeds and fails on the sixth. After both resets at their
+minimum lengths, ``u_tile_5`` and ``u_tile_7`` return their initial credits
+86 cycles from the start although no update was sent, so they came back on
+their random committed set with open ports. The core's reload request is
+answered before the ring reset reaches the ring nodes, as in the reload sweep
+of ``sweep_core``, where a ring reset that starts with ``rst_n`` leaves the
+reloaded set. The four-state check does not show this, because an unknown
+enable bit is not taken as set.
+
+The core reset sweep ends 31 core cycles after the status command, while its
+acknowledge may reach the ring side up to 8 ring cycles (67 core cycles) after
+it, so a core reset in the later cycles of that return transfer is not placed.

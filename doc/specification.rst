@@ -886,8 +886,12 @@ update and a status command                          ``u_tile_0`` are sent back 
                                                      update loads its set.
 core reset in each cycle of an     ``sweep_core``    The same frames, with the core reset starting in
 update and a status command                          each of the 24 core cycles from 8 to 31 after them.
-                                                     Every tile reloads the new committed set, and a new
-                                                     status command is answered with it.
+                                                     In ``u_tile_0`` the ring node starts the command
+                                                     at 8, the core acknowledges it at 12, and the ring
+                                                     side synchronizes the acknowledge at 25, so
+                                                     ``rst_n`` falls in each cycle of both transfers of
+                                                     the command. Every tile reloads the new committed
+                                                     set, and a new status command is answered with it.
 ring reset in each cycle of the    ``sweep_core``    The ring reset starts in each ring cycle from 3
 reload after a core reset                            before ``rst_n`` falls to 1 after, across the
                                                      reload request and the update that answers it.
@@ -895,7 +899,7 @@ reload after a core reset                            before ``rst_n`` falls to 1
                                                      the reset values.
 =================================  ================  ==================================================
 
-Two cases are open. The testbench runs start from the simulator's all-zero
+One case is open. The testbench runs start from the simulator's all-zero
 state, and a random two-state start would need a run option in the bench list
 of ``design.json``. Run by hand with random initial values, ``sweep_ring``
 passes on five of six seeds and fails on the sixth. After both resets at their
@@ -906,7 +910,3 @@ answered before the ring reset reaches the ring nodes, as in the reload sweep
 of ``sweep_core``, where a ring reset that starts with ``rst_n`` leaves the
 reloaded set. The four-state check does not show this, because an unknown
 enable bit is not taken as set.
-
-The core reset sweep ends 31 core cycles after the status command, while its
-acknowledge may reach the ring side up to 8 ring cycles (67 core cycles) after
-it, so a core reset in the later cycles of that return transfer is not placed.

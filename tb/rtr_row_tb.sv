@@ -2442,11 +2442,11 @@ module rtr_row_tb;
     end
 
     // The ring reset takes four ring cycles to reach the nodes, against four
-    // core cycles for the core reset, so it starts from three ring cycles
-    // before rst_n falls to one after, across the reload request and the
+    // core cycles for the core reset, so it starts from two ring cycles
+    // before rst_n falls to two after, across the reload request and the
     // update that answers it. The core keeps the reloaded set or comes back
     // unconfigured, never with the reset values.
-    for (int offset = -3; offset < 2; offset++) begin
+    for (int offset = -2; offset < 3; offset++) begin
       set = 1 - set;
       stage_set(set);
       seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
@@ -2458,7 +2458,7 @@ module rtr_row_tb;
           core_reset();
         end
         begin
-          wait_ring(3 + offset);
+          wait_ring(2 + offset);
           ring_reset_part(4);
           wait_ring(3);
         end

@@ -892,11 +892,13 @@ update and a status command                          each of the 24 core cycles 
                                                      ``rst_n`` falls in each cycle of both transfers of
                                                      the command. Every tile reloads the new committed
                                                      set, and a new status command is answered with it.
-ring reset in each cycle of the    ``sweep_core``    The ring reset starts in each ring cycle from 3
-reload after a core reset                            before ``rst_n`` falls to 1 after, across the
+ring reset in each cycle of the    ``sweep_core``    The ring reset starts in each ring cycle from 2
+reload after a core reset                            before ``rst_n`` falls to 2 after, across the
                                                      reload request and the update that answers it.
                                                      Every tile holds the reloaded set or none, never
-                                                     the reset values.
+                                                     the reset values. The row comes back unconfigured
+                                                     up to a ring reset in the cycle of ``rst_n`` and
+                                                     on the reloaded set after it.
 =================================  ================  ==================================================
 
 One case is open. The testbench runs start from the simulator's all-zero
@@ -907,6 +909,6 @@ minimum lengths, ``u_tile_5`` and ``u_tile_7`` return their initial credits
 86 cycles from the start although no update was sent, so they came back on
 their random committed set with open ports. The core's reload request is
 answered before the ring reset reaches the ring nodes, as in the reload sweep
-of ``sweep_core``, where a ring reset that starts with ``rst_n`` leaves the
-reloaded set. The four-state check does not show this, because an unknown
+of ``sweep_core``, where a ring reset that starts one ring cycle after
+``rst_n`` leaves the reloaded set. The four-state check does not show this, because an unknown
 enable bit is not taken as set.

@@ -255,7 +255,18 @@ at most 7 x min(D, 4) / 4 flits per cycle.
 
 Where several input VCs compete for one output VC or one output port, each
 output VC and each output port grants in round-robin order. Which one wins in
-a given cycle is free.
+a given cycle is free, but while a requester keeps requesting, no other
+requester is granted twice before it. At an output port, a flit from input
+port A waits from the earliest cycle in which it could leave without
+contention, for as long as its packet holds the output VC, that VC has a
+credit and A has no flit ready for another output. While it waits, no other
+input port sends two flits through that output before A sends one. For example, when the south,
+west and local inputs of ``u_tile_0`` stream packets in classes 0, 1 and 2 to
+its north output, ``north_out_*[0]`` carries their flits in turn. The bound
+holds for every ``rr_arbiter``, in switch allocation (one per output port and
+one among the VCs of each input port) and in VC allocation (one per output
+VC). There a requester is a bit of ``request``, and a grant counts only in a
+cycle in which ``advance`` is high.
 
 Resets and start-up
 -------------------

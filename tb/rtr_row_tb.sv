@@ -2021,6 +2021,141 @@ module rtr_row_tb;
     check_no_credit_errors();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // round-robin order at one output
+
+  // Three inputs of one tile stream to one of its outputs, input c in class c
+  // alone, so that each holds its own output VC and a flit's class names its
+  // input. A flit counts as waiting from one cycle after the earliest cycle
+  // in which it could leave, and only while its output VC surely has a credit,
+  // to stay clear of the exact pipeline timing.
+  localparam int ORDER_SLACK = 1;
+  localparam int ORDER_QUEUE = 16;
+
+  bit order_watch = 0;
+  int order_output = NO_LINK;
+  int order_source [3];
+  int order_arrival [3][ORDER_QUEUE];
+  bit order_head [3][ORDER_QUEUE];
+  int order_first [3];
+  int order_count [3];
+  int order_last_exit [3];
+  int order_passes [3][3];
+  int order_credits [3][8];
+  int order_credit_total [3];
+  int order_exits [3];
+  int order_flits = 0;
+  int order_contended = 0;
+
+  always @(posedge core_domain_clock) begin
+    bit waiting [3];
+    bit contended;
+    int ready;
+    int gap;
+    int winner;
+    int source;
+    logic [FLIT_WIDTH-1:0] flit;
+
+    if (order_watch) begin
+      // Inputs that wait in this cycle. A head leaves 6 cycles after it
+      // arrives at zero load, and a credit seen in cycle k can first serve a
+      // flit that leaves in cycle k + 4, here taken as k + 5.
+      for (int c = 0; c < vc_count; c++) begin
+        waiting[c] = 0;
+        if (order_count[c] > 0) begin
+          ready = order_arrival[c][order_first[c]] + 6;
+          gap = order_head[c][order_first[c]] ? 2 : 1;
+          if (order_last_exit[c] + gap > ready) ready = order_last_exit[c] + gap;
+          waiting[c] = ready + ORDER_SLACK <= cycle && order_credits[c][(cycle - 5) % 8] - order_exits[c] > 0;
+        end
+        if (!waiting[c]) for (int b = 0; b < vc_count; b++) order_passes[c][b] = 0;
+      end
+
+      // a flit leaving the output passes every other input that waits
+      if (out_valid[order_output] === 1'b1 && out_flit[order_output][SB_CLASS_LSB +: 2] < 3) begin
+        winner = out_flit[order_output][SB_CLASS_LSB +: 2];
+        contended = 0;
+        for (int c = 0; c < vc_count; c++) begin
+          if (c == winner || !waiting[c]) continue;
+          contended = 1;
+          order_passes[c][winner]++;
+          if (order_passes[c][winner] == 2)
+            fail($sformatf("%s out: a second flit from %s while a flit from %s waited", link_name(order_output),
+                           link_name(order_source[winner]), link_name(order_source[c])));
+        end
+        order_flits++;
+        if (contended) order_contended++;
+        if (order_count[winner] == 0) begin
+          fail($sformatf("%s out: class %0d flit that %s did not send", link_name(order_output), winner,
+                         link_name(order_source[winner])));
+        end else begin
+          order_first[winner] = (order_first[winner] + 1) % ORDER_QUEUE;
+          order_count[winner]--;
+        end
+        order_last_exit[winner] = cycle;
+        order_exits[winner]++;
+        for (int b = 0; b < vc_count; b++) order_passes[winner][b] = 0;
+      end
+
+      // arrivals at the tile and credits back from the output's receiver
+      for (int c = 0; c < vc_count; c++) begin
+        source = order_source[c];
+        flit = in_flit[source];
+        if (in_valid[source] === 1'b1 && flit[SB_CLASS_LSB +: 2] == c) begin
+          if (order_count[c] == ORDER_QUEUE) begin
+            fail($sformatf("%s in: more than %0d flits for %s", link_name(source), ORDER_QUEUE,
+                           link_name(order_output)));
+          end else begin
+            order_arrival[c][(order_first[c] + order_count[c]) % ORDER_QUEUE] = cycle;
+            order_head[c][(order_first[c] + order_count[c]) % ORDER_QUEUE] =
+                flit[SB_TYPE_LSB +: 2] == FLIT_HEAD || flit[SB_TYPE_LSB +: 2] == FLIT_SINGLE;
+            order_count[c]++;
+          end
+        end
+        if (out_credit[order_output][c] === 1'b1) order_credit_total[c]++;
+        order_credits[c][cycle % 8] = order_credit_total[c];
+      end
+    end
+  end
+
+  // Class 0 from the south, class 1 from the west and class 2 from the
+  // cluster, all bound for the row above u_tile_0, meet at its north output.
+  task automatic order_phase(input int cycles);
+    int x;
+    int y;
+    x = tile_x(0);
+    y = config_set.y + 1;
+    order_output = LINK_NORTH;
+    order_source = '{LINK_SOUTH, LINK_WEST, LINK_LOCAL};
+    for (int c = 0; c < vc_count; c++) begin
+      order_first[c] = 0;
+      order_count[c] = 0;
+      order_last_exit[c] = -NEVER;
+      order_exits[c] = 0;
+      order_credit_total[c] = D;
+      for (int i = 0; i < 8; i++) order_credits[c][i] = D;
+      for (int b = 0; b < vc_count; b++) order_passes[c][b] = 0;
+    end
+    order_flits = 0;
+    order_contended = 0;
+
+    receive_fast[order_output] = 1;
+    set_stream(order_source[0], x, y, 3'b001, 4);
+    set_stream(order_source[1], x, y, 3'b010, 3);
+    set_stream(order_source[2], x, y, 3'b100, 2);
+    order_watch = 1;
+    wait_cycles(cycles);
+    drain();
+    order_watch = 0;
+    receive_fast[order_output] = 0;
+
+    $display("round robin at %s: %0d flits from 3 inputs, %0d contended grants", link_name(order_output),
+             order_flits, order_contended);
+    if (order_contended < cycles / 4)
+      fail($sformatf("%s out: only %0d contended grants in %0d cycles", link_name(order_output), order_contended,
+                     cycles));
+  endtask
+
   // full buffers and back-pressure from the clusters and neighbours
   task automatic run_backpressure();
     bring_up();
@@ -2041,6 +2176,8 @@ module rtr_row_tb;
       receive_fast[link] = 0;
     end
     drain(8000);
+    check_idle_credits();
+    order_phase(400);
     check_idle_credits();
     check_no_credit_errors();
   endtask

@@ -260,9 +260,10 @@ requester is granted twice before it. At an output port, a flit from input
 port A waits from the earliest cycle in which it could leave without
 contention, for as long as its packet holds the output VC, that VC has a
 credit and A has no flit ready for another output. While it waits, no other
-input port sends two flits through that output before A sends one. For example, when the south,
-west and local inputs of ``u_tile_0`` stream packets in classes 0, 1 and 2 to
-its north output, ``north_out_*[0]`` carries their flits in turn. The bound
+input port sends two flits through that output before A sends one. For
+example, when the south, west and local inputs of ``u_tile_0`` stream packets
+in classes 0, 1 and 2 to its north output, ``north_out_*[0]`` carries their
+flits in turn. The bound
 holds for every ``rr_arbiter``, in switch allocation (one per output port and
 one among the VCs of each input port) and in VC allocation (one per output
 VC). There a requester is a bit of ``request``, and a grant counts only in a
@@ -439,9 +440,9 @@ Requests that meet
 ===============================================  ================================
 case                                             outcome
 ===============================================  ================================
-two input VCs request one output VC              round robin, order free
-two input ports request one output port          round robin, order free
-two VCs of one input port are ready              round robin, order free
+two input VCs request one output VC              round robin, bound above
+two input ports request one output port          round robin, bound above
+two VCs of one input port are ready              round robin, bound above
 a write and an update to one node in             the write lands first, since
 consecutive frames                               frames are handled in ring order
 a status command while one is busy               the new command is ignored

@@ -54,3 +54,5 @@ Records:
 Pictures: ``rtr_row.png`` (the routed row), ``rtr_tile.png`` (the routed
 tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
 ``make tile-unit-picture``; its legend is in ``cell-growth.rst``).
+- ``ci-clean-build.rst``: the landing checks from an empty build folder,
+  timed

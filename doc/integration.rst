@@ -169,7 +169,20 @@ The core reset must reach every row of the wafer's network within 16 ``clk``
 cycles, both when it is asserted and when it is released. No part of the
 network may be reset alone, because a neighbour that kept running would hold
 stale credits. A tile leaves reset 4 ``clk`` cycles after ``rst_n`` is first
-sampled high.
+sampled high, and returns its initial credits only once 64 ``clk`` cycles
+have passed and its configuration is valid, so a row that is not configured
+yet never opens its ports.
+
+At power-up the flops start in any state. The bench starts from all zeros,
+and in runs by hand from random initial values one start in six left two
+tiles configured with the random contents of their committed registers after
+both resets at their minimum lengths, so that they returned initial credits
+without any update (``doc/specification.rst``, Reset cases). The cause was
+not settled. Until it is, the die should hold ``rst_n`` low until
+``ring_rst_n`` has been released, so that the ring side is cleared before the
+core asks it for a reload, and software should not start traffic before every
+row has been configured as below. That order has not itself been simulated
+from random states.
 
 Configuration bring-up
 ----------------------

@@ -6,8 +6,10 @@ source scripts/steps.sh
 
 threads=${SIGNOFF_THREADS:-8}
 
-# SIGNOFF_ARGS adds options to both whole runs, such as --release --record
-# for a release. Only a PASS verdict counts here: an OPEN run exits 0 as well.
+# SIGNOFF_ARGS adds options to both whole runs: --record to renew the figures
+# in runs/signoff.csv, or --release for the release bars, which compare with
+# that record and so take no --record in the same run. Only a PASS verdict
+# counts here: an OPEN run exits 0 as well.
 signed_off() {
   signoff run "$1" -j "$threads" ${SIGNOFF_ARGS:-} && tail -n 1 "$step_folder/$2.log" | grep -q '^SIGNOFF PASS'
 }

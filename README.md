@@ -65,7 +65,7 @@ runs the protocol models.
 | `make tile-unit-picture` | the routed tile coloured by unit |
 | `make scan-shift`, `make four-state-reset` | the scan shift simulation of the routed row, and the four-state reset check of the RTL |
 | `make handoff` | the views for die integration in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC of both levels, the scan chains' order and a checksum list, each checked (see `doc/integration.rst`) |
-| `make signoff` | both levels to GDS and the hand-off views, a whole sign-off run of each, then every project check above; `SIGNOFF_ARGS="--release --record"` makes it a release run |
+| `make signoff` | both levels to GDS and the hand-off views, a whole sign-off run of each, then every project check above; `SIGNOFF_ARGS=--record` renews the recorded figures, and `SIGNOFF_ARGS=--release` applies the release bars against them |
 | `signoff run signoff/rtr_tile.toml` | sign-off of the tile, then `signoff/rtr_row.toml` for the row |
 
 `build/` is kept outside the checkout (a link to a folder under `/var/cache`).

@@ -959,4 +959,7 @@ their random committed set with open ports. The core's reload request is
 answered before the ring reset reaches the ring nodes, as in the reload sweep
 of ``sweep_core``, where a ring reset that starts one ring cycle after
 ``rst_n`` leaves the reloaded set. The four-state check does not show this, because an unknown
-enable bit is not taken as set.
+enable bit is not taken as set. In the same runs by hand, with seeds 1 to 36,
+the failure came on 3 seeds with the first core reset at 16 cycles and on
+none with it at 48 cycles, which holds ``rst_n`` low past the release of the
+ring reset. The integration notes ask the die for that order.

@@ -2566,6 +2566,7 @@ module rtr_row_tb;
   task automatic run_sweep_ring();
     logic [31:0] value;
     int seq;
+    int early_reads [8];
 
     // both resets at their minimum lengths from the start state
     set_random_skew();
@@ -2579,8 +2580,20 @@ module rtr_row_tb;
     for (int offset = 0; offset < 11; offset++) begin
       stage_set(1);
       update_and_command();
+
+      // Send a broadcast command behind tile 0's, because the synchronized
+      // reset can reach the nodes after that one has completed. Each tile
+      // takes it a cycle after its west neighbour, so over the offsets the
+      // reset cuts a busy command in most tiles.
+      void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY})));
       wait_ring(offset);
-      ring_reset(4);
+      ring_reset_part(4);
+
+      // Reads sent in the first ring cycles after the release may be dropped,
+      // but one that is answered must find busy and done clear, because the
+      // reset cleared the node and no command has been accepted since.
+      for (int k = 0; k < tile_count; k++) early_reads[k] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_STATE, 0));
+      wait_ring(6);
 
       // The state read goes ahead of the shadow check's command, so it sees
       // the tile before that command.
@@ -2588,7 +2601,13 @@ module rtr_row_tb;
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
       ring_wait(seq);
       value = ring_response[seq % RING_SLOTS][31:0];
-      if (value[0] !== 1'b0) fail($sformatf("tile 0: STATUS_STATE %h busy after a ring reset", value));
+      if (value[1:0] !== 2'b00) fail($sformatf("tile 0: STATUS_STATE %h after a ring reset", value));
+      for (int k = 0; k < tile_count; k++) begin
+        value = ring_response[early_reads[k] % RING_SLOTS][31:0];
+        if (ring_response[early_reads[k] % RING_SLOTS][RING_OP_LSB +: 2] == RING_RESPONSE && value[1:0] !== 2'b00)
+          fail($sformatf("tile %0d: STATUS_STATE %h in a read sent %0d ring cycles after ring_rst_n rose", k, value,
+                         ring_send_cycle[early_reads[k] % RING_SLOTS] - ring_release_cycle));
+      end
       configure_set(0);
       check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     end

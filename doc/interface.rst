@@ -392,9 +392,11 @@ A write to STATUS_CMD starts a status command in the core, unless one is busy,
 in which case the write is ignored. busy is set at once, and done is set with
 busy cleared within 8 ``ring_clk`` cycles. done is cleared by the next
 accepted command. A command that is busy when the core is reset completes
-during the reset with STATUS_DATA undefined, so busy never stays set. The status ops are 0 read (STATUS_DATA takes the value at
-the status address), 1 snapshot and 2 clear errors. Op 3 does nothing and
-completes like the others.
+during the reset with STATUS_DATA undefined, so busy never stays set. A ring
+reset clears STATUS_STATE, and a command that it cuts off never sets done
+afterwards, though the core may still carry it out. The status ops are 0 read
+(STATUS_DATA takes the value at the status address), 1 snapshot and 2 clear
+errors. Op 3 does nothing and completes like the others.
 
 Row registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -434,7 +434,7 @@ address      value
 ===========  ======================================================  =======
 
 Other status addresses read 0. Snapshot registers are undefined until the
-first snapshot after power-up, and a core reset leaves them as they are.
+first snapshot after power-up, and neither reset changes them.
 
 Requests that meet
 ------------------

@@ -2191,6 +2191,132 @@ module rtr_row_tb;
                      cycles));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // round-robin order at one output VC
+
+  // Three inputs of a tile stream single-flit class 0 packets to its west
+  // express output. Their input VCs compete for output VC 15 alone, so heads
+  // leave in the order of their VC grants, and each head's packet id names
+  // its input. An input counts as waiting for the next grant once its oldest
+  // head arrived ROUTER_CYCLES + VA_SLACK cycles, plus edge stages, before the
+  // last tail left. ROUTER_CYCLES alone is two cycles more than the pipeline
+  // needs, because an output VC freed by a tail in SA cycle s is granted in
+  // s + 1 at the earliest and VA does not read credits.
+  localparam int VA_SLACK = 1;
+  localparam int VA_QUEUE = 16;
+
+  bit va_watch = 0;
+  int va_output [2];
+  int va_source [2][3];
+  int va_latency [2][3];
+  int va_arrival [2][3][VA_QUEUE];
+  int va_first [2][3];
+  int va_count [2][3];
+  int va_passes [2][3][3];
+  int va_last_tail [2];
+  int va_heads [2];
+  int va_contended [2];
+
+  always @(posedge core_domain_clock) begin
+    logic [FLIT_WIDTH-1:0] flit;
+    int kind;
+    int id;
+    int winner;
+    bit contended;
+
+    if (va_watch) begin
+      for (int w = 0; w < 2; w++) begin
+        flit = out_flit[va_output[w]];
+        kind = flit[SB_TYPE_LSB +: 2];
+        if (out_valid[va_output[w]] === 1'b1 && flit[SB_CLASS_LSB +: 2] == 0 &&
+            (kind == FLIT_HEAD || kind == FLIT_SINGLE)) begin
+          id = flit[HEAD_PAYLOAD_LSB +: ID_BITS];
+          winner = -1;
+          for (int s = 0; s < vc_count; s++) if (pkt_link[id % MAX_PACKETS] == va_source[w][s]) winner = s;
+          if (winner < 0 || va_count[w][winner] == 0) begin
+            fail($sformatf("%s out: class 0 head of packet %0d that no watched input sent", link_name(va_output[w]),
+                           id));
+          end else begin
+            contended = 0;
+            for (int s = 0; s < vc_count; s++) begin
+              if (s == winner || va_count[w][s] == 0) continue;
+              if (va_arrival[w][s][va_first[w][s]] + va_latency[w][s] + VA_SLACK > va_last_tail[w]) continue;
+              contended = 1;
+              va_passes[w][s][winner]++;
+              if (va_passes[w][s][winner] == 2)
+                fail($sformatf("%s out VC 0: a second head from %s while a head from %s waited",
+                               link_name(va_output[w]), link_name(va_source[w][winner]), link_name(va_source[w][s])));
+            end
+            va_first[w][winner] = (va_first[w][winner] + 1) % VA_QUEUE;
+            va_count[w][winner]--;
+            for (int s = 0; s < vc_count; s++) va_passes[w][winner][s] = 0;
+            va_heads[w]++;
+            if (contended) va_contended[w]++;
+          end
+        end
+        if (out_valid[va_output[w]] === 1'b1 && flit[SB_CLASS_LSB +: 2] == 0 &&
+            (kind == FLIT_TAIL || kind == FLIT_SINGLE))
+          va_last_tail[w] = cycle;
+
+        // heads arriving at the row's inputs
+        for (int s = 0; s < vc_count; s++) begin
+          flit = in_flit[va_source[w][s]];
+          kind = flit[SB_TYPE_LSB +: 2];
+          if (in_valid[va_source[w][s]] === 1'b1 && flit[SB_CLASS_LSB +: 2] == 0 &&
+              (kind == FLIT_HEAD || kind == FLIT_SINGLE)) begin
+            if (va_count[w][s] == VA_QUEUE) begin
+              fail($sformatf("%s in: more than %0d heads for %s", link_name(va_source[w][s]), VA_QUEUE,
+                             link_name(va_output[w])));
+            end else begin
+              va_arrival[w][s][(va_first[w][s] + va_count[w][s]) % VA_QUEUE] = cycle;
+              va_count[w][s]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Output VC 15 of u_tile_3 takes the north, south and local inputs. That of
+  // u_tile_0 takes the north, west and west express inputs, and the west
+  // input shares its link with the class 1 stream of order_phase.
+  task automatic va_order_start();
+    int x;
+    int y;
+    y = config_set.y;
+    va_output = '{LINK_WEST_EXPRESS + 3, LINK_WEST_EXPRESS + 0};
+    va_source = '{'{LINK_NORTH + 3, LINK_SOUTH + 3, LINK_LOCAL + 3},
+                  '{LINK_NORTH + 0, LINK_WEST, LINK_WEST_EXPRESS + 0}};
+    for (int w = 0; w < 2; w++) begin
+      x = tile_x(link_tile(va_output[w])) - 4;
+      for (int s = 0; s < vc_count; s++) begin
+        va_latency[w][s] = ROUTER_CYCLES + 1 + (link_is_express(va_source[w][s]) ? 1 : 0);
+        va_first[w][s] = 0;
+        va_count[w][s] = 0;
+        for (int b = 0; b < vc_count; b++) va_passes[w][s][b] = 0;
+        set_stream(va_source[w][s], x, y, 3'b001, 1);
+      end
+      va_last_tail[w] = -NEVER;
+      va_heads[w] = 0;
+      va_contended[w] = 0;
+      receive_fast[va_output[w]] = 1;
+    end
+    va_watch = 1;
+  endtask
+
+  // called once order_phase has drained the row
+  task automatic va_order_finish(input int cycles);
+    va_watch = 0;
+    for (int w = 0; w < 2; w++) begin
+      receive_fast[va_output[w]] = 0;
+      $display("round robin at %s VC 0: %0d heads from 3 inputs, %0d contended grants", link_name(va_output[w]),
+               va_heads[w], va_contended[w]);
+      if (va_contended[w] < cycles / 8)
+        fail($sformatf("%s out VC 0: only %0d contended grants in %0d cycles", link_name(va_output[w]),
+                       va_contended[w], cycles));
+    end
+  endtask
+
   // full buffers and back-pressure from the clusters and neighbours
   task automatic run_backpressure();
     bring_up();
@@ -2212,7 +2338,9 @@ module rtr_row_tb;
     end
     drain(8000);
     check_idle_credits();
+    va_order_start();
     order_phase(400);
+    va_order_finish(400);
     check_idle_credits();
     check_no_credit_errors();
   endtask

@@ -224,7 +224,8 @@ otherwise.
 
 A head keeps re-evaluating the choice, with a new candidate, in every cycle
 until it is granted an output VC. A credit that reaches the tile in cycle k is
-used by the choice in cycle k+1 and by VC allocation in cycle k+2.
+used by the choice in cycle k+1, and VC allocation in cycle k+2 takes the
+route registered from that choice (it reads no credit itself).
 
 The row summary counts the tiles whose free class 0 credits at east and east
 express together are fewer than D (congested eastbound), and likewise west.

@@ -63,22 +63,22 @@ Static IR drop is limited to 3% per rail at 1.25 times the peak workload's
 power, in each of the eight tile placements, at the row's own bumps.
 ``make ir-placements`` takes each placement's drop at the tile's supply
 terminal from the row's sign-off analysis, adds the tile's own worst drop from
-the tile's sign-off analysis, and scales both by 1.25. At the measured power
-of row-signoff-4 (133.3 mW at TT for the workload run, of which 110.6 mW in the
-eight tiles at 13.82 mW each) and tile-signoff-8, every placement passes
-(``runs/ir-placements.rst``):
+the tile's sign-off analysis, and scales both by 1.25. At the power of the
+peak workload in release 1.0 (130.8 mW at TT for the row, of which 108.4 mW
+in the eight tiles at 13.56 mW each), every placement passes
+(``runs/release-1.0.rst``, ``runs/ir-placements.rst``):
 
 ========  ===========  ===========
 tile      VDD drop     VSS rise
 ========  ===========  ===========
-u_tile_0  1.95%        2.04%
-u_tile_1  1.96%        2.08%
-u_tile_2  2.07%        2.16%
-u_tile_3  2.09%        2.18%
-u_tile_4  2.11%        2.20%
-u_tile_5  2.13%        2.19%
-u_tile_6  2.10%        2.17%
-u_tile_7  2.08%        2.13%
+u_tile_0  1.91%        2.01%
+u_tile_1  1.92%        2.05%
+u_tile_2  2.02%        2.12%
+u_tile_3  2.05%        2.14%
+u_tile_4  2.06%        2.16%
+u_tile_5  2.09%        2.16%
+u_tile_6  2.05%        2.13%
+u_tile_7  2.04%        2.09%
 ========  ===========  ===========
 
 The row's analysis draws each tile's whole current at the middle of its pin
@@ -153,7 +153,7 @@ that the clock report finds at the row's registers, and the cause of that is
 not known. The last column gives the midway arrival at the registers next to
 the data ports (the first register after an input and the last before an
 output, inside the tiles for the mesh and local ports), and their spread. The
-figures come from the layouts of row-signoff-4.
+figures come from the layouts of release 1.0.
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins, and
 the row synchronizes them. Both clocks must run while a reset is asserted.
@@ -374,14 +374,21 @@ row, FF        192.8 ps (194.8 ps)  10.0 ps (6.0 ps)
 What is not signed off
 ----------------------
 
-The tile has passed a whole sign-off run (``runs/tile-signoff.rst``). The
-row's whole run passes every check but the mutant score, which is open at
-25 of 30 against 26 (``runs/row-signoff.rst``), and the README states
-whether the design is signed off. Open items stand in ``signoff/pending``
-with their figures. Two facts matter to integration:
+Release 1.0 signs the tile off (SIGNOFF PASS). The row's whole run passes
+every check but the mutant score, 25 of 30 against 26, so the row is not
+signed off (``runs/release-1.0.rst``). Three of its five survivors lie in
+logic that the uniform port design carries but no legal packet reaches: the
+Valiant choice on the north and south inputs and the class 1 VC arbiter of
+the local output, 805 cells a tile in all (``doc/specification.rst``, Known
+redundancies). The other open items stand in ``signoff/pending`` with their
+figures. These matter to integration:
 
-- during a core reset a flit output can change with valid low, once on a
+- At power-up, ``rst_n`` must be held low until ``ring_rst_n`` has been
+  released (see Clocks and resets).
+- During a core reset a flit output can change with valid low, once on a
   mesh or local port and up to three times on an express port
-  (``doc/interface.rst``), so a receiver must qualify flits by valid;
-- the long express segments take about 120 to 140 ps per 100 um at SS, not
+  (``doc/interface.rst``), so a receiver must qualify flits by valid.
+- The IR figures above draw each tile's current at one point, and the die's
+  own grid and package are not included.
+- The long express segments take about 120 to 140 ps per 100 um at SS, not
   the 70 ps that the budgets first assumed.

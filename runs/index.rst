@@ -32,6 +32,8 @@ tile-signoff-7             tile   5    sign-off      +15.7             0        
 row-signoff-3              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 tile-signoff-8             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
 row-signoff-4              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
+release-1.0 tile           tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
+release-1.0 row            row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:
@@ -56,3 +58,5 @@ tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
 ``make tile-unit-picture``; its legend is in ``cell-growth.rst``).
 - ``ci-clean-build.rst``: the landing checks from an empty build folder,
   timed
+- ``release-1.0.rst``: release 1.0, both levels from a clean checkout through
+  whole sign-off runs and every project check

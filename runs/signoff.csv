@@ -1,8 +1,10 @@
 name,figure,value
 rtr_row,bench_buffer_depth,5
 rtr_row,bench_express_link_cycles,2
-rtr_row,bench_power_end_ns,9332
-rtr_row,bench_power_start_ns,5880
+rtr_row,bench_express_loop_cycles,12
+rtr_row,bench_mesh_loop_cycles,8
+rtr_row,bench_power_end_ns,8692
+rtr_row,bench_power_start_ns,5240
 rtr_row,bench_router_latency_cycles,6
 rtr_row,bench_tile_flits_per_cycle,7
 rtr_row,cell_area_um2,4084.05
@@ -13,7 +15,7 @@ rtr_row,exceptions,13
 rtr_row,hold_slack_ns,0.005996
 rtr_row,max_delays_ns,0.952
 rtr_row,period_ns,0.952
-rtr_row,power_mw,133.294
+rtr_row,power_mw,130.779
 rtr_row,setup_slack_ns,0.03316
 rtr_row,synth_cells,5394
 rtr_row,tile_throughput_share,1
@@ -21,8 +23,10 @@ rtr_row,timed_endpoints,25472
 rtr_row,wire_length_um,812535
 rtr_tile,bench_buffer_depth,5
 rtr_tile,bench_express_link_cycles,2
-rtr_tile,bench_power_end_ns,9332
-rtr_tile,bench_power_start_ns,5880
+rtr_tile,bench_express_loop_cycles,12
+rtr_tile,bench_mesh_loop_cycles,8
+rtr_tile,bench_power_end_ns,8692
+rtr_tile,bench_power_start_ns,5240
 rtr_tile,bench_router_latency_cycles,6
 rtr_tile,bench_tile_flits_per_cycle,7
 rtr_tile,cell_area_um2,8322.95
@@ -33,7 +37,7 @@ rtr_tile,exceptions,12
 rtr_tile,hold_slack_ns,0.005853
 rtr_tile,max_delays_ns,0.952
 rtr_tile,period_ns,0.952
-rtr_tile,power_mw,13.8215
+rtr_tile,power_mw,13.5557
 rtr_tile,setup_slack_ns,0.015688
 rtr_tile,synth_cells,35878
 rtr_tile,timed_endpoints,51812

@@ -1,0 +1,93 @@
+Release 1.0
+===========
+
+Release 1.0 was built by ``make signoff`` from a clean clone of commit
+``e2cce8d`` into a new, empty build folder, with ``SIGNOFF_ARGS=--record``.
+The tile is signed off. The row is not: its run ends in SIGNOFF OPEN with the
+mutant score as the only open check, at 25 of 30 against 26.
+
+How it ran
+----------
+
+The first call was made at commit ``8cb859d`` with ``--release --record``. It
+built both levels and the hand-off views from the empty folder in 857 s, and
+then both sign-off runs stopped at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with ``runs/signoff.csv``, so it cannot
+also write them. The steps script now says so (commit ``e2cce8d``, which
+changed only that script's comment and the README). The second call, at
+``e2cce8d`` in the same checkout and build folder, rebuilt no flow stage (the
+layout step took 77 s to refresh the hand-off views) and ran the rest in
+7,140 s.
+
+================  ===========  ======  ===================================
+step              result       time s  notes
+================  ===========  ======  ===================================
+layout            PASS         857     first call, from the empty folder
+signoff_tile      SIGNOFF      3,066   27 checks passed
+                  PASS
+signoff_row       SIGNOFF      3,645   28 checks passed, mutants open
+                  OPEN
+project_checks    PASS         27      floorplan, scan targets, Vt, bumps
+flat_timing       PASS         166     func SS setup +16.5 ps, FF hold
+                                       +6.9 ps, shift met
+clock_report      PASS         56      slew within 80 ps, view matched
+ir_placements     PASS         3       worst u_tile_4 VSS 2.16% of 3%
+scan_shift        PASS         55      8 chains, 103,411 flops
+four_state_reset  PASS         2       169 control bits known
+equivalence_tile  PASS         26
+equivalence_row   PASS         17
+================  ===========  ======  ===================================
+
+The steps script counts ``signoff_row`` as failed, since only SIGNOFF PASS
+counts there (``signoff: 10 passed, 1 failed in 7140 s``).
+
+Against the earlier runs
+------------------------
+
+The routed DEFs and netlists of both levels are the same as those of
+tile-signoff-8 and row-signoff-4 (layouts of commit ``72fa3b4``), compared
+with their date lines left out. Every layout figure is therefore unchanged:
+setup +15.7 ps and hold +5.9 ps in the tile, setup +33.2 ps and hold +6.0 ps
+in the row, 50,198 and 37,990 placed cells, DRC and router rules clean.
+
+The bench changed since those runs (credit loops, reset cases, round-robin
+order, fewer idle cycles), and with it the workload's power window, which
+now runs from 5,240 to 8,692 ns instead of 5,880 to 9,332 ns, at the same
+length. These figures moved, and the run wrote them to ``runs/signoff.csv``:
+
+===========================  ==============  ===========
+figure                       earlier runs    release 1.0
+===========================  ==============  ===========
+tile power                   13.82 mW        13.56 mW
+row power (tiles included)   133.29 mW       130.78 mW
+row IR drop                  1.52%           1.49%
+worst placement IR at 1.25x  2.20%           2.16%
+bench_mesh_loop_cycles       -               8
+bench_express_loop_cycles    -               12
+bench runs, tile / row run   41.6 s (row)    43.4 s / 35.8 s
+===========================  ==============  ===========
+
+Mutants drew the same mutants as before and gave the same result: the tile
+26 of 30 and 18 of 20 in control logic, the row 25 of 30 (one more proved
+equivalent) and 20 of 20. The row's survivors are those of row-signoff-4,
+and ``runs/bench-mutants.rst`` gives the reason for each.
+
+Release bars
+------------
+
+``signoff run --release`` was run on the tile after the second call, in the
+same checkout. Its verdict is given in ``runs/index.rst`` and the README. It
+was not run on the row in this session. With the mutant check open, the
+row's release run must fail, since no item may be open at a release.
+
+Not checked
+-----------
+
+The hand-off views were built and checked in the first call's layout step,
+and copied and checked again in the second call's. Commits after ``e2cce8d``
+change the bench, documents and checks only. Their bench was run under the
+sign-off's design, bench, coverage and mutant checks of both levels
+(``runs/bench-mutants.rst``), not in a whole run.

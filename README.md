@@ -12,36 +12,52 @@ row congestion summary and the root clocks and resets.
 
 ![routed row](runs/rtr_row.png)
 
-The design is **not signed off**. The tile passes a whole sign-off run
-(SIGNOFF PASS, tile-signoff-8 in `runs/tile-signoff.rst`). The row's whole
-run (row-signoff-4 in `runs/row-signoff.rst`) ends in SIGNOFF OPEN: every
-check passes but the mutant score, which stays at 25 of 30 against a bar of
-26, with the survivors' reasons in `signoff/pending`. The figures below come
-from the layouts built at commit `72fa3b4`; later commits change only the
-bench, documents and the open list. The RTL was frozen at commit `9415996`
-(see `doc/specification.rst`) and changed twice since, for the row's failing
-gate-level runs and for the four-state reset check. Records of the runs are
-in [runs/index.rst](runs/index.rst).
+**Release 1.0** was built from a clean checkout of commit `e2cce8d` into an
+empty build folder by `make signoff` (`runs/release-1.0.rst`). The tile is
+signed off: its whole run ends in SIGNOFF PASS. The row is **not signed off**:
+its whole run ends in SIGNOFF OPEN, with every check passed but the mutant
+score, which stays at 25 of 30 against a bar of 26. Of the five survivors,
+three sit in logic that no legal packet reaches (a known redundancy of the
+uniform port design, 805 cells a tile, in `doc/specification.rst`), one is a
+32-bit counter's bit 22, and one matches the original with four unreset flops
+inverted (`runs/bench-mutants.rst`). Every project check of the release
+passed. Commits after `e2cce8d` change the bench, documents and checks, not
+the layouts. What else is open stands in `signoff/pending` with its figure:
+the bench takes about 36 to 43 s against a goal of 32 s, the round-robin
+assertion runs in `make bench` and not in the sign-off's bench, a row can come
+up configured from a random power-up state unless `rst_n` is held past the
+ring reset (`doc/integration.rst`), and the tile's port cells are not held to
+its edges. The RTL was frozen at commit `9415996` and changed twice since, for
+the row's failing gate-level runs and for the four-state reset check.
+
+The figures below are those of release 1.0 (layouts identical to commit
+`72fa3b4`'s) unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +15.7 ps (SS), hold +5.9 ps (FF) | tile-signoff-8 |
-| core clock, row | 952 ps at SS, slack >= 0 | setup +33.2 ps (SS), hold +6.0 ps (FF), by the tile's views | row-signoff-4 |
-| flat timing across the hierarchy | slack >= 0 at SS and FF in both modes | setup +16.5 ps (SS), hold +6.9 ps (FF), both modes met | `make flat-timing` |
-| router latency | at most 6 cycles | 6 | row-signoff-4 |
-| express link | exactly 2 register stages | 2 cycles | row-signoff-4 |
-| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | row-signoff-4 |
+| core clock, tile | 952 ps at SS, slack >= 0 in both modes and all corners | setup +15.7 ps (SS), hold +5.9 ps (FF) | release 1.0 |
+| core clock, row | 952 ps at SS, slack >= 0 | setup +33.2 ps (SS), hold +6.0 ps (FF), by the tile's views | release 1.0 |
+| flat timing across the hierarchy | slack >= 0 at SS and FF in both modes | setup +16.5 ps (SS), hold +6.9 ps (FF), both modes met | release 1.0, `make flat-timing` |
+| router latency | at most 6 cycles | 6 | release 1.0 |
+| express link | exactly 2 register stages | 2 cycles | release 1.0 |
+| credit loops | 8 cycles on a mesh link, 12 on an express link | 8 and 12, each measured alone | release 1.0 |
+| tile throughput | >= 0.99 x 7 x min(D, 4) / 4 flits per cycle | 7.00 on every tile (share 1.00) | release 1.0 |
 | buffer depth D | 2 to 6, placed count nearest 41,000 | 5 (39,399 placed at first placement) | tile-buffer-depth |
-| tile cells | estimate 41,000, limit 82,000 | 35,878 synthesized, 50,198 placed after repair | tile-signoff-8, `make check-vt` |
-| top cells | estimate 16,000, limit 32,000 | 5,394 synthesized, 37,990 placed with the tree, repair and scan | row-signoff-4 |
-| SLVT share | under 28% of cells | tile 6.0%, row 18.2% | `make check-vt` |
-| clock-path slew | 80 ps on every tree pin (SDC) | tile 63.2 ps, row 67.4 ps at SS | `make clock-report` |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.24%; row 1.52%; placements 2.20% worst (u_tile_4, VSS) from the sign-off analyses | tile-signoff-8, row-signoff-4, `make ir-placements` |
-| DRC, LVS, router rules | clean | clean at both levels | tile-signoff-8, row-signoff-4 |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 83.3% and 100% | tile-signoff-8, row-signoff-4 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% branches | row-signoff-4 |
-| scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,973 | `make scan-shift` |
-| reset | no control output unknown after reset | 169 control bits known in every cycle | `make four-state-reset` |
+| outline | tile at most 10,450 um2, row at most 110,000 um2 | tile 120.258 x 86.670 um (10,422.8 um2), row 1,100 x 100 um | release 1.0 |
+| tile cells | estimate 41,000, limit 82,000 | 35,878 synthesized, 50,198 placed after repair | release 1.0, `runs/cell-growth.rst` |
+| top cells | estimate 16,000, limit 32,000 (synthesized) | 5,394 synthesized, 37,990 placed with the tree, repair and scan | release 1.0, `runs/cell-growth.rst` |
+| row cells placed | estimate about 345,000 | 439,574 (8 x 50,198 + 37,990) | release 1.0, `runs/cell-growth.rst` |
+| SLVT share | under 28% of cells | tile 6.0%, row 18.2% | release 1.0, `make check-vt` |
+| clock-path slew | 80 ps on every tree pin (SDC) | tile 63.2 ps, row 67.4 ps at SS | release 1.0, `make clock-report` |
+| clk insertion delay | given in the row's view | 532.5 to 633.6 ps at the row's registers at SS, view within 5 ps of the latest | release 1.0, `make clock-report` |
+| power at the workload | (none) | tile 13.56 mW, row 130.78 mW with its tiles at TT | release 1.0 |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.24%; row 1.49%; placements 2.16% worst (u_tile_4, VSS) from the sign-off analyses | release 1.0, `make ir-placements` |
+| DRC, LVS, router rules | clean | clean at both levels | release 1.0 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 90%; row 83.3% and 100% | release 1.0 |
+| coverage | 90% of lines and branches | tile 100% and 99.5%, row 100% and 99.5% | release 1.0 |
+| bench time | 40 s (sign-off), 32 s goal on a loaded machine | tile run 43.4 s, row run 35.8 s | release 1.0 |
+| scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,973 | release 1.0, `make scan-shift` |
+| reset | no control output unknown after reset | 169 control bits known in every cycle | release 1.0, `make four-state-reset` |
 
 ## Using it
 

@@ -83,6 +83,31 @@ same checkout. Its verdict is given in ``runs/index.rst`` and the README. It
 was not run on the row in this session. With the mutant check open, the
 row's release run must fail, since no item may be open at a release.
 
+Report excerpts
+---------------
+
+Tile::
+
+   PASS  slack        30 of 30 items passed, 1008 s
+   PASS  bench        16 of 16 items passed, 1150 s
+   PASS  drc          3 of 3 items passed, 2312 s
+   PASS  power        4 of 4 items passed, 2827 s
+   PASS  ir           2 of 2 items passed, 2933 s
+   PASS  mutants      2 of 2 items passed, 3054 s
+   SIGNOFF PASS rtr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Row::
+
+   PASS  slack        36 of 36 items passed, 141 s
+   PASS  bench        17 of 17 items passed, 521 s
+   PASS  power        4 of 4 items passed, 655 s
+   PASS  gatesim      24 of 24 items passed, 794 s
+   PASS  ir           2 of 2 items passed, 867 s
+   OPEN  mutants      1 of 2 items passed, 2948 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ...
+   PASS  drc          3 of 3 items passed, 3633 s
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not checked
 -----------
 

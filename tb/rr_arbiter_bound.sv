@@ -1,13 +1,9 @@
 // Round-robin bound on the switch allocator's arbiters, for make bench
 
-module rr_arbiter_bound #(
-  parameter int WIDTH = 4
-) (
-  input logic clk,
-  input logic rst,
-  input logic [WIDTH-1:0] request,
-  input logic advance,
-  input logic [WIDTH-1:0] grant
+// every port is an input, watched on the arbiter it is bound into
+module rr_arbiter_bound #(parameter int WIDTH = 4) (
+  input logic clk, rst, advance,
+  input logic [WIDTH-1:0] request, grant
 );
 
   // The VC allocator's arbiters (one bit per input VC) are left out: with the

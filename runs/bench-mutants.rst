@@ -110,3 +110,38 @@ The check stays open in ``signoff/pending`` at 25 of 30. The bench's own
 runs were not repeated, because no bench file changed. The cell counts rest
 on the synthesized netlist alone, and no synthesis was run with the
 redundant logic removed.
+
+After release 1.0
+-----------------
+
+Release 1.0 drew the same mutants at both levels and caught the same ones:
+the tile 26 of 30 and 18 of 20, the row 25 of 30 (one more proved
+equivalent) and 20 of 20.
+
+The tile's control survivor 93 (``rtl/rr_arbiter.sv:36``, ``|grant`` stuck
+at 0 in ``u_vc_allocator.g_output_vc[15].u_arbiter``) left that arbiter in
+fixed priority. The round-robin bound of the interface covers VC allocation
+too, so the backpressure run now makes three inputs of ``u_tile_3`` and of
+``u_tile_0`` compete for output VC 15 (class 0 at the west express output)
+and checks the order of their heads. It catches mutant 93. Control survivor
+109 (``|grant`` stuck at 1) only clears the priority in a cycle in which
+nothing is granted, and so never breaks the bound: no port check can see it.
+
+Checking the status answers in the background (the bench's second time cut,
+79,637 cycles against 91,953) lost the row's mutant 6, tile 5's
+always-clocked south flit register, which the core reset checks had caught.
+That change was taken out again, and the cause was not traced.
+
+==============================================  ==================  ======================
+run (``--only design,bench,coverage,mutants``)  all (bar 26 of 30)  control (bar 14 of 20)
+==============================================  ==================  ======================
+tile, release 1.0 bench (whole run)             26                  18
+tile, with the VC allocation check              26                  19
+row, with the background status checks          24, 1 equivalent    20
+row, with the VC allocation check               25, 1 equivalent    20
+==============================================  ==================  ======================
+
+Both runs with the VC allocation check are on the bench of commit
+``0ad80bd`` and later (the release bench with the VC allocation order and the
+ring reset's status state check), on the machine while other runs used it.
+The README gives release 1.0's figures.

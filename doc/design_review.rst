@@ -105,7 +105,7 @@ results named here come from the runs in ``runs/index.rst``.
        The two halves then fit one cycle.
      - Constraint checks of ``rtr_row`` (early sign-off passes). Sign-off
        slack of the routed row: +33.2 ps setup and +6.0 ps hold
-       (row-signoff-4).
+       (row-signoff-4, release 1.0).
    * - R8
      - Three of a tile's outputs are inside the row, and a packet's path
        cannot be told from its head at the row's ports. A neighbour model
@@ -115,9 +115,10 @@ results named here come from the runs in ``runs/index.rst``.
      - Per-output flit counters in each tile, snapshotted at the start and
        end of the window and read over the ring. Neighbour models return
        credits through a full receiving pipeline.
-     - The workload run, and a bench run that measures each neighbour
-       model's loop (``loops`` run, passes; at D = 5 the mesh loop is bounded by
-       the VC's rate, see ``signoff/pending``).
+     - The workload run, and a bench run that measures each loop alone with
+       receivers that free every entry on a head's timing (``loops`` run:
+       mesh 8 and express 12 cycles in release 1.0, failing at 9 and 13 with
+       one more register in the credit return).
    * - R9
      - A first synthesis 5% over the estimate makes the row 1,122 um wide.
        Rounded to the bump period and kept at 11:1, it becomes 109 um high,

@@ -79,9 +79,16 @@ Release bars
 ------------
 
 ``signoff run --release`` was run on the tile after the second call, in the
-same checkout. Its verdict is given in ``runs/index.rst`` and the README. It
-was not run on the row in this session. With the mutant check open, the
-row's release run must fail, since no item may be open at a release.
+same checkout and on the same build, and ended in SIGNOFF PASS in 50.6
+minutes. All 28 checks passed, the record check among them, with its 23
+figures within 2% of those that the second call wrote::
+
+   PASS  mutants      2 of 2 items passed, 2966 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rtr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The row's release run was started right after it, in the same checkout. With
+the mutant check open it cannot pass, since no item may be open at a release.
 
 Report excerpts
 ---------------

@@ -14,7 +14,8 @@ row congestion summary and the root clocks and resets.
 
 **Release 1.0** was built from a clean checkout of commit `e2cce8d` into an
 empty build folder by `make signoff` (`runs/release-1.0.rst`). The tile is
-signed off: its whole run ends in SIGNOFF PASS. The row is **not signed off**:
+signed off: its whole run ends in SIGNOFF PASS, and so does its run under the
+release bars (`signoff run --release`). The row is **not signed off**:
 its whole run ends in SIGNOFF OPEN, with every check passed but the mutant
 score, which stays at 25 of 30 against a bar of 26. Of the five survivors,
 three sit in logic that no legal packet reaches (a known redundancy of the

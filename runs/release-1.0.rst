@@ -87,8 +87,11 @@ figures within 2% of those that the second call wrote::
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS rtr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The row's release run was started right after it, in the same checkout. With
-the mutant check open it cannot pass, since no item may be open at a release.
+The row's release run followed, in the same checkout. Its mutant check
+failed under the release bars (25 of 30 against 26, the same draw and
+survivors), and every check up to then passed as in the second call. Its
+DRC check had not ended when this record was written, so the run's verdict
+line is not given here.
 
 Report excerpts
 ---------------

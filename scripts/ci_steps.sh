@@ -18,7 +18,7 @@ side_threads=${CI_SIDE_THREADS:-6}
 ) &
 (
   step flow_tile make tile-final tile-abstract NUM_CORES="$threads"
-  step flow_row make row-final NUM_CORES="$threads"
+  step flow_row make row-final row-abstract NUM_CORES="$threads"
 ) &
 wait
 

@@ -47,6 +47,12 @@ CLOCK_REPORT_RUNS := $(foreach level,tile row,$(foreach mode,func shift,$(foreac
 clock-report: $(patsubst %,$(CLOCK_REPORT_DIR)/%.txt,$(CLOCK_REPORT_RUNS))
 	python3 $(ROOT)/scripts/timing_summary.py clock $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_RUNS) --views $(CHECK_ROW_ABSTRACT)
 
+# The row's own views, which the summary compares with the measured insertion,
+# are built here when the report reads this build's layouts.
+ifeq ($(CHECK_ROW_ABSTRACT),$(BUILD)/flow/row/abstract)
+clock-report: row-abstract
+endif
+
 # the row holds the tile as a macro, timed by the tile's view for the corner
 clock_results_tile = $(CHECK_TILE_RESULTS)
 clock_results_row = $(CHECK_ROW_RESULTS)

@@ -20,7 +20,8 @@ synthesis. A figure from a run is given with the name of the run that made it
 
 The RTL is frozen at commit ``9415996`` (the ring frame type in the package).
 A later change to ``rtl/`` needs a reason from a report, a review case or a
-failing test, named in its commit message.
+failing test, named in its commit message. The round-robin assertion in
+``rr_arbiter`` came later and leaves the synthesized netlist unchanged.
 
 Levels and names
 ----------------
@@ -212,6 +213,13 @@ so inputs that want different outputs never compete. This is the per-target
 arbitration of a crossbar described in *AMBA AHB, Module 13: The Bus Matrix
 Concept*, sections 1 and 4. The credit-based flow control and the virtual
 channels follow *Chapter 6: On-Chip Interconnect*, section 6.7.
+
+Every SA arbiter carries an assertion of the round-robin bound given in
+``doc/interface.rst``, so every testbench run checks it, and synthesis removes
+it with its registers. The 168 VA arbiters of the row leave it out, because
+with them the workload run took about a quarter longer. The testbench checks
+their bound at the ports instead, at output VC 15 of ``u_tile_3`` and
+``u_tile_0``.
 
 The protocol models (``doc/model.rst``) settled a few points that the plan
 left open, and the RTL follows them:

@@ -38,4 +38,45 @@ module rr_arbiter #(
     end
   end
 
+  // Round-robin bound. Bit i of waiting[j] is set while requester i has
+  // requested in every cycle since requester j last took a grant, without
+  // taking one itself. The registers drive only the check, so synthesis
+  // removes them. Checks start at the first reset, since a two-state start
+  // can hold rst low before any reset has acted. Only arbiters of up to
+  // eight requesters (switch allocation) carry the check. The VC allocator's
+  // are checked at the ports, since 168 more copies slowed the workload run
+  // by about a quarter.
+  if (WIDTH <= 8) begin : g_bound
+    logic checks_on;
+    logic [WIDTH-1:0] taken;
+    logic [WIDTH-1:0] kept;
+    logic [WIDTH-1:0][WIDTH-1:0] waiting;
+    logic [WIDTH-1:0][WIDTH-1:0] winner;
+    logic twice;
+
+    initial checks_on = 1'b0;
+    always @(posedge clk) if (rst) checks_on <= 1'b1;
+
+    assign taken = advance ? grant : '0;
+    assign kept = request & ~taken;
+
+    always_comb begin
+      for (int j = 0; j < WIDTH; j++) winner[j] = {WIDTH{taken[j]}};
+    end
+
+    assign twice = |(waiting & winner & {WIDTH{request}});
+
+    // an idle arbiter keeps its all-zero state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        waiting <= '0;
+      end else if (request != '0 || waiting != '0) begin
+        waiting <= (waiting | winner) & {WIDTH{kept}};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !twice)
+      else $error("rr_arbiter: requester granted twice while another kept requesting");
+  end
+
 endmodule

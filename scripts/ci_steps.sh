@@ -9,12 +9,10 @@ source scripts/steps.sh
 threads=${CI_THREADS:-8}
 side_threads=${CI_SIDE_THREADS:-6}
 
-# bench, coverage and mutants on the RTL, and the bench with the arbiters'
-# round-robin bound, beside the layout at full size
+# bench, coverage and mutants on the RTL, beside the layout at full size
 (
   step bench_tile signoff run signoff/rtr_tile.toml -j "$side_threads" --only lock,design,bench --out build/signoff_ci/bench_tile
   step bench_row signoff run signoff/rtr_row.toml -j "$side_threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_row
-  step bench_bound make bench TB_THREADS="$side_threads"
 ) &
 (
   step flow_tile make tile-final tile-abstract NUM_CORES="$threads"

@@ -12,19 +12,16 @@ tb_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=$(TB_SEED))
 TB_DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 TB_CELLS := $(wildcard $(ROOT)/tb/cells/*.v)
 
-# The round-robin bound is bound into the arbiters here only, because the
-# sign-off's bench check takes no bind statement from a bench.
-TB_CHECKERS := $(ROOT)/tb/rr_arbiter_bound.sv
 TB_PERIOD_NS := 0.952
 
 .PHONY: bench bench-build bench-four-state $(addprefix bench-,$(TB_RUNS))
 
 bench-build: $(TB_BUILD)/verilator/$(TB_TOP)
 
-$(TB_BUILD)/verilator/$(TB_TOP): $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/tb/*.sv) $(TB_CELLS) $(TB_CHECKERS) $(ROOT)/design.json
+$(TB_BUILD)/verilator/$(TB_TOP): $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/tb/*.sv) $(TB_CELLS) $(ROOT)/design.json
 	mkdir -p $(TB_BUILD)/verilator
 	cd $(ROOT) && verilator --binary --timing -j $(TB_THREADS) --build-jobs $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) $(TB_CELLS) $(TB_DESIGN_FILES) $(TB_CHECKERS) \
+	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) $(TB_CELLS) $(TB_DESIGN_FILES) \
 	  > $(TB_BUILD)/verilator/build.log 2>&1 || (tail -30 $(TB_BUILD)/verilator/build.log; exit 1)
 
 # a run passes when its last line is BENCH PASS

@@ -35,6 +35,7 @@ row-signoff-4              row    5    sign-off      +33.2             0        
 release-1.0 tile           tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
 release-1.0 row            row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 release-1.0 tile, release  tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
+release-1.0 row, release   row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:

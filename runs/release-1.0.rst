@@ -87,11 +87,21 @@ figures within 2% of those that the second call wrote::
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS rtr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The row's release run followed, in the same checkout. Its mutant check
-failed under the release bars (25 of 30 against 26, the same draw and
-survivors), and every check up to then passed as in the second call. Its
-DRC check had not ended when this record was written, so the run's verdict
-line is not given here.
+The row's release run followed, in the same checkout. The first attempt
+was stopped with the machine while its DRC check was running, and the run
+was made again from the start on the same build. It ended in SIGNOFF FAIL
+in 63 minutes, as it must while a check is open: under the release bars the
+pending list does not count, and the mutant check failed at 25 of 30 against
+26, with the same draw and survivors. The other 29 checks passed, DRC and
+the record check among them (24 figures within 2% of the record)::
+
+   PASS  bench        17 of 17 items passed, 693 s
+   PASS  gatesim      24 of 24 items passed, 918 s
+   FAIL  mutants      1 of 2 items passed, 2927 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3789 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL rtr_row (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 Report excerpts
 ---------------

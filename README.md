@@ -17,7 +17,8 @@ empty build folder by `make signoff` (`runs/release-1.0.rst`). The tile is
 signed off: its whole run ends in SIGNOFF PASS, and so does its run under the
 release bars (`signoff run --release`). The row is **not signed off**:
 its whole run ends in SIGNOFF OPEN, with every check passed but the mutant
-score, which stays at 25 of 30 against a bar of 26. Of the five survivors,
+score, which stays at 25 of 30 against a bar of 26, and its run under the
+release bars ends in SIGNOFF FAIL on that check alone. Of the five survivors,
 three sit in logic that no legal packet reaches (a known redundancy of the
 uniform port design, 805 cells a tile, in `doc/specification.rst`), one is a
 32-bit counter's bit 22, and one matches the original with four unreset flops

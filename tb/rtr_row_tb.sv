@@ -1047,6 +1047,8 @@ module rtr_row_tb;
   bit ring_done [RING_SLOTS];
   logic [RING_WIDTH-1:0] ring_response [RING_SLOTS];
   int ring_send_cycle [RING_SLOTS];
+  bit ring_sent [RING_SLOTS];
+  int ring_answer_cycle [RING_SLOTS];
 
   bit ring_outputs_known = 0;
   int ring_drop_from = NEVER;
@@ -1161,6 +1163,7 @@ module rtr_row_tb;
     seq = ring_next_seq++;
     ring_done[seq % RING_SLOTS] = 0;
     ring_droppable[seq % RING_SLOTS] = 0;
+    ring_sent[seq % RING_SLOTS] = 0;
     ring_queue.push_back(frame);
     ring_queue_seq.push_back(seq);
     return seq;
@@ -1185,6 +1188,7 @@ module rtr_row_tb;
       end else begin
         ring_response[seq % RING_SLOTS] = ring_out_data;
         ring_done[seq % RING_SLOTS] = 1;
+        ring_answer_cycle[seq % RING_SLOTS] = ring_cycle;
         if (!ring_droppable[seq % RING_SLOTS] &&
             ((ring_out_data ^ ring_expect[seq % RING_SLOTS]) & ring_expect_mask[seq % RING_SLOTS]) != 0)
           fail($sformatf("ring frame %0d out: expected %h (mask %h), got %h", seq, ring_expect[seq % RING_SLOTS],
@@ -1217,6 +1221,7 @@ module rtr_row_tb;
       ring_sent_cycle[index] = ring_cycle;
       ring_sent_seq[index] = seq;
       ring_send_cycle[seq % RING_SLOTS] = ring_cycle;
+      ring_sent[seq % RING_SLOTS] = 1;
       if (ring_cycle >= ring_drop_from && ring_cycle <= ring_drop_until) ring_droppable[seq % RING_SLOTS] = 1;
     end else begin
       ring_in_valid <= 1'b0;
@@ -1271,27 +1276,81 @@ module rtr_row_tb;
     while (ring_queue.size() > 0) @(posedge ring_domain_clock);
   endtask
 
+  task automatic ring_wait_sent(input int seq);
+    while (!ring_sent[seq % RING_SLOTS]) @(posedge ring_domain_clock);
+  endtask
+
+  // every queued frame other than a read sent
+  function automatic bit ring_only_reads();
+    foreach (ring_queue[i]) if (ring_queue[i][RING_OP_LSB +: 2] != RING_READ) return 0;
+    return 1;
+  endfunction
+
+  task automatic ring_drain_writes();
+    while (!ring_only_reads()) @(posedge ring_domain_clock);
+  endtask
+
+  // Status sequences take tickets and post their frames in ticket order. A
+  // sequence is served once its last reads are queued, and ring order then
+  // keeps those reads ahead of any later command, so a check can collect its
+  // answers in the background while the caller goes on. status_live counts
+  // sequences on live values (reads of live values, snapshots and clears)
+  // whose last command may not have completed yet, which an update or a core
+  // reset could change under them.
+  int status_ticket_next = 0;
+  int status_ticket_served = 0;
+  int status_live = 0;
+  int checks_pending = 0;
+
+  // A core reset holds the reads of snapshot registers, which no reset
+  // changes, between two addresses once the last command has completed, and
+  // releases them when rst_n rises. Commands on live values, snapshots and
+  // clears are all completed before the reset.
+  bit status_hold = 0;
+  bit status_busy = 0;
+
+  task automatic status_pause();
+    if (status_live > 0) status_settle();
+    status_hold = 1;
+    while (status_busy) @(posedge ring_domain_clock);
+  endtask
+
   task automatic status_bulk(input int op, input int first_address, input int count, input bit check_state = 0);
+    int ticket;
+    bit live;
     int seq_command [64];
     int seq_data [8][64];
     int seq_state [8][64];
+    logic [31:0] values [8][64];
     logic [31:0] state;
+    ticket = status_ticket_next++;
+    live = op != STATUS_READ || first_address >= STATUS_CREDIT_ERROR;
+    if (live) status_live++;
+    while (status_ticket_served != ticket) @(posedge ring_domain_clock);
     for (int a = 0; a < count; a++) begin
+      while (status_hold) @(posedge ring_domain_clock);
       seq_command[a] = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD,
                                             {22'h0, op[1:0], 8'(first_address + a)}));
-      ring_drain();
+      status_busy = 1;
+      ring_wait_sent(seq_command[a]);
       while (ring_cycle < ring_send_cycle[seq_command[a] % RING_SLOTS] + 9) @(posedge ring_domain_clock);
+      status_busy = 0;
+      if (live && a == count - 1) status_live--;
       for (int k = 0; k < tile_count; k++) begin
         if (check_state) seq_state[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_STATE, 0));
         if (op == STATUS_READ) seq_data[k][a] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_DATA, 0));
       end
     end
-    ring_drain();
+    status_ticket_served++;
+
+    // answers
     for (int a = 0; a < count; a++) begin
       for (int k = 0; k < tile_count; k++) begin
         if (op == STATUS_READ) begin
           ring_wait(seq_data[k][a]);
-          status_value[k][a] = ring_response[seq_data[k][a] % RING_SLOTS][31:0];
+          values[k][a] = ring_response[seq_data[k][a] % RING_SLOTS][31:0];
+          if (ring_response[seq_data[k][a] % RING_SLOTS][RING_OP_LSB +: 2] != RING_RESPONSE)
+            fail($sformatf("tile %0d: read of status address %0d lost on the ring", k, first_address + a));
         end
         if (check_state) begin
           ring_wait(seq_state[k][a]);
@@ -1303,6 +1362,34 @@ module rtr_row_tb;
       end
     end
     ring_wait(seq_command[count - 1]);
+    if (op == STATUS_READ)
+      for (int a = 0; a < count; a++) for (int k = 0; k < tile_count; k++) status_value[k][a] = values[k][a];
+  endtask
+
+  // live values sampled by every pending command, before an update
+  task automatic status_settle_live();
+    while (status_live > 0) @(posedge ring_domain_clock);
+  endtask
+
+  // every status sequence queued, before a frame that must follow its reads
+  task automatic status_settle();
+    while (status_ticket_served != status_ticket_next) @(posedge ring_domain_clock);
+  endtask
+
+  // every background check answered, before a ring reset drops frames or the run ends
+  task automatic join_checks();
+    while (checks_pending > 0) @(posedge ring_domain_clock);
+  endtask
+
+  // A check forked with join_none has taken its ticket when the caller goes
+  // on, so its commands keep their place among the caller's frames.
+  function automatic int check_ticket();
+    checks_pending++;
+    return status_ticket_next;
+  endfunction
+
+  task automatic check_queued(input int ticket);
+    wait (status_ticket_next != ticket);
   endtask
 
   task automatic status_snapshot();
@@ -1367,6 +1454,11 @@ module rtr_row_tb;
   // The network's core reset: the row and every neighbour model. A neighbour
   // leaves reset neighbour_skew cycles after the row, before it when negative.
   task automatic core_reset_part(input int length);
+    // A status command that is busy at a core reset leaves its result
+    // undefined, so every queued command is sent and completed first.
+    // Reads may still be queued, because STATUS_DATA is on the ring side.
+    status_pause();
+    ring_drain_writes();
     @(posedge core_domain_clock);
     assert_core_reset();
     $display("core reset at %0.1f ns for %0d cycles", $realtime, length);
@@ -1375,6 +1467,7 @@ module rtr_row_tb;
     row_outputs_known = 1;
     wait_cycles(length - 8);
     rst_n <= 1'b1;
+    status_hold = 0;
     core_release_cycle = cycle + 1;
     for (int link = 0; link < link_count; link++) neighbour_release[link] = core_release_cycle + neighbour_skew[link];
     neighbour_reset = 0;
@@ -1412,17 +1505,19 @@ module rtr_row_tb;
   endtask
 
   task automatic ring_reset(input int length = 4);
+    join_checks();
     ring_reset_part(length);
-    wait_ring(6);
+    wait_ring(3);
   endtask
 
   task automatic both_resets(input int core_length = 16, input int ring_length = 4);
+    join_checks();
     enable_before_reset = committed_enable();
     fork
       core_reset_part(core_length);
       ring_reset_part(ring_length);
     join
-    wait_ring(6);
+    wait_ring(3);
     enable_before_reset = 0;
   endtask
 
@@ -1431,9 +1526,21 @@ module rtr_row_tb;
 
   int adapt_value = 32'h241;
 
-  task automatic configure(input int x_base, input int y, input int x_max, input int y_max, input int mode,
-                           input bit enable = 1);
+  // The writes only change the staged set, so they can be sent while the
+  // row drains, ahead of the update that commits them.
+  bit config_writes_posted = 0;
+  int config_writes [6];
+
+  task automatic post_config_writes(input int x_base, input int y, input int x_max, input int y_max, input int mode,
+                                    input bit enable = 1);
     int seq;
+    config_writes[0] = x_base;
+    config_writes[1] = y;
+    config_writes[2] = x_max;
+    config_writes[3] = y_max;
+    config_writes[4] = mode;
+    config_writes[5] = enable;
+    config_writes_posted = 1;
     seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_EXTENT, {16'h0, y_max[7:0], x_max[7:0]}));
     seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_ADAPT, adapt_value));
     seq = ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], enable}));
@@ -1444,8 +1551,37 @@ module rtr_row_tb;
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_base));
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, y));
     seq = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_ID, random_range(0, 255)));
+  endtask
+
+  // A status command that follows the update by five ring cycles reaches
+  // every node after the copy, so a status check need not wait for the
+  // update's answer (before_status). Traffic waits for it.
+  int config_pending_update = -1;
+
+  task automatic config_settle();
+    if (config_pending_update < 0) return;
+    ring_wait(config_pending_update);
+    while (ring_cycle < ring_answer_cycle[config_pending_update % RING_SLOTS] + 5) @(posedge ring_domain_clock);
+    config_pending_update = -1;
+  endtask
+
+  task automatic configure(input int x_base, input int y, input int x_max, input int y_max, input int mode,
+                           input bit enable = 1, input bit before_status = 0);
+    int seq;
+    if (!config_writes_posted) post_config_writes(x_base, y, x_max, y_max, mode, enable);
+    else if (config_writes[0] != x_base || config_writes[1] != y || config_writes[2] != x_max ||
+             config_writes[3] != y_max || config_writes[4] != mode || config_writes[5] != enable)
+      fail("configuration writes sent ahead differ from the set that is committed");
+    config_writes_posted = 0;
+    status_settle_live();
     seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
-    ring_wait(seq);
+    if (before_status) begin
+      ring_wait_sent(seq);
+      config_pending_update = seq;
+    end else begin
+      ring_wait(seq);
+      config_pending_update = -1;
+    end
     wait_ring(5);
     config_set.x_base = x_base;
     config_set.y = y;
@@ -1492,6 +1628,7 @@ module rtr_row_tb;
   // traffic
 
   task automatic traffic_all(input int mode, input int rate);
+    if (mode != GENERATE_NONE) config_settle();
     for (int link = 0; link < link_count; link++) begin
       generate_mode[link] = mode;
       generate_rate[link] = rate;
@@ -1504,6 +1641,7 @@ module rtr_row_tb;
 
   task automatic set_stream(input int link, input int dest_x, input int dest_y, input int class_mask,
                             input int length);
+    config_settle();
     stream_dest_x[link] = dest_x;
     stream_dest_y[link] = dest_y;
     stream_class_mask[link] = class_mask;
@@ -1555,6 +1693,7 @@ module rtr_row_tb;
     request_packet(link, packet_class, dest_x, dest_y, dest_x, dest_y, 1);
     last_latency = -1;
     wait_cycles(1);
+    while (request_link.size() > 0) @(posedge core_domain_clock);
     start = cycle;
     while (live_packets > 0 && cycle - start < 200) @(posedge core_domain_clock);
     latency = last_latency;
@@ -1572,38 +1711,56 @@ module rtr_row_tb;
   // ---------------------------------------------------------------------------
   // status checks
 
-  // counters and identity of every tile against the packets retired so far
-  task automatic check_status_counters(input bit with_vc_writes = 1);
+  // counters of every tile against the packets retired at the last snapshot
+  int expected_flits [8][NUM_PORTS];
+  int expected_vc_writes [8][NUM_INPUT_VCS];
+  int expected_cycles_low;
+  int expected_cycles_high;
+  int expected_ambiguous;
+
+  task automatic snapshot_counters();
     int first_cycle;
-    int last_cycle;
-    int lower;
-    int upper;
-    logic [31:0] value;
     first_cycle = cycle;
     status_snapshot();
-    last_cycle = cycle;
+    expected_cycles_low = first_cycle - (core_release_cycle + 4) - 4;
+    expected_cycles_high = cycle - (core_release_cycle + 4) + 4;
+    expected_ambiguous = ambiguous_paths;
+    for (int k = 0; k < tile_count; k++) for (int p = 0; p < port_count; p++) expected_flits[k][p] = model_out_flits[k][p];
+    for (int k = 0; k < tile_count; k++)
+      for (int v = 0; v < input_vc_count; v++) expected_vc_writes[k][v] = model_vc_writes[k][v] & 32'hffff;
+  endtask
+
+  task automatic check_flit_counters();
+    logic [31:0] value;
     status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
-    if (ambiguous_paths > 0) $display("%0d Valiant paths fit more than one turn, so flit counters are not compared",
-                                      ambiguous_paths);
+    if (expected_ambiguous > 0) $display("%0d Valiant paths fit more than one turn, so flit counters are not compared",
+                                         expected_ambiguous);
     for (int k = 0; k < tile_count; k++) begin
       for (int p = 0; p < port_count; p++)
-        if (ambiguous_paths == 0 && status_value[k][p] !== model_out_flits[k][p])
+        if (expected_ambiguous == 0 && status_value[k][p] !== expected_flits[k][p])
           fail($sformatf("tile %0d: flits sent on port %0d read %0d, expected %0d", k, p, status_value[k][p],
-                         model_out_flits[k][p]));
-      lower = first_cycle - (core_release_cycle + 4) - 4;
-      upper = last_cycle - (core_release_cycle + 4) + 4;
+                         expected_flits[k][p]));
       value = status_value[k][STATUS_CYCLES];
-      if ($isunknown(value) || int'(value) < lower || int'(value) > upper)
-        fail($sformatf("tile %0d: cycle count %0d, expected %0d to %0d", k, value, lower, upper));
+      if ($isunknown(value) || int'(value) < expected_cycles_low || int'(value) > expected_cycles_high)
+        fail($sformatf("tile %0d: cycle count %0d, expected %0d to %0d", k, value, expected_cycles_low,
+                       expected_cycles_high));
     end
-    if (with_vc_writes && ambiguous_paths == 0) begin
-      status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
-      for (int k = 0; k < tile_count; k++)
-        for (int v = 0; v < input_vc_count; v++)
-          if (status_value[k][v] !== (model_vc_writes[k][v] & 32'hffff))
-            fail($sformatf("tile %0d: writes into input VC %0d read %0d, expected %0d", k, v, status_value[k][v],
-                           model_vc_writes[k][v] & 32'hffff));
-    end
+  endtask
+
+  task automatic check_vc_writes();
+    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+    for (int k = 0; k < tile_count; k++)
+      for (int v = 0; v < input_vc_count; v++)
+        if (status_value[k][v] !== expected_vc_writes[k][v])
+          fail($sformatf("tile %0d: writes into input VC %0d read %0d, expected %0d", k, v, status_value[k][v],
+                         expected_vc_writes[k][v]));
+  endtask
+
+  // Both reads of a snapshot are queued back to back, and the caller goes on
+  // once they are answered (or at once with check_status_counters_later).
+  task automatic check_status_counters(input bit with_vc_writes = 1);
+    check_status_counters_later(with_vc_writes);
+    join_checks();
   endtask
 
   task automatic check_identity(input bit shadow_valid, input bit credits_out, input int mode, input int x_base,
@@ -1628,6 +1785,62 @@ module rtr_row_tb;
       if (status_value[k][0] !== 0) fail($sformatf("tile %0d: credit error bits %h", k, status_value[k][0]));
   endtask
 
+
+  // checks that go on in the background
+  task automatic check_identity_later(input bit shadow_valid, input bit credits_out, input int mode, input int x_base,
+                                      input int y);
+    int ticket;
+    ticket = check_ticket();
+    fork
+      begin
+        check_identity(shadow_valid, credits_out, mode, x_base, y);
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+  endtask
+
+  task automatic check_no_credit_errors_later();
+    int ticket;
+    ticket = check_ticket();
+    fork
+      begin
+        check_no_credit_errors();
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+  endtask
+
+  task automatic check_flit_counters_later();
+    int ticket;
+    ticket = check_ticket();
+    fork
+      begin
+        check_flit_counters();
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+  endtask
+
+  task automatic check_vc_writes_later();
+    int ticket;
+    ticket = check_ticket();
+    fork
+      begin
+        check_vc_writes();
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+  endtask
+
+  task automatic check_status_counters_later(input bit with_vc_writes = 1);
+    snapshot_counters();
+    check_flit_counters_later();
+    if (with_vc_writes && expected_ambiguous == 0) check_vc_writes_later();
+  endtask
 
   // ---------------------------------------------------------------------------
   // runs
@@ -1680,6 +1893,7 @@ module rtr_row_tb;
         end
     drain();
     check_idle_credits();
+    check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
 
     // plain classes on dimension-ordered paths between every pair of links
     for (int link = 0; link < link_count; link++)
@@ -1699,9 +1913,9 @@ module rtr_row_tb;
       end
     drain();
     check_idle_credits();
-    check_status_counters();
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
-    check_no_credit_errors();
+    check_status_counters_later();
+    check_no_credit_errors_later();
+    join_checks();
   endtask
 
   // credit loops and one-flit-a-cycle streams
@@ -1805,6 +2019,17 @@ module rtr_row_tb;
     check_idle_credits();
   endtask
 
+  // the same, with the next set's writes sent while the row drains
+  task automatic random_phase_then(input int cycles, input int rate, input int x_base, input int y, input int x_max,
+                                   input int y_max, input int mode, input bit enable = 1);
+    traffic_all(GENERATE_UNIFORM, rate);
+    wait_cycles(cycles);
+    traffic_stop();
+    post_config_writes(x_base, y, x_max, y_max, mode, enable);
+    drain();
+    check_idle_credits();
+  endtask
+
   // In Valiant mode only a candidate equal to the tile or the destination
   // keeps a packet minimal, and each tile draws its own intermediates.
   task automatic check_first_hops();
@@ -1825,6 +2050,7 @@ module rtr_row_tb;
     adapt_value = value;
     void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_ADAPT, value)));
     void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, mode[1:0], 1'b1})));
+    status_settle_live();
     ring_wait(ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0)));
     wait_ring(5);
     config_set.mode = mode;
@@ -2014,7 +2240,7 @@ module rtr_row_tb;
     int valiant_before;
     int adaptive_before;
     bring_up();
-    random_phase(400, 40);
+    random_phase_then(400, 40, 16, 4, 47, 9, MODE_VALIANT);
 
     configure_default(MODE_VALIANT);
     valiant_before = valiant_packets;
@@ -2037,18 +2263,18 @@ module rtr_row_tb;
     configure_default(MODE_ADAPTIVE);
     valiant_before = valiant_packets;
     adaptive_before = adaptive_packets;
-    random_phase(800, 160);
+    random_phase_then(800, 160, 16, 4, 47, 9, MODE_ADAPTIVE_ALT);
     $display("adaptive mode: %0d of %0d class 0 packets from the clusters took a Valiant path",
              valiant_packets - valiant_before, adaptive_packets - adaptive_before);
     if (valiant_packets == valiant_before) fail("adaptive mode under load never took a Valiant path");
 
     configure_default(MODE_ADAPTIVE_ALT);
-    random_phase(300, 100);
+    adapt_value = 32'h241;
+    random_phase_then(300, 100, 0, 0, 11, 1, MODE_VALIANT);
 
     // a row at the wafer's corner clips the intermediates
-    adapt_value = 32'h241;
     configure(0, 0, 11, 1, MODE_VALIANT);
-    random_phase(400, 40);
+    random_phase_then(400, 40, 16, 4, 47, 9, MODE_MINIMAL, 0);
 
     // a later copy with enable clear keeps the ports running
     configure(16, 4, 47, 9, MODE_MINIMAL, 0);
@@ -2356,7 +2582,6 @@ module rtr_row_tb;
     for (int node = 0; node < 9; node++)
       for (int address = 0; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, node, address, 0));
     for (int node = 9; node < 16; node++) seq = ring_post(ring_frame(RING_READ, 0, node, random_below(16), 0));
-    ring_wait(seq);
 
     // writes change the staged set only, an update to one tile commits it
     for (int k = 0; k < tile_count; k++)
@@ -2395,7 +2620,6 @@ module rtr_row_tb;
       seq = ring_post(ring_frame(RING_WRITE, 0, node, REG_CTRL, 32'h7));
       seq = ring_post(ring_frame(RING_UPDATE, 0, node, 0, 0));
     end
-    ring_wait(seq);
 
     // the working set, then traffic
     configure_default();
@@ -2403,10 +2627,9 @@ module rtr_row_tb;
     for (int k = 0; k < tile_count; k++)
       for (int address = 8; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
     for (int address = 8; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
-    ring_wait(seq);
+    check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     random_phase(300, 60);
     check_status_counters(0);
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
 
     // status handshake: busy at once, done later, a command while busy is ignored
     seq = ring_post(ring_frame(RING_WRITE, 0, 3, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
@@ -2448,7 +2671,7 @@ module rtr_row_tb;
       fail($sformatf("credit error bits %h in tile 2 and %h in tile 7, expected 2 and 4000", status_value[2][0],
                      status_value[7][0]));
     status_bulk(STATUS_CLEAR_ERRORS, 0, 1);
-    check_no_credit_errors();
+    check_no_credit_errors_later();
     set_stream(LINK_LOCAL + 2, tile_x(2), config_set.y + 1, 3'b010, 2);
     set_stream(LINK_SOUTH + 2, tile_x(2), config_set.y + 1, 3'b010, 1);
     set_stream(LINK_LOCAL + 7, tile_x(11), config_set.y, 3'b100, 3);
@@ -2505,9 +2728,11 @@ module rtr_row_tb;
     if (rst_n !== 1'b0) fail("transfers into the core reset outlasted it");
   endtask
 
-  task automatic core_reset_in_traffic(input int skew, input bit random_skew, input bit late_transfers = 0);
+  task automatic core_reset_in_traffic(input int skew, input bit random_skew, input bit late_transfers = 0,
+                                       input bit check_shadow = 0);
     traffic_all(GENERATE_UNIFORM, 120);
     wait_cycles(150);
+    status_pause();
     traffic_stop();
     if (random_skew) set_random_skew();
     else set_skew(skew);
@@ -2523,8 +2748,33 @@ module rtr_row_tb;
     wait_credits();
     check_first_access();
     restore_lags();
+    if (check_shadow) check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     random_phase(150, 80);
-    check_no_credit_errors();
+    check_no_credit_errors_later();
+  endtask
+
+  // An output register that loads in every cycle shows a second change with
+  // valid low only if its output was granted in both cycles before the core
+  // reset reaches the tiles. Two inputs of each tile stream to its south
+  // output up to the reset, and the receivers free at once, so that this
+  // always holds.
+  task automatic core_reset_in_streams();
+    int changed;
+    for (int k = 0; k < tile_count; k++) begin
+      set_stream(LINK_NORTH + k, tile_x(k), config_set.y - 1, 3'b101, 4);
+      set_stream(LINK_LOCAL + k, tile_x(k), config_set.y - 1, 3'b010, 4);
+      receive_fast[LINK_SOUTH + k] = 1;
+    end
+    wait_cycles(100);
+    status_pause();
+    traffic_stop();
+    set_skew(0);
+    core_reset();
+    for (int k = 0; k < tile_count; k++) receive_fast[LINK_SOUTH + k] = 0;
+    wait_credits();
+    changed = 0;
+    for (int k = 0; k < tile_count; k++) changed += reset_changes[LINK_SOUTH + k] > 0;
+    $display("core reset under streams: %0d of 8 south outputs showed a flit with valid low", changed);
   endtask
 
   task automatic run_core_reset();
@@ -2534,7 +2784,7 @@ module rtr_row_tb;
 
     // a row left unconfigured returns no credit
     start = cycle;
-    check_identity(0, 0, 0, 0, 0);
+    check_identity_later(0, 0, 0, 0, 0);
     while (cycle - start < 300) @(posedge core_domain_clock);
     first = NEVER;
     for (int link = 0; link < link_count; link++) if (first_credit_cycle[link] < first) first = first_credit_cycle[link];
@@ -2544,8 +2794,7 @@ module rtr_row_tb;
     random_phase(300, 80);
 
     // core reset alone in mid-traffic, neighbours late, early and spread
-    core_reset_in_traffic(RELEASE_SKEW_CYCLES, 0, 1);
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    core_reset_in_traffic(RELEASE_SKEW_CYCLES, 0, 1, 1);
     core_reset_in_traffic(-RELEASE_SKEW_CYCLES, 0);
     core_reset_in_traffic(0, 1);
 
@@ -2556,9 +2805,10 @@ module rtr_row_tb;
     void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, 32'h4)));
     ring_drain();
     wait_ring(12);
-    core_reset_in_traffic(0, 1);
-    check_identity(1, 1, MODE_MINIMAL, 40, 7);
-    check_status_counters(0);
+    core_reset_in_traffic(0, 1, 0, 1);
+    snapshot_counters();
+    check_flit_counters_later();
+    core_reset_in_streams();
   endtask
 
   task automatic run_ring_reset();
@@ -2566,11 +2816,13 @@ module rtr_row_tb;
     int first_answered;
     logic [31:0] value;
     bring_up();
-    check_status_counters(0);
+    snapshot_counters();
+    check_flit_counters_later();
 
     // ring reset alone with traffic and frames in flight
     traffic_all(GENERATE_UNIFORM, 100);
     wait_cycles(300);
+    join_checks();
     for (int i = 0; i < 6; i++) seq = ring_post(ring_frame(RING_READ, 0, random_below(9), random_below(4), 0));
     wait_ring(3);
 
@@ -2604,17 +2856,16 @@ module rtr_row_tb;
     end
     $display("ring: first frame answered was sent %0d ring cycles after ring_rst_n rose", first_answered);
     if (first_answered > 5) fail("the ring took no frame 5 cycles after its reset");
-    traffic_stop();
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
-    traffic_all(GENERATE_UNIFORM, 100);
+    check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
 
     // committed registers back at reset, the core still on its shadow copy
     for (int k = 0; k < tile_count; k++)
       for (int address = 0; address < 13; address++) seq = ring_post(ring_frame(RING_READ, 0, k + 1, address, 0));
     for (int address = 0; address < 11; address++) seq = ring_post(ring_frame(RING_READ, 0, 0, address, 0));
-    ring_wait(seq);
     wait_cycles(250);
     check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    traffic_stop();
+    post_config_writes(16, 4, 47, 9, MODE_MINIMAL);
     drain();
     check_idle_credits();
 
@@ -2626,10 +2877,10 @@ module rtr_row_tb;
     ring_reset();
     wait_cycles(300);
     drain();
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
     configure(24, 2, 40, 5, MODE_MINIMAL);
+    check_identity_later(1, 1, MODE_MINIMAL, 24, 2);
     random_phase(300, 80);
-    check_identity(1, 1, MODE_MINIMAL, 24, 2);
     check_no_credit_errors();
   endtask
 
@@ -2655,6 +2906,19 @@ module rtr_row_tb;
     end
   endtask
 
+  task automatic check_shadow_either_later(input int mode_a, input int x_a, input int y_a, input int mode_b,
+                                           input int x_b, input int y_b, input bit allow_unconfigured = 0);
+    int ticket;
+    ticket = check_ticket();
+    fork
+      begin
+        check_shadow_either(mode_a, x_a, y_a, mode_b, x_b, y_b, allow_unconfigured);
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+  endtask
+
   task automatic stage_set(input int set);
     void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, 2'(mode_set[set]), 1'b1})));
     void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, x_set[set])));
@@ -2662,18 +2926,20 @@ module rtr_row_tb;
   endtask
 
   task automatic update_and_command();
+    status_settle();
     void'(ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0)));
     void'(ring_post(ring_frame(RING_WRITE, 0, 1, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY})));
     ring_drain();
   endtask
 
-  task automatic configure_set(input int set);
-    configure(x_set[set], y_set[set], 47, 9, mode_set[set]);
+  task automatic configure_set(input int set, input bit before_status = 0);
+    configure(x_set[set], y_set[set], 47, 9, mode_set[set], 1, before_status);
   endtask
 
   task automatic both_resets_during_update(input int set);
     traffic_all(GENERATE_UNIFORM, 100);
     wait_cycles(100 + random_below(50));
+    join_checks();
     stage_set(1 - set);
 
     // Each tile loads the new set at its own time while packets are in
@@ -2685,7 +2951,7 @@ module rtr_row_tb;
     set_random_skew();
     both_resets(16, 4);
     wait_cycles(150);
-    check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[1 - set], x_set[1 - set], y_set[1 - set], 1);
+    check_shadow_either_later(mode_set[set], x_set[set], y_set[set], mode_set[1 - set], x_set[1 - set], y_set[1 - set], 1);
     configure_set(1 - set);
     wait_credits();
     random_phase(150, 80);
@@ -2694,19 +2960,30 @@ module rtr_row_tb;
   task automatic run_sweep_ring();
     logic [31:0] value;
     int seq;
+    int last_read;
     int early_reads [8];
 
     // both resets at their minimum lengths from the start state
     set_random_skew();
     both_resets(16, 4);
     wait_cycles(250);
-    check_identity(0, 0, 0, 0, 0);
+    check_identity_later(0, 0, 0, 0, 0);
     configure_set(0);
     wait_credits();
 
     // ring reset started in each ring cycle of the transfers
     for (int offset = 0; offset < 11; offset++) begin
       stage_set(1);
+
+      // The last shadow check must be answered before the ring reset drops
+      // frames, so the update waits only as long as the offset leaves short.
+      status_settle();
+      last_read = ring_next_seq - 1;
+      if (checks_pending > 0) begin
+        ring_wait_sent(last_read);
+        while (ring_cycle + offset < ring_send_cycle[last_read % RING_SLOTS] + RING_LATENCY)
+          @(posedge ring_domain_clock);
+      end
       update_and_command();
 
       // Send a broadcast command behind tile 0's, because the synchronized
@@ -2715,6 +2992,7 @@ module rtr_row_tb;
       // reset cuts a busy command in most tiles.
       void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY})));
       wait_ring(offset);
+      if (checks_pending > 0) fail("sweep_ring: a shadow check is still open at the ring reset");
       ring_reset_part(4);
 
       // Reads sent in the first ring cycles after the release may be dropped,
@@ -2726,7 +3004,8 @@ module rtr_row_tb;
       // The state read goes ahead of the shadow check's command, so it sees
       // the tile before that command.
       seq = ring_post(ring_frame(RING_READ, 0, 1, REG_STATUS_STATE, 0));
-      check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
+      check_shadow_either_later(mode_set[0], x_set[0], y_set[0], mode_set[1], x_set[1], y_set[1]);
+      configure_set(0, 1);
       ring_wait(seq);
       value = ring_response[seq % RING_SLOTS][31:0];
       if (value[1:0] !== 2'b00) fail($sformatf("tile 0: STATUS_STATE %h after a ring reset", value));
@@ -2736,8 +3015,7 @@ module rtr_row_tb;
           fail($sformatf("tile %0d: STATUS_STATE %h in a read sent %0d ring cycles after ring_rst_n rose", k, value,
                          ring_send_cycle[early_reads[k] % RING_SLOTS] - ring_release_cycle));
       end
-      configure_set(0);
-      check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
+      check_shadow_either_later(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     end
     random_phase(150, 60);
 
@@ -2746,18 +3024,61 @@ module rtr_row_tb;
     both_resets_during_update(1);
   endtask
 
+  // Shadow status of every tile from a broadcast command, as in
+  // check_shadow_either with one set. The caller sends the reads, so that
+  // the sweep can put tile 0's read ahead of the next update and command to
+  // it and the other reads behind them.
+  task automatic check_shadow_reads(input int reads [8], input int set);
+    checks_pending++;
+    fork
+      automatic int seqs [8] = reads;
+      automatic int expected_set = set;
+      begin
+        logic [31:0] value;
+        for (int k = 0; k < tile_count; k++) begin
+          ring_wait(seqs[k]);
+          value = ring_response[seqs[k] % RING_SLOTS][31:0];
+          if (ring_response[seqs[k] % RING_SLOTS][RING_OP_LSB +: 2] != RING_RESPONSE)
+            fail($sformatf("tile %0d: read of the shadow status lost on the ring", k));
+          else if (value !== {8'h0, 8'(y_set[expected_set]), 8'(x_set[expected_set] + k), 4'h0, 1'b1,
+                              2'(mode_set[expected_set]), 1'b1})
+            fail($sformatf("tile %0d: shadow status %h is neither set", k, value));
+        end
+        checks_pending--;
+      end
+    join_none
+  endtask
+
   task automatic run_sweep_core();
     int set;
     int seq;
     int reloaded;
+    int ticket;
+    int shadow_command;
+    int shadow_reads [8];
     bring_up();
 
     // core reset started in each core cycle around the first tiles' transfers
     set = 0;
+    shadow_command = -1;
     for (int offset = 0; offset < 24; offset++) begin
       set = 1 - set;
       stage_set(set);
-      update_and_command();
+      if (shadow_command < 0) begin
+        update_and_command();
+      end else begin
+        // The last shadow command has completed, so tile 0's answer is read
+        // ahead of the command to it and the other answers behind it, while
+        // the core resets.
+        ring_wait_sent(shadow_command);
+        while (ring_cycle < ring_send_cycle[shadow_command % RING_SLOTS] + 9) @(posedge ring_domain_clock);
+        shadow_reads[0] = ring_post(ring_frame(RING_READ, 0, 1, REG_STATUS_DATA, 0));
+        void'(ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0)));
+        seq = ring_post(ring_frame(RING_WRITE, 0, 1, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_IDENTITY}));
+        for (int k = 1; k < tile_count; k++) shadow_reads[k] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_DATA, 0));
+        ring_wait_sent(seq);
+        check_shadow_reads(shadow_reads, 1 - set);
+      end
       wait_cycles(8 + offset);
       set_random_skew();
       core_reset();
@@ -2765,8 +3086,13 @@ module rtr_row_tb;
       config_set.x_base = x_set[set];
       config_set.y = y_set[set];
       config_set.mode = mode_set[set];
-      check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set]);
+      shadow_command = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_SHADOW}));
     end
+    ring_wait_sent(shadow_command);
+    while (ring_cycle < ring_send_cycle[shadow_command % RING_SLOTS] + 9) @(posedge ring_domain_clock);
+    for (int k = 0; k < tile_count; k++) shadow_reads[k] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_STATUS_DATA, 0));
+    check_shadow_reads(shadow_reads, set);
+    join_checks();
 
     // The ring reset takes four ring cycles to reach the nodes, against four
     // core cycles for the core reset, so it starts from two ring cycles
@@ -2776,8 +3102,10 @@ module rtr_row_tb;
     for (int offset = -2; offset < 3; offset++) begin
       set = 1 - set;
       stage_set(set);
+      status_settle_live();
       seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
       ring_wait(seq);
+      join_checks();
       enable_before_reset = committed_enable();
       fork
         begin
@@ -2791,14 +3119,24 @@ module rtr_row_tb;
         end
       join
       enable_before_reset = 0;
-      check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set], 1);
-      reloaded = 0;
-      for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
-      $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", offset, reloaded);
+      ticket = check_ticket();
+      fork
+        automatic int ring_offset = offset;
+        begin
+          check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set], 1);
+          reloaded = 0;
+          for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
+          $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", ring_offset,
+                   reloaded);
+          checks_pending--;
+        end
+      join_none
+      check_queued(ticket);
     end
+    join_checks();
 
-    configure_set(0);
-    check_shadow_either(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
+    configure_set(0, 1);
+    check_shadow_either_later(mode_set[0], x_set[0], y_set[0], mode_set[0], x_set[0], y_set[0]);
     random_phase(300, 80);
     both_resets_during_update(0);
     check_no_credit_errors();
@@ -2808,8 +3146,9 @@ module rtr_row_tb;
   task automatic run_test_mode();
     bring_up();
     random_phase(600, 80);
-    check_status_counters();
-    check_identity(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    check_status_counters_later();
+    check_identity_later(1, 1, MODE_MINIMAL, config_set.x_base, config_set.y);
+    join_checks();
     $display("%0d falling edges of scan_clk checked", falling_edges_checked);
     if (falling_edges_checked == 0) fail("no falling edge of scan_clk was checked");
   endtask
@@ -2825,6 +3164,10 @@ module rtr_row_tb;
       adapt_value = {20'h0, 4'(random_below(4)), 4'(random_range(1, 6)), 4'(random_below(3))};
       configure(x_base, y, x_base + random_range(8, 40), y + random_range(0, 3), random_below(4));
       wait_credits();
+
+      // Resets leave the snapshot registers as they are, so the first
+      // round's snapshot is read while the second round runs.
+      if (round == 1) check_flit_counters_later();
       traffic_all(GENERATE_UNIFORM, random_range(20, 256));
       generate_max_length = random_range(1, MAX_LENGTH);
       for (int step = 0; step < 8; step++) begin
@@ -2837,7 +3180,9 @@ module rtr_row_tb;
       for (int link = 0; link < link_count; link++) receive_stall[link] = 0;
       drain(8000);
       check_idle_credits();
-      check_status_counters(0);
+      join_checks();
+      if (round == 0) snapshot_counters();
+      else check_status_counters(0);
       generate_max_length = 4;
     end
   endtask
@@ -2881,26 +3226,116 @@ module rtr_row_tb;
     end
   endtask
 
+  // The reads at the end of each window run in the background, so these
+  // live at module level.
+  logic [31:0] start_flits [8][8];
+  logic [31:0] start_writes [8][NUM_INPUT_VCS];
+  real lowest_rate;
+
+  task automatic check_permutation();
+    real tile_rate;
+    int flits;
+    int cycles;
+    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    lowest_rate = 1.0e9;
+    for (int k = 0; k < tile_count; k++) begin
+      flits = 0;
+      for (int p = 0; p < port_count; p++) flits += int'(status_value[k][p] - start_flits[k][p]);
+      cycles = int'(status_value[k][STATUS_CYCLES] - start_flits[k][STATUS_CYCLES]);
+      tile_rate = cycles > 0 ? real'(flits) / cycles : 0.0;
+      $display("tile %0d: %0d flits in %0d cycles, %0.3f per cycle", k, flits, cycles, tile_rate);
+      if (cycles < 2000) fail($sformatf("tile %0d: steady window of %0d cycles, shorter than 2000", k, cycles));
+      if (tile_rate < lowest_rate) lowest_rate = tile_rate;
+    end
+  endtask
+
+  task automatic check_power_window();
+    int unwritten;
+    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+    unwritten = 0;
+    for (int k = 0; k < tile_count; k++)
+      for (int v = 0; v < input_vc_count; v++)
+        if (status_value[k][v][15:0] == start_writes[k][v][15:0]) begin
+          unwritten++;
+          if (unwritten <= 8) fail($sformatf("tile %0d: input VC %0d (port %0d class %0d) not written in the power window",
+                                             k, v, v / 3, v % 3));
+        end
+    $display("power window: %0d of %0d input VCs written", 8 * NUM_INPUT_VCS - unwritten, 8 * NUM_INPUT_VCS);
+  endtask
+
   task automatic run_workload();
     int latency;
     int worst_router;
     int worst_express;
     int xb;
     int y;
-    logic [31:0] start_flits [8][8];
-    logic [31:0] start_writes [8][NUM_INPUT_VCS];
-    real tile_rate;
-    real lowest_rate;
-    int flits;
-    int cycles;
-    int unwritten;
     int window_start;
+    int ticket;
 
     bring_up();
     xb = config_set.x_base;
     y = config_set.y;
 
-    // zero-load probes through one tile, then two tiles over mesh and express links
+    // permutation: every output of every tile carries one stream
+    permutation_streams();
+    wait_cycles(300);
+    window_start = cycle;
+    status_snapshot();
+    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
+    for (int k = 0; k < tile_count; k++) for (int a = 0; a < 8; a++) start_flits[k][a] = status_value[k][a];
+    while (cycle < window_start + 2050) @(posedge core_domain_clock);
+    status_snapshot();
+    ticket = check_ticket();
+    fork
+      begin
+        check_permutation();
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+    traffic_stop();
+    post_config_writes(16, 4, 47, 9, MODE_ADAPTIVE);
+    drain();
+
+    // saturated uniform random traffic in adaptive mode is the power window
+    configure_default(MODE_ADAPTIVE);
+    generate_classes = 3'b111;
+    traffic_all(GENERATE_UNIFORM, 256);
+    wait_cycles(400);
+    join_checks();
+
+    // The window opens in the first core cycle after a falling edge of
+    // ring_clk, so that its end snapshot is answered on the same ring edge
+    // and the window keeps its length of 3,452 ns.
+    @(negedge ring_domain_clock);
+    @(posedge core_domain_clock);
+    $display("FIGURE power_start_ns %0d", $rtoi($realtime));
+    window_start = cycle;
+    status_snapshot();
+    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
+    for (int k = 0; k < tile_count; k++) for (int v = 0; v < input_vc_count; v++) start_writes[k][v] = status_value[k][v];
+
+    // The power window is held at about 3,450 ns whatever the status reads
+    // take, so that the power figure does not move with the bench's speed.
+    while (cycle < window_start + 3530) @(posedge core_domain_clock);
+    status_snapshot();
+    $display("FIGURE power_end_ns %0d", $rtoi($realtime));
+    ticket = check_ticket();
+    fork
+      begin
+        check_power_window();
+        checks_pending--;
+      end
+    join_none
+    check_queued(ticket);
+    traffic_stop();
+    post_config_writes(16, 4, 47, 9, MODE_MINIMAL);
+    drain(8000);
+    check_idle_credits();
+
+    // Zero-load probes through one tile, then two tiles over mesh and express
+    // links, in minimal mode while the window's counters are read.
+    configure_default();
     worst_router = 0;
     for (int k = 0; k < tile_count; k++) begin
       probe(LINK_NORTH + k, k % 3, xb + k, y - 1, LINK_SOUTH + k, ROUTER_CYCLES, latency);
@@ -2935,57 +3370,8 @@ module rtr_row_tb;
       worst_express = latency - 2 * ROUTER_CYCLES > worst_express ? latency - 2 * ROUTER_CYCLES : worst_express;
     end
 
-    // permutation: every output of every tile carries one stream
-    permutation_streams();
-    wait_cycles(300);
-    window_start = cycle;
-    status_snapshot();
-    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
-    for (int k = 0; k < tile_count; k++) for (int a = 0; a < 8; a++) start_flits[k][a] = status_value[k][a];
-    while (cycle < window_start + 2050) @(posedge core_domain_clock);
-    status_snapshot();
-    status_bulk(STATUS_READ, STATUS_FLITS_OUT, 8);
-    lowest_rate = 1.0e9;
-    for (int k = 0; k < tile_count; k++) begin
-      flits = 0;
-      for (int p = 0; p < port_count; p++) flits += int'(status_value[k][p] - start_flits[k][p]);
-      cycles = int'(status_value[k][STATUS_CYCLES] - start_flits[k][STATUS_CYCLES]);
-      tile_rate = cycles > 0 ? real'(flits) / cycles : 0.0;
-      $display("tile %0d: %0d flits in %0d cycles, %0.3f per cycle", k, flits, cycles, tile_rate);
-      if (cycles < 2000) fail($sformatf("tile %0d: steady window of %0d cycles, shorter than 2000", k, cycles));
-      if (tile_rate < lowest_rate) lowest_rate = tile_rate;
-    end
-    drain();
-
-    // saturated uniform random traffic in adaptive mode is the power window
-    configure_default(MODE_ADAPTIVE);
-    generate_classes = 3'b111;
-    traffic_all(GENERATE_UNIFORM, 256);
-    wait_cycles(400);
-    $display("FIGURE power_start_ns %0d", $rtoi($realtime));
-    window_start = cycle;
-    status_snapshot();
-    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
-    for (int k = 0; k < tile_count; k++) for (int v = 0; v < input_vc_count; v++) start_writes[k][v] = status_value[k][v];
-
-    // The power window is held at about 3,450 ns whatever the status reads
-    // take, so that the power figure does not move with the bench's speed.
-    while (cycle < window_start + 3530) @(posedge core_domain_clock);
-    status_snapshot();
-    $display("FIGURE power_end_ns %0d", $rtoi($realtime));
-    status_bulk(STATUS_READ, STATUS_VC_WRITES, NUM_INPUT_VCS);
-    unwritten = 0;
-    for (int k = 0; k < tile_count; k++)
-      for (int v = 0; v < input_vc_count; v++)
-        if (status_value[k][v][15:0] == start_writes[k][v][15:0]) begin
-          unwritten++;
-          if (unwritten <= 8) fail($sformatf("tile %0d: input VC %0d (port %0d class %0d) not written in the power window",
-                                             k, v, v / 3, v % 3));
-        end
-    $display("power window: %0d of %0d input VCs written", 8 * NUM_INPUT_VCS - unwritten, 8 * NUM_INPUT_VCS);
-    drain(8000);
-    check_idle_credits();
-    check_no_credit_errors();
+    check_no_credit_errors_later();
+    join_checks();
 
     $display("FIGURE tile_flits_per_cycle %0.3f", lowest_rate);
     $display("FIGURE buffer_depth %0d", D);
@@ -3065,6 +3451,7 @@ module rtr_row_tb;
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    join_checks();
     finish_run();
   end
 

@@ -3142,6 +3142,28 @@ module rtr_row_tb;
     check_no_credit_errors();
   endtask
 
+  // Flit counters snapshotted in an even and an odd cycle, with the ring idle
+  // and the counts settled. A live counter bit that flips every cycle shows in
+  // snapshots of one parity only. Ring and core share scan_clk in test mode, so
+  // a snapshot lands a fixed number of cycles after its command is sent.
+  task automatic check_snapshot_parities();
+    int posted [2];
+    int sent [2];
+    for (int round = 0; round < 2; round++) begin
+      @(posedge ring_domain_clock);
+      posted[round] = ring_cycle;
+      if (round == 1 && (posted[1] - posted[0]) % 2 == 0) begin
+        @(posedge ring_domain_clock);
+        posted[1] = ring_cycle;
+      end
+      snapshot_counters();
+      sent[round] = ring_send_cycle[(ring_next_seq - 1) % RING_SLOTS];
+      check_flit_counters();
+    end
+    if ((sent[1] - sent[0]) % 2 == 0)
+      fail($sformatf("snapshots sent in ring cycles %0d and %0d, of one parity", sent[0], sent[1]));
+  endtask
+
   // functional traffic with every flop on the scan clock
   task automatic run_test_mode();
     bring_up();
@@ -3151,6 +3173,7 @@ module rtr_row_tb;
     join_checks();
     $display("%0d falling edges of scan_clk checked", falling_edges_checked);
     if (falling_edges_checked == 0) fail("no falling edge of scan_clk was checked");
+    check_snapshot_parities();
   endtask
 
   task automatic run_random();

@@ -393,7 +393,9 @@ A write to STATUS_CMD starts a status command in the core, unless one is busy,
 in which case the write is ignored. busy is set at once, and done is set with
 busy cleared within 8 ``ring_clk`` cycles. done is cleared by the next
 accepted command. A command that is busy when the core is reset completes
-during the reset with STATUS_DATA undefined, so busy never stays set. A ring
+during the reset with STATUS_DATA undefined, so busy never stays set. With no
+command busy, a core reset leaves STATUS_DATA as it is, because it is a
+ring-side register. A ring
 reset clears STATUS_STATE, and a command that it cuts off never sets done
 afterwards, though the core may still carry it out. The status ops are 0 read
 (STATUS_DATA takes the value at the status address), 1 snapshot and 2 clear

@@ -887,6 +887,11 @@ core reset alone in mid-traffic    ``core_reset``    Uniform traffic runs for 15
                                                      and a valid copy, every sender then holds exactly
                                                      D per VC, and no credit error is set. The core
                                                      reloads the committed set and not a staged one.
+core reset under streams           ``core_reset``    The north and local inputs of every tile stream to
+                                                     its south output in all three classes, and the
+                                                     receivers free each entry at once, so every south
+                                                     output is granted up to the reset. Each output
+                                                     changes at most once with valid low.
 transfers into the core while      ``core_reset``    With the neighbours 16 cycles late, every input
 in reset                                             link gets a head flit and every output link a
                                                      credit pulse on all three bits in each of D cycles,

@@ -42,5 +42,34 @@ from this run are the same as those of the cached build (the layouts of
 tile-signoff-8 and row-signoff-4), which also shows that the tile's outline,
 now fixed in its floorplan script, gives the same floorplan as before.
 
-A later commit adds ``make bench`` to the bench group, for the round-robin
-bound that only that build carries (about 5 minutes, beside the flow).
+A later commit added the clock report, whose summary compares the measured
+insertion with the row's own Liberty views. CI built the row's layout but not
+those views, so a later landing's run failed that step on a missing
+``rtr_row_ss.lib`` after 69 minutes. The row's flow step now builds its views
+too, and ``make clock-report`` asks for them when it reads this build's
+layouts. The round-robin bound moved into the RTL at the same time, so the
+bench group lost its ``make bench`` step.
+
+A second clean run, of commit ``b5d776d`` with ``HOME`` unset, passed all 15
+steps in 3,659 s (61 minutes), while a bench engineer's runs used 4 cores
+(load average 3 to 15). The bench group ran with 4 threads:
+
+================  =======
+step              seconds
+================  =======
+bench_tile        148
+bench_row         1,171
+flow_tile         253
+flow_row          259
+early_tile        297
+routed_tile       1,760
+early_row         122
+routed_row        1,048
+project_checks    27
+clock_report      47
+flat_timing       131
+scan_shift        37
+four_state_reset  1
+equivalence_tile  25
+equivalence_row   15
+================  =======

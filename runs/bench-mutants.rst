@@ -130,7 +130,7 @@ nothing is granted, and so never breaks the bound: no port check can see it.
 Checking the status answers in the background (the bench's second time cut,
 79,637 cycles against 91,953) lost the row's mutant 6, tile 5's
 always-clocked south flit register, which the core reset checks had caught.
-That change was taken out again, and the cause was not traced.
+That change was taken out again at first.
 
 ==============================================  ==================  ======================
 run (``--only design,bench,coverage,mutants``)  all (bar 26 of 30)  control (bar 14 of 20)
@@ -145,3 +145,33 @@ Both runs with the VC allocation check are on the bench of commit
 ``0ad80bd`` and later (the release bench with the VC allocation order and the
 ring reset's status state check), on the machine while other runs used it.
 The README gives release 1.0's figures.
+
+Third time cut
+--------------
+
+The background status checks came back with the cause of mutant 6 traced
+(``runs/bench-time.rst``). A flit register that loads in every cycle differs
+from the real one only across a core reset, and only when its output was
+granted in both cycles before the reset reaches the tiles. The release bench
+met that once, by chance, in the last core reset of ``sweep_core``. The
+``core_reset`` run now ends with a core reset while every south output is
+kept granted, and catches it there. The cut also lost control mutant 91 of
+the row's draw (bit 25 of ``u_tile_1``'s live flit counter for its west
+output inverted, so it flips in every cycle), which a snapshot shows only at
+one parity. ``test_mode`` now ends with two snapshots of opposite parity, and
+catches it. Each was seen to fail on a faulted copy of the RTL.
+
+======================================  ==================  ======================
+run                                     all (bar 26 of 30)  control (bar 14 of 20)
+======================================  ==================  ======================
+tile, background checks, ``--only``     26                  19
+row, background checks, ``--only``      25, 1 equivalent    19 (91 survives)
+tile-signoff-9, with the parity check   26                  19
+row-signoff-5, with the parity check    25, 1 equivalent    20
+======================================  ==================  ======================
+
+The draws are the same as release 1.0's, although ``rtl/rr_arbiter.sv``
+gained its assertion, and every mutant that release 1.0 caught is caught
+again. Mutants run without assertions, so the assertion itself catches none
+of them.
+

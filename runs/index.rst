@@ -36,6 +36,8 @@ release-1.0 tile           tile   5    sign-off      +15.7             0        
 release-1.0 row            row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 release-1.0 tile, release  tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
 release-1.0 row, release   row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-9             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
+row-signoff-5              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
 
 Records:
@@ -61,4 +63,6 @@ tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
 - ``ci-clean-build.rst``: the landing checks from an empty build folder,
   timed
 - ``release-1.0.rst``: release 1.0, both levels from a clean checkout through
-  whole sign-off runs and every project check
+  whole sign-off runs and every project check, and the whole runs after it
+  (tile-signoff-9, row-signoff-5)
+- ``bench-time.rst``: the bench's cycles and time, and how they were cut

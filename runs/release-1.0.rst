@@ -136,3 +136,60 @@ and copied and checked again in the second call's. Commits after ``e2cce8d``
 change the bench, documents and checks only. Their bench was run under the
 sign-off's design, bench, coverage and mutant checks of both levels
 (``runs/bench-mutants.rst``), not in a whole run.
+
+After release 1.0
+-----------------
+
+The round-robin assertion went into ``rtl/rr_arbiter.sv`` and the bench was
+cut from 92,068 to 75,713 cycles (``runs/bench-time.rst``). ``make signoff``
+with ``SIGNOFF_ARGS=--record`` then ran from a clean checkout of commit
+``c38bfb4`` into an empty build folder, in 6,930 s. The synthesized
+netlists and the routed DEFs and netlists of both levels are the same as
+release 1.0's, so the assertion changed no gate. The tile's whole run
+(tile-signoff-9) ended in SIGNOFF PASS and the row's (row-signoff-5) in
+SIGNOFF OPEN on its mutant check alone. Every project check passed, the worst
+placement IR drop being 2.18% (``u_tile_4``, VSS).
+
+Tile::
+
+   PASS  slack        30 of 30 items passed, 459 s
+   PASS  bench        16 of 16 items passed, 1427 s
+   PASS  drc          3 of 3 items passed, 2081 s
+   PASS  gatesim      24 of 24 items passed, 2300 s
+   PASS  mutants      2 of 2 items passed, 2451 s
+   PASS  power        4 of 4 items passed, 2612 s
+   PASS  ir           2 of 2 items passed, 2709 s
+   SIGNOFF PASS rtr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Row::
+
+   PASS  slack        36 of 36 items passed, 153 s
+   PASS  bench        17 of 17 items passed, 776 s
+   PASS  gatesim      24 of 24 items passed, 1052 s
+   OPEN  mutants      1 of 2 items passed, 2401 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ...
+   PASS  drc          3 of 3 items passed, 3136 s
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power window moved with the bench, and these figures moved with it in
+``runs/signoff.csv``:
+
+=============================  ===========  =====================================
+figure                         release 1.0  tile-signoff-9 / row-signoff-5
+=============================  ===========  =====================================
+power window                   5,240 to     3,888 to 7,340 ns
+                               8,692 ns
+tile power                     13.56 mW     13.70 mW
+row power (tiles included)     130.78 mW    131.77 mW
+row IR drop                    1.49%        1.51%
+worst placement IR at 1.25x    2.16%        2.18%
+bench runs, tile / row run     43.4 / 35.8  35.4 / 24.1 s
+mutants, tile                  26, 18 of    26, 19 of 20
+                               20
+mutants, row                   25, 20 of    25, 20 of 20
+                               20
+=============================  ===========  =====================================
+
+No run under the release bars was made on ``c38bfb4``. The hand-off views
+were built in the layout step and are those of release 1.0, since the
+layouts are the same.

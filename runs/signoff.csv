@@ -3,8 +3,8 @@ rtr_row,bench_buffer_depth,5
 rtr_row,bench_express_link_cycles,2
 rtr_row,bench_express_loop_cycles,12
 rtr_row,bench_mesh_loop_cycles,8
-rtr_row,bench_power_end_ns,8692
-rtr_row,bench_power_start_ns,5240
+rtr_row,bench_power_end_ns,7340
+rtr_row,bench_power_start_ns,3888
 rtr_row,bench_router_latency_cycles,6
 rtr_row,bench_tile_flits_per_cycle,7
 rtr_row,cell_area_um2,4084.05
@@ -15,7 +15,7 @@ rtr_row,exceptions,13
 rtr_row,hold_slack_ns,0.005996
 rtr_row,max_delays_ns,0.952
 rtr_row,period_ns,0.952
-rtr_row,power_mw,130.779
+rtr_row,power_mw,131.771
 rtr_row,setup_slack_ns,0.03316
 rtr_row,synth_cells,5394
 rtr_row,tile_throughput_share,1
@@ -25,8 +25,8 @@ rtr_tile,bench_buffer_depth,5
 rtr_tile,bench_express_link_cycles,2
 rtr_tile,bench_express_loop_cycles,12
 rtr_tile,bench_mesh_loop_cycles,8
-rtr_tile,bench_power_end_ns,8692
-rtr_tile,bench_power_start_ns,5240
+rtr_tile,bench_power_end_ns,7340
+rtr_tile,bench_power_start_ns,3888
 rtr_tile,bench_router_latency_cycles,6
 rtr_tile,bench_tile_flits_per_cycle,7
 rtr_tile,cell_area_um2,8322.95
@@ -37,7 +37,7 @@ rtr_tile,exceptions,12
 rtr_tile,hold_slack_ns,0.005853
 rtr_tile,max_delays_ns,0.952
 rtr_tile,period_ns,0.952
-rtr_tile,power_mw,13.5557
+rtr_tile,power_mw,13.7035
 rtr_tile,setup_slack_ns,0.015688
 rtr_tile,synth_cells,35878
 rtr_tile,timed_endpoints,51812

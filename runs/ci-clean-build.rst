@@ -73,3 +73,7 @@ four_state_reset  1
 equivalence_tile  25
 equivalence_row   15
 ================  =======
+
+A third clean run, of commit ``88d419d`` with the bench's third time cut,
+passed all 15 steps in 4,024 s (67 minutes), alone on the machine with the
+bench group at 6 threads.

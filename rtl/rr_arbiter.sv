@@ -38,45 +38,72 @@ module rr_arbiter #(
     end
   end
 
-  // Round-robin bound. Bit i of waiting[j] is set while requester i has
-  // requested in every cycle since requester j last took a grant, without
-  // taking one itself. The registers drive only the check, so synthesis
-  // removes them. Checks start at the first reset, since a two-state start
-  // can hold rst low before any reset has acted. Only arbiters of up to
-  // eight requesters (switch allocation) carry the check. The VC allocator's
-  // are checked at the ports, since 168 more copies slowed the workload run
-  // by about a quarter.
+  // The bound is checked on the requests that the arbiter sees. The VC
+  // allocator masks its arbiters' requests while an output VC is held, so it
+  // checks its own arbiters on the unmasked requests.
   if (WIDTH <= 8) begin : g_bound
-    logic checks_on;
-    logic [WIDTH-1:0] taken;
-    logic [WIDTH-1:0] kept;
-    logic [WIDTH-1:0][WIDTH-1:0] waiting;
-    logic [WIDTH-1:0][WIDTH-1:0] winner;
-    logic twice;
-
-    initial checks_on = 1'b0;
-    always @(posedge clk) if (rst) checks_on <= 1'b1;
-
-    assign taken = advance ? grant : '0;
-    assign kept = request & ~taken;
-
-    always_comb begin
-      for (int j = 0; j < WIDTH; j++) winner[j] = {WIDTH{taken[j]}};
-    end
-
-    assign twice = |(waiting & winner & {WIDTH{request}});
-
-    // an idle arbiter keeps its all-zero state
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        waiting <= '0;
-      end else if (request != '0 || waiting != '0) begin
-        waiting <= (waiting | winner) & {WIDTH{kept}};
-      end
-    end
-
-    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !twice)
-      else $error("rr_arbiter: requester granted twice while another kept requesting");
+    rr_bound #(
+      .WIDTH(WIDTH)
+    ) u_bound (
+      .clk(clk),
+      .rst(rst),
+      .request(request),
+      .taken(grant & {WIDTH{advance}})
+    );
   end
+
+endmodule
+
+// Round-robin bound: while a requester keeps requesting, no other requester
+// takes two grants before it takes one. Bit i of waiting[j] is set while
+// requester i has requested in every cycle since requester j last took a
+// grant, without taking one itself. Only the assertion reads the registers,
+// so synthesis removes them. Checks start at the first reset, since a
+// two-state start can hold rst low before any reset has acted.
+module rr_bound #(
+  parameter int WIDTH = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic [WIDTH-1:0] request,
+  input  logic [WIDTH-1:0] taken
+);
+
+  logic checks_on;
+  logic [WIDTH-1:0] waiting [WIDTH];
+  logic [WIDTH-1:0] request_before;
+  logic twice;
+
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst) checks_on <= 1'b1;
+
+  // A cycle without a grant and with the requests of the cycle before
+  // changes nothing, so it is skipped to keep wide arbiters cheap to
+  // simulate.
+  always_ff @(posedge clk) begin
+    logic [WIDTH-1:0] kept;
+    logic seen;
+
+    if (rst) begin
+      for (int j = 0; j < WIDTH; j++) waiting[j] <= '0;
+      request_before <= '0;
+      twice <= 1'b0;
+    end else if (taken != '0 || request != request_before) begin
+      kept = request & ~taken;
+      seen = 1'b0;
+      for (int j = 0; j < WIDTH; j++) begin
+        seen |= taken[j] & |(waiting[j] & request);
+        waiting[j] <= (waiting[j] | {WIDTH{taken[j]}}) & kept;
+      end
+      request_before <= request;
+      twice <= seen;
+    end else begin
+      twice <= 1'b0;
+    end
+  end
+
+  // reported in the cycle after the second grant
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !twice)
+    else $error("rr_arbiter: requester granted twice while another kept requesting");
 
 endmodule

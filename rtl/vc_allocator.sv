@@ -23,6 +23,7 @@ module vc_allocator import rtr_pkg::*; (
   logic [NUM_INPUT_VCS-1:0] taken;
   logic [NUM_INPUT_VCS-1:0][NUM_INPUT_VCS-1:0] arbiter_request;
   logic [NUM_INPUT_VCS-1:0][NUM_INPUT_VCS-1:0] arbiter_grant;
+  logic [NUM_INPUT_VCS-1:0][NUM_INPUT_VCS-1:0] waiting_request;
 
   for (genvar o = 0; o < NUM_INPUT_VCS; o++) begin : g_output_vc
     localparam int PORT = o / NUM_VCS;
@@ -39,6 +40,26 @@ module vc_allocator import rtr_pkg::*; (
         assign arbiter_request[o][i] = 1'b0;
       end
     end
+
+    // The arbiter sees no request while its output VC is held, so the
+    // round-robin bound is checked on the requests before that mask. Only
+    // the assertion reads them.
+    for (genvar i = 0; i < NUM_INPUT_VCS; i++) begin : g_waiting
+      if (i % NUM_VCS <= CLASS) begin : g_possible
+        assign waiting_request[o][i] = request[i] && request_port[i][PORT] && request_class[i][CLASS];
+      end else begin : g_impossible
+        assign waiting_request[o][i] = 1'b0;
+      end
+    end
+
+    rr_bound #(
+      .WIDTH(NUM_INPUT_VCS)
+    ) u_bound (
+      .clk(clk),
+      .rst(rst),
+      .request(waiting_request[o]),
+      .taken(arbiter_grant[o])
+    );
 
     rr_arbiter #(
       .WIDTH(NUM_INPUT_VCS)

@@ -267,8 +267,10 @@ in classes 0, 1 and 2 to its north output, ``north_out_*[0]`` carries their
 flits in turn. The bound
 holds for every ``rr_arbiter``, in switch allocation (one per output port and
 one among the VCs of each input port) and in VC allocation (one per output
-VC). There a requester is a bit of ``request``, and a grant counts only in a
-cycle in which ``advance`` is high.
+VC). In switch allocation a requester is a bit of the arbiter's ``request``,
+and a grant counts only in a cycle in which ``advance`` is high. In VC
+allocation a requester is an input VC whose route names that output VC, also
+while the output VC is held and its arbiter sees no request.
 
 Resets and start-up
 -------------------

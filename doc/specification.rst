@@ -20,8 +20,9 @@ synthesis. A figure from a run is given with the name of the run that made it
 
 The RTL is frozen at commit ``9415996`` (the ring frame type in the package).
 A later change to ``rtl/`` needs a reason from a report, a review case or a
-failing test, named in its commit message. The round-robin assertion in
-``rr_arbiter`` came later and leaves the synthesized netlist unchanged.
+failing test, named in its commit message. The round-robin assertions in
+``rr_arbiter`` and ``vc_allocator`` came later and leave the synthesized
+netlist unchanged.
 
 Levels and names
 ----------------
@@ -214,12 +215,14 @@ arbitration of a crossbar described in *AMBA AHB, Module 13: The Bus Matrix
 Concept*, sections 1 and 4. The credit-based flow control and the virtual
 channels follow *Chapter 6: On-Chip Interconnect*, section 6.7.
 
-Every SA arbiter carries an assertion of the round-robin bound given in
-``doc/interface.rst``, so every testbench run checks it, and synthesis removes
-it with its registers. The 168 VA arbiters of the row leave it out, because
-with them the workload run took about a quarter longer. The testbench checks
-their bound at the ports instead, at output VC 15 of ``u_tile_3`` and
-``u_tile_0``.
+Every arbiter carries an assertion of the round-robin bound given in
+``doc/interface.rst`` (``rr_bound``), so every testbench run checks it, and
+synthesis removes it with its registers. A VA arbiter sees no request while
+its output VC is held, so ``vc_allocator`` checks its arbiters on the requests
+before that mask. The checker skips cycles without a grant or a change of
+requests, which keeps the 168 VA copies of the row cheap to simulate. The
+testbench also checks the bound at the ports, at the north output of
+``u_tile_0`` and at output VC 15 of ``u_tile_3`` and ``u_tile_0``.
 
 The protocol models (``doc/model.rst``) settled a few points that the plan
 left open, and the RTL follows them:

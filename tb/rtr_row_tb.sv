@@ -270,6 +270,7 @@ module rtr_row_tb;
   // neighbour resets: a neighbour is in reset until its release cycle
   bit neighbour_reset = 1;
   int neighbour_release [NUM_LINKS];
+  bit link_parked [NUM_LINKS];
 
   // senders on the row's input links
   int send_fifo [NUM_LINKS][3][SEND_FIFO];
@@ -280,6 +281,9 @@ module rtr_row_tb;
   int send_credits [NUM_LINKS][3];
   int send_credit_pipe [NUM_LINKS][3][8];
   int send_pointer [NUM_LINKS];
+  int send_queued [NUM_LINKS];
+  int send_open [NUM_LINKS];
+  int send_piped [NUM_LINKS];
   bit send_enable [NUM_LINKS];
   int send_lag [NUM_LINKS];
   int send_total [NUM_LINKS];
@@ -298,6 +302,7 @@ module rtr_row_tb;
   int receive_ready [NUM_LINKS][3][RECEIVE_FIFO];
   int receive_head [NUM_LINKS][3];
   int receive_count [NUM_LINKS][3];
+  int receive_queued [NUM_LINKS];
   int receive_available [NUM_LINKS][3];
   logic [2:0] receive_pulse [NUM_LINKS];
   int receive_initial [NUM_LINKS];
@@ -323,6 +328,7 @@ module rtr_row_tb;
   // the same across a core reset, which may change a mesh or local output
   // once and an express output three times
   bit reset_watch [NUM_LINKS];
+  int reset_watches = 0;
   int reset_limit [NUM_LINKS];
   int reset_changes [NUM_LINKS];
   int reset_first_change [NUM_LINKS];
@@ -422,6 +428,7 @@ module rtr_row_tb;
 
     send_fifo[link][packet_class][(send_head[link][packet_class] + send_count[link][packet_class]) % SEND_FIFO] = slot;
     send_count[link][packet_class]++;
+    send_queued[link]++;
     live_packets++;
     packets_made++;
     return slot;
@@ -768,6 +775,10 @@ module rtr_row_tb;
         receive_slot[link][vc] = -1;
         receive_index[link][vc] = 0;
       end
+      send_queued[link] = 0;
+      send_open[link] = 0;
+      send_piped[link] = 0;
+      receive_queued[link] = 0;
       receive_pulse[link] = 3'b000;
       receive_initial[link] = D;
       hold_seen[link] = 0;
@@ -821,7 +832,7 @@ module rtr_row_tb;
     int kind;
     int vc;
     int oldest;
-    bit active;
+    int phase;
     logic [2:0] credit;
     logic [2:0] pulse;
     logic [FLIT_WIDTH-1:0] flit;
@@ -831,28 +842,38 @@ module rtr_row_tb;
                         request_dest_y.pop_front(), request_mid_x.pop_front(), request_mid_y.pop_front(),
                         request_length.pop_front(), request_choice.pop_front(), request_choice_tile.pop_front()));
 
+    phase = cycle % 8;
     for (link = 0; link < link_count; link++) begin
-      active = !neighbour_reset && cycle >= neighbour_release[link];
+
+      // neighbour in reset, cleared once and then held idle
+      if (neighbour_reset || cycle < neighbour_release[link]) begin
+        if (!link_parked[link]) begin
+          for (vc = 0; vc < vc_count; vc++) begin
+            receive_count[link][vc] = 0;
+            receive_head[link][vc] = 0;
+            receive_available[link][vc] = 0;
+            receive_slot[link][vc] = -1;
+            send_credits[link][vc] = 0;
+            for (int i = 0; i < pipe_length; i++) send_credit_pipe[link][vc][i] = 0;
+            send_slot[link][vc] = -1;
+          end
+          receive_queued[link] = 0;
+          receive_pulse[link] = 3'b000;
+          receive_initial[link] = D;
+          send_open[link] = 0;
+          send_piped[link] = 0;
+          link_parked[link] = 1;
+        end
+        if (out_credit[link] !== 3'b000) out_credit[link] <= 3'b000;
+        if (in_valid[link] !== 1'b0) in_valid[link] <= 1'b0;
+        if (in_flit[link] !== '0) in_flit[link] <= '0;
+        continue;
+      end
+      link_parked[link] = 0;
 
       // receiver of a row output
-      if (!active) begin
-        for (vc = 0; vc < vc_count; vc++) begin
-          receive_count[link][vc] = 0;
-          receive_head[link][vc] = 0;
-          receive_available[link][vc] = 0;
-          receive_slot[link][vc] = -1;
-        end
-        receive_pulse[link] = 3'b000;
-        receive_initial[link] = D;
-        out_credit[link] <= 3'b000;
-      end else begin
-        if (row_outputs_known && out_valid[link] === 1'b0 && hold_seen[link] && out_flit[link] !== hold_flit[link])
-        begin
-          fail($sformatf("%s out: flit changed from %h to %h with valid low", link_name(link), hold_flit[link],
-                         out_flit[link]));
-          hold_flit[link] = out_flit[link];
-        end
-        if (row_outputs_known && out_valid[link] === 1'b1) begin
+      if (row_outputs_known) begin
+        if (out_valid[link] === 1'b1) begin
           flit = out_flit[link];
           hold_seen[link] = 1;
           hold_flit[link] = flit;
@@ -866,6 +887,7 @@ module rtr_row_tb;
               receive_ready[link][vc][(receive_head[link][vc] + receive_count[link][vc]) % RECEIVE_FIFO] =
                   cycle + free_delay(link, kind);
               receive_count[link][vc]++;
+              receive_queued[link]++;
             end
             receive_times[link][vc][receive_vc_count[link][vc] % 8] = cycle;
             if (receive_vc_count[link][vc] >= D &&
@@ -875,130 +897,138 @@ module rtr_row_tb;
           end
           receive_total[link]++;
           receive_flit(link, flit);
-        end else if (row_outputs_known && out_valid[link] !== 1'b0) begin
+        end else if (out_valid[link] === 1'b0) begin
+          if (hold_seen[link] && out_flit[link] !== hold_flit[link]) begin
+            fail($sformatf("%s out: flit changed from %h to %h with valid low", link_name(link), hold_flit[link],
+                           out_flit[link]));
+            hold_flit[link] = out_flit[link];
+          end
+        end else begin
           fail($sformatf("%s out: valid is unknown", link_name(link)));
         end
-
-        for (vc = 0; vc < vc_count; vc++) if (receive_pulse[link][vc]) receive_available[link][vc]++;
-
-        pulse = 3'b000;
-        if (receive_initial[link] > 0) begin
-          if (cycle >= neighbour_release[link] + 4 + CREDIT_WAIT_CYCLES) begin
-            pulse = 3'b111;
-            receive_initial[link]--;
-          end
-        end else if (!receive_stall[link]) begin
-          oldest = -1;
-          for (vc = 0; vc < vc_count; vc++)
-            if (receive_count[link][vc] > receive_withhold[link][vc] &&
-                receive_ready[link][vc][receive_head[link][vc]] <= cycle &&
-                (oldest < 0 ||
-                 receive_ready[link][vc][receive_head[link][vc]] < receive_ready[link][oldest][receive_head[link][oldest]]))
-              oldest = vc;
-          if (oldest >= 0) begin
-            pulse[oldest] = 1'b1;
-            receive_head[link][oldest] = (receive_head[link][oldest] + 1) % RECEIVE_FIFO;
-            receive_count[link][oldest]--;
-          end
-        end
-        receive_pulse[link] = pulse;
-        if (extra_credit_link == link) begin
-          pulse[extra_credit_vc] = 1'b1;
-          extra_credit_link = NO_LINK;
-        end
-        out_credit[link] <= pulse;
       end
 
+      if (receive_pulse[link] != 3'b000)
+        for (vc = 0; vc < vc_count; vc++) if (receive_pulse[link][vc]) receive_available[link][vc]++;
+
+      pulse = 3'b000;
+      if (receive_initial[link] > 0) begin
+        if (cycle >= neighbour_release[link] + 4 + CREDIT_WAIT_CYCLES) begin
+          pulse = 3'b111;
+          receive_initial[link]--;
+        end
+      end else if (!receive_stall[link] && receive_queued[link] > 0) begin
+        oldest = -1;
+        for (vc = 0; vc < vc_count; vc++)
+          if (receive_count[link][vc] > receive_withhold[link][vc] &&
+              receive_ready[link][vc][receive_head[link][vc]] <= cycle &&
+              (oldest < 0 ||
+               receive_ready[link][vc][receive_head[link][vc]] < receive_ready[link][oldest][receive_head[link][oldest]]))
+            oldest = vc;
+        if (oldest >= 0) begin
+          pulse[oldest] = 1'b1;
+          receive_head[link][oldest] = (receive_head[link][oldest] + 1) % RECEIVE_FIFO;
+          receive_count[link][oldest]--;
+          receive_queued[link]--;
+        end
+      end
+      receive_pulse[link] = pulse;
+      if (extra_credit_link == link) begin
+        pulse[extra_credit_vc] = 1'b1;
+        extra_credit_link = NO_LINK;
+      end
+      if (out_credit[link] !== pulse) out_credit[link] <= pulse;
+
       // sender on a row input
-      if (!active) begin
-        for (vc = 0; vc < vc_count; vc++) begin
-          send_credits[link][vc] = 0;
-          for (int i = 0; i < pipe_length; i++) send_credit_pipe[link][vc][i] = 0;
-          if (send_slot[link][vc] >= 0) send_slot[link][vc] = -1;
-        end
-        in_valid[link] <= 1'b0;
-        in_flit[link] <= '0;
-      end else begin
-        credit = in_credit[link];
-        if (row_outputs_known && $isunknown(credit)) begin
-          fail($sformatf("%s in: credit is unknown", link_name(link)));
-          credit = 3'b000;
-        end else if (!row_outputs_known) begin
-          credit = 3'b000;
-        end
-        if (credit != 3'b000) begin
-          if (cycle < credit_allowed_cycle)
-            fail($sformatf("%s in: credit %b at cycle %0d, before the row may return credits (cycle %0d)",
-                           link_name(link), credit, cycle, credit_allowed_cycle));
-          if (first_credit_cycle[link] == NEVER) first_credit_cycle[link] = cycle;
-        end
+      credit = in_credit[link];
+      if (!row_outputs_known) begin
+        credit = 3'b000;
+      end else if ($isunknown(credit)) begin
+        fail($sformatf("%s in: credit is unknown", link_name(link)));
+        credit = 3'b000;
+      end
+      if (credit != 3'b000) begin
+        if (cycle < credit_allowed_cycle)
+          fail($sformatf("%s in: credit %b at cycle %0d, before the row may return credits (cycle %0d)",
+                         link_name(link), credit, cycle, credit_allowed_cycle));
+        if (first_credit_cycle[link] == NEVER) first_credit_cycle[link] = cycle;
         for (vc = 0; vc < vc_count; vc++) begin
           if (credit[vc]) begin
             credits_returned[link][vc]++;
             send_credit_pipe[link][vc][(cycle + send_lag[link]) % 8]++;
+            send_piped[link]++;
             if (credits_returned[link][vc] > sent_since_reset[link][vc] + D)
               fail($sformatf("%s in VC %0d: %0d credits returned for %0d flits and %0d entries", link_name(link), vc,
                              credits_returned[link][vc], sent_since_reset[link][vc], D));
           end
-          send_credits[link][vc] += send_credit_pipe[link][vc][cycle % 8];
-          send_credit_pipe[link][vc][cycle % 8] = 0;
         end
+      end
+      if (send_piped[link] > 0) begin
+        for (vc = 0; vc < vc_count; vc++) begin
+          send_credits[link][vc] += send_credit_pipe[link][vc][phase];
+          send_piped[link] -= send_credit_pipe[link][vc][phase];
+          send_credit_pipe[link][vc][phase] = 0;
+        end
+      end
 
-        // one flit a cycle, round robin over the VCs that hold a credit
-        chosen = -1;
-        if (send_enable[link]) begin
-          for (int i = 1; i <= vc_count; i++) begin
-            vc = (send_pointer[link] + i) % 3;
-            if (send_credits[link][vc] > 0 && (send_slot[link][vc] >= 0 || send_count[link][vc] > 0)) begin
-              chosen = vc;
-              break;
-            end
+      // one flit a cycle, round robin over the VCs that hold a credit
+      chosen = -1;
+      if (send_enable[link] && send_queued[link] + send_open[link] > 0) begin
+        vc = send_pointer[link];
+        for (int i = 0; i < vc_count; i++) begin
+          vc = (vc == 2) ? 0 : vc + 1;
+          if (send_credits[link][vc] > 0 && (send_slot[link][vc] >= 0 || send_count[link][vc] > 0)) begin
+            chosen = vc;
+            break;
           end
         end
-        if (chosen >= 0) begin
-          vc = chosen;
-          send_pointer[link] = vc;
-          if (send_slot[link][vc] < 0) begin
-            send_slot[link][vc] = send_fifo[link][vc][send_head[link][vc]];
-            send_head[link][vc] = (send_head[link][vc] + 1) % SEND_FIFO;
-            send_count[link][vc]--;
-            send_index[link][vc] = 0;
-          end
-          slot = send_slot[link][vc];
-          if (send_index[link][vc] == 0) pkt_head_cycle[slot] = cycle;
-          if (first_send_cycle[link] == NEVER) first_send_cycle[link] = cycle;
-          in_valid[link] <= 1'b1;
-          in_flit[link] <= pkt_flit[slot][send_index[link][vc]];
-          send_credits[link][vc]--;
-          send_index[link][vc]++;
-          if (send_index[link][vc] == pkt_length[slot]) send_slot[link][vc] = -1;
-          send_times[link][vc][send_vc_count[link][vc] % 8] = cycle;
-          if (send_vc_count[link][vc] >= D &&
-              cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8] < send_min_spacing[link][vc])
-            send_min_spacing[link][vc] = cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8];
-          send_vc_count[link][vc]++;
-          sent_since_reset[link][vc]++;
-          send_total[link]++;
-        end else begin
-          in_valid[link] <= 1'b0;
-          in_flit[link] <= '0;
+      end
+      if (chosen >= 0) begin
+        vc = chosen;
+        send_pointer[link] = vc;
+        if (send_slot[link][vc] < 0) begin
+          send_slot[link][vc] = send_fifo[link][vc][send_head[link][vc]];
+          send_head[link][vc] = (send_head[link][vc] + 1) % SEND_FIFO;
+          send_count[link][vc]--;
+          send_queued[link]--;
+          send_open[link]++;
+          send_index[link][vc] = 0;
         end
+        slot = send_slot[link][vc];
+        if (send_index[link][vc] == 0) pkt_head_cycle[slot] = cycle;
+        if (first_send_cycle[link] == NEVER) first_send_cycle[link] = cycle;
+        in_valid[link] <= 1'b1;
+        in_flit[link] <= pkt_flit[slot][send_index[link][vc]];
+        send_credits[link][vc]--;
+        send_index[link][vc]++;
+        if (send_index[link][vc] == pkt_length[slot]) begin
+          send_slot[link][vc] = -1;
+          send_open[link]--;
+        end
+        send_times[link][vc][send_vc_count[link][vc] % 8] = cycle;
+        if (send_vc_count[link][vc] >= D &&
+            cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8] < send_min_spacing[link][vc])
+          send_min_spacing[link][vc] = cycle - send_times[link][vc][(send_vc_count[link][vc] - D) % 8];
+        send_vc_count[link][vc]++;
+        sent_since_reset[link][vc]++;
+        send_total[link]++;
+      end else begin
+        if (in_valid[link] !== 1'b0) in_valid[link] <= 1'b0;
+        if (in_flit[link] !== '0) in_flit[link] <= '0;
+      end
 
-        if (send_credits[link][0] + send_credits[link][1] + send_credits[link][2] == 0 &&
-            (send_count[link][0] + send_count[link][1] + send_count[link][2] > 0)) begin
-          zero_credit_run[link]++;
-          if (zero_credit_run[link] > longest_zero_credit_run) longest_zero_credit_run = zero_credit_run[link];
-        end else begin
-          zero_credit_run[link] = 0;
-        end
+      if (send_queued[link] > 0 && send_credits[link][0] + send_credits[link][1] + send_credits[link][2] == 0) begin
+        zero_credit_run[link]++;
+        if (zero_credit_run[link] > longest_zero_credit_run) longest_zero_credit_run = zero_credit_run[link];
+      end else begin
+        zero_credit_run[link] = 0;
+      end
 
-        // keep the generators' queues topped up
-        if (generate_mode[link] != GENERATE_NONE && send_enable[link] &&
-            send_count[link][0] + send_count[link][1] + send_count[link][2] < 3 &&
-            random_below(256) < generate_rate[link]) begin
-          if (generate_mode[link] == GENERATE_UNIFORM) make_random_packet(link);
-          else make_stream_packet(link);
-        end
+      // keep the generators' queues topped up
+      if (generate_mode[link] != GENERATE_NONE && send_enable[link] && send_queued[link] < 3 &&
+          random_below(256) < generate_rate[link]) begin
+        if (generate_mode[link] == GENERATE_UNIFORM) make_random_packet(link);
+        else make_stream_packet(link);
       end
     end
   end
@@ -1416,6 +1446,7 @@ module rtr_row_tb;
     // so it shows up to three flits with valid low while the tiles flush.
     if (rst_n === 1'b1) begin
       reset_fall_cycle = cycle;
+      reset_watches = link_count;
       for (int link = 0; link < link_count; link++) begin
         reset_watch[link] = 1;
         reset_limit[link] = link_is_express(link) ? 3 : 1;
@@ -1435,11 +1466,14 @@ module rtr_row_tb;
   // Watch each row output from the fall of rst_n to its first flit after the
   // release. The receiver models are idle over that span, so they do not see it.
   always @(posedge core_domain_clock) begin
-    for (int link = 0; link < link_count; link++) begin
+    if (reset_watches > 0) for (int link = 0; link < link_count; link++) begin
       if (!reset_watch[link]) continue;
       if (out_valid[link] === 1'b1) begin
         reset_flit[link] = out_flit[link];
-        if (rst_n === 1'b1) reset_watch[link] = 0;
+        if (rst_n === 1'b1) begin
+          reset_watch[link] = 0;
+          reset_watches--;
+        end
       end else if (out_flit[link] !== reset_flit[link]) begin
         reset_changes[link]++;
         if (reset_changes[link] == 1) reset_first_change[link] = cycle - reset_fall_cycle;

@@ -2610,6 +2610,8 @@ module rtr_row_tb;
     logic [31:0] value;
     int seq;
     int seq_second;
+    int state_read;
+    int data_read;
     bring_up(0);
 
     // reset values and unused nodes
@@ -2673,20 +2675,25 @@ module rtr_row_tb;
     value = ring_response[seq_second % RING_SLOTS][31:0];
     if (value[0] !== 1'b1 || value[1] !== 1'b0) fail($sformatf("STATUS_STATE %h in the frame after a command", value));
     wait_ring(10);
-    ring_read(3, REG_STATUS_STATE, value);
-    if (value[1:0] !== 2'b10) fail($sformatf("STATUS_STATE %h ten ring cycles after a command", value));
-    ring_read(3, REG_STATUS_DATA, value);
-    if (value !== {16'h0, 8'(D), 5'h0, 3'd2})
-      fail($sformatf("STATUS_DATA %h: the command written while busy was not ignored", value));
+    state_read = ring_post(ring_frame(RING_READ, 0, 3, REG_STATUS_STATE, 0));
+    data_read = ring_post(ring_frame(RING_READ, 0, 3, REG_STATUS_DATA, 0));
 
     // an update while a status command is busy, both complete
     seq = ring_post(ring_frame(RING_WRITE, 0, 5, REG_STATUS_CMD, {22'h0, 2'(STATUS_READ), STATUS_SHADOW}));
     seq = ring_post(ring_frame(RING_UPDATE, 0, 5, 0, 0));
     ring_wait(seq);
+    value = ring_response[state_read % RING_SLOTS][31:0];
+    if (value[1:0] !== 2'b10) fail($sformatf("STATUS_STATE %h ten ring cycles after a command", value));
+    value = ring_response[data_read % RING_SLOTS][31:0];
+    if (value !== {16'h0, 8'(D), 5'h0, 3'd2})
+      fail($sformatf("STATUS_DATA %h: the command written while busy was not ignored", value));
     wait_ring(10);
-    ring_read(5, REG_STATUS_STATE, value);
+    state_read = ring_post(ring_frame(RING_READ, 0, 5, REG_STATUS_STATE, 0));
+    data_read = ring_post(ring_frame(RING_READ, 0, 5, REG_STATUS_DATA, 0));
+    ring_wait(data_read);
+    value = ring_response[state_read % RING_SLOTS][31:0];
     if (value[1:0] !== 2'b10) fail($sformatf("STATUS_STATE %h after an update during a command", value));
-    ring_read(5, REG_STATUS_DATA, value);
+    value = ring_response[data_read % RING_SLOTS][31:0];
     if (value[15:8] !== 8'(config_set.x_base + 4)) fail($sformatf("tile 4 shadow status %h", value));
 
     // an extra credit is dropped, reported and cleared

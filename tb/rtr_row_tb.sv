@@ -3007,7 +3007,10 @@ module rtr_row_tb;
     // both resets at their minimum lengths from the start state
     set_random_skew();
     both_resets(16, 4);
-    wait_cycles(250);
+
+    // The unconfigured row is checked once a configured one would have
+    // returned its credits, so that credits without a valid copy show.
+    while (cycle < core_release_cycle + 4 + CREDIT_WAIT_CYCLES + 16) @(posedge core_domain_clock);
     check_identity_later(0, 0, 0, 0, 0);
     configure_set(0);
     wait_credits();

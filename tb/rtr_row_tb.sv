@@ -2820,13 +2820,11 @@ module rtr_row_tb;
 
   task automatic run_core_reset();
     int first;
-    int start;
     bring_up(0);
 
-    // a row left unconfigured returns no credit
-    start = cycle;
+    // a row left unconfigured returns no credit, watched until 64 cycles past the credit wait
     check_identity_later(0, 0, 0, 0, 0);
-    while (cycle - start < 300) @(posedge core_domain_clock);
+    while (cycle < core_release_cycle + 4 + CREDIT_WAIT_CYCLES + 64) @(posedge core_domain_clock);
     first = NEVER;
     for (int link = 0; link < link_count; link++) if (first_credit_cycle[link] < first) first = first_credit_cycle[link];
     if (first != NEVER) fail("an unconfigured row returned credits");

@@ -2091,13 +2091,23 @@ module rtr_row_tb;
   endtask
 
   // class 0 entries that tile k's north output has sent and the receiver keeps
-  task automatic hold_north(input int entries);
+  task automatic hold_north(input int entries, input bit settle = 1);
     for (int k = 0; k < tile_count; k++) begin
       for (int i = receive_withhold[LINK_NORTH + k][0]; i < entries; i++)
         request_packet(LINK_SOUTH + k, 0, tile_x(k), config_set.y + 3, 0, 0, 1);
       receive_withhold[LINK_NORTH + k][0] = entries;
     end
-    wait_cycles(60);
+    if (settle) wait_cycles(60);
+  endtask
+
+  // The held packets come from outside the row and are never adaptive, so
+  // they can settle while an update changes the routing mode.
+  task automatic hold_north_with_adapt(input int entries, input int mode, input int value);
+    int start;
+    start = cycle;
+    hold_north(entries, 0);
+    set_adapt(mode, value);
+    while (cycle - start < 60) @(posedge core_domain_clock);
   endtask
 
   task automatic release_holds();
@@ -2159,13 +2169,12 @@ module rtr_row_tb;
   // two or more credits ahead of any Valiant side, and lets a full Valiant
   // side win over one that holds a single credit.
   task automatic run_held_choices();
-    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
-    hold_north(2);
+    int start;
+    hold_north_with_adapt(2, MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
     north_probes(4, CHOICE_MINIMAL);
     check_choice_tallies("north output at D - 2 credits", 0);
 
-    set_adapt(MODE_ADAPTIVE_ALT, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
-    hold_north(D - 1);
+    hold_north_with_adapt(D - 1, MODE_ADAPTIVE_ALT, {20'h0, 4'd0, 4'd15, 4'(D - 2)});
     north_probes(6, CHOICE_VALIANT);
     check_choice_tallies("north output at 1 credit", 1);
     release_holds();
@@ -2173,16 +2182,17 @@ module rtr_row_tb;
     // Tiles 0 to 2 are congested westbound, with no class 0 credit at west or
     // west express. Tile 3 upward sees a free minimal output, so only the row
     // penalty turns a westbound probe from there.
+    start = cycle;
     receive_withhold[LINK_WEST][0] = D;
     for (int i = 0; i < 3 * D; i++) request_packet(LINK_NORTH + 2, 0, tile_x(-1), config_set.y, 0, 0, 1);
     for (int k = 0; k < 3; k++) begin
       receive_withhold[LINK_WEST_EXPRESS + k][0] = D;
       for (int i = 0; i < D; i++) request_packet(LINK_NORTH + k, 0, tile_x(k - 4), config_set.y, 0, 0, 1);
     end
-    wait_cycles(100);
 
     // threshold 3 counts the three congested tiles and 4 does not
     set_adapt(MODE_ADAPTIVE_ALT, {20'h0, 4'd2, 4'd3, 4'd1});
+    while (cycle - start < 100) @(posedge core_domain_clock);
     west_probes(8, CHOICE_VALIANT);
     check_choice_tallies("row penalty at threshold 3", 1);
     set_adapt(MODE_ADAPTIVE, {20'h0, 4'd2, 4'd4, 4'd1});
@@ -2200,14 +2210,16 @@ module rtr_row_tb;
   // enough for that intermediate to come up many times.
   task automatic run_held_south();
     int below;
-    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'd1});
-    hold_north(D - 1);
+    int start;
+    start = cycle;
+    hold_north(D - 1, 0);
     for (int k = 0; k < tile_count; k++) begin
       for (int i = receive_withhold[LINK_SOUTH + k][1]; i < 2; i++)
         request_packet(LINK_NORTH + k, 1, tile_x(k), config_set.y - 3, tile_x(k), config_set.y - 3, 1);
       receive_withhold[LINK_SOUTH + k][1] = 2;
     end
-    wait_cycles(60);
+    set_adapt(MODE_ADAPTIVE, {20'h0, 4'd0, 4'd15, 4'd1});
+    while (cycle - start < 120) @(posedge core_domain_clock);
 
     for (int k = 0; k < tile_count; k++) begin
       first_hop_total[k] = 0;

@@ -78,3 +78,85 @@ row-signoff-5, whole run                               35.8 s       24.1 s
 The back-to-back runs shared the machine with a sign-off run (load average 9
 to 11). In a whole run the bench's runs go beside the sign-off's other checks
 at 8 threads, and single runs took up to twice their usual time there.
+
+Fourth time cut
+---------------
+
+The sign-off still took 35.4 s for the bench in tile-signoff-9, and the goal of
+32 s on a loaded machine asks for a quarter less. We first made the bench's
+own code cheaper with the stimulus left as it was. The workload profile put
+6.9% of the time in the neighbour process, which walked every link and VC in
+every cycle. It now clears a link whose neighbour is in reset once and then
+leaves it alone, and it keeps totals per link (packets queued and open,
+credits in the lag pipe, entries a receiver holds) so that idle senders and
+receivers skip their VC loops. Link outputs are written only when they
+change, and the reset watch runs only while a link is watched. A private copy
+of the bench wrote a hash of all the row's inputs and of all its outputs at
+every clock edge, and the traces before and after were identical in all
+twelve runs. The process fell from 7.9% to 6.2% of the workload run's
+instructions and from 5.9% to 2.5% of the ports run's.
+
+The cycles were the second step, and few of them could go. The same traces
+show that 47% of the 75,713 cycles carry ring frames while no flit moves, and
+another 11% carry neither. A status address costs 17 ring cycles (the
+broadcast command, nine cycles to its completion and eight reads), and the
+checks after the last traffic read up to 31 addresses, which is 4,300 cycles
+at the end of ports alone. Those waits belong to the checks and stay. Four
+waits that did not were cut, each in its own commit:
+
+- ``ring`` sends the state and data reads of the status handshake back to
+  back, and the busy command and update to ``u_tile_4`` follow the reads of
+  ``u_tile_2`` without waiting for their answers.
+- ``sweep_ring`` checks the unconfigured row 16 cycles after a configured row
+  would have returned its credits, instead of 250 cycles after the resets.
+- ``core_reset`` watches the unconfigured row for credits until 64 cycles
+  past the credit wait, instead of for 300 cycles.
+- ``modes`` sends the packets that hold output entries before ``set_adapt``,
+  so that they settle during its update. They come from outside the row and
+  are never adaptive, so the mode does not route them.
+
+Faulted copies of the bench fail at each moved check: a changed flit with
+valid low, the STATUS_DATA of the busy handshake, the unconfigured identity
+check in ``sweep_ring`` and the credits of the unconfigured row in
+``core_reset``. The other eight runs keep their traces exactly. The table
+gives each run's cycles before and now, and the change in the instructions it
+took.
+
+============  ======  ======  ============
+run           before  now     instructions
+============  ======  ======  ============
+ports         5,735   5,735   -4.0%
+loops         1,557   1,557   -3.5%
+modes         10,046  9,660   -6.7%
+backpressure  3,777   3,777   -2.7%
+ring          6,492   6,239   -7.8%
+core_reset    5,584   5,534   -3.9%
+ring_reset    5,853   5,853   -2.4%
+sweep_ring    10,083  9,854   -6.1%
+sweep_core    9,534   9,534   -3.6%
+test_mode     1,758   1,758   -2.5%
+random        4,298   4,298   -3.2%
+workload      10,996  10,996  -2.2%
+total         75,713  74,795  -4.3%
+============  ======  ======  ============
+
+The instructions are those of the sign-off's own build of each run, counted
+with callgrind, which is steady where the machine's timing is not. Every
+FIGURE line keeps its value, the power window stays at 3,888 to 7,340 ns with
+the same traffic, and the round-robin checks still see 273, 217 and 207
+contended grants.
+
+=====================================================  ======  ======
+``--only design,bench``, row, back to back, 4 threads  before  now
+=====================================================  ======  ======
+first pair (load average 5 to 6)                       34.6 s  32.2 s
+second pair (load average 7 to 8.5)                    33.8 s  37.2 s
+third pair (load average 1.5 to 2.7)                   30.8 s  28.1 s
+=====================================================  ======  ======
+
+The bench of the third pair took 37.7 s when run once more right after it,
+at a load average under 2. The walltimes swing by more than the cut, so the
+instruction counts are the measure. The bench is about 4% cheaper, far from
+the quarter that the goal needs. What is left is bound by the ring and by the
+checks that use it, and the mutant check of both levels for the four cycle
+cuts is still to be run.

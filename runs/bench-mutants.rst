@@ -175,3 +175,25 @@ gained its assertion, and every mutant that release 1.0 caught is caught
 again. Mutants run without assertions, so the assertion itself catches none
 of them.
 
+
+Fourth time cut
+---------------
+
+The round-robin checker moved into a module of its own (``rr_bound``), which
+``vc_allocator`` now instantiates on every output VC, and the bench lost 918
+cycles in ``ring``, ``sweep_ring``, ``core_reset`` and ``modes``
+(``runs/bench-time.rst``). Each step had a ``--only coverage,mutants`` run of
+both levels from the same checkout, two at a time with 4 or 6 threads each.
+
+====================================================  ==================  ======================
+run                                                   all (bar 26 of 30)  control (bar 14 of 20)
+====================================================  ==================  ======================
+tile, VC allocation assertion (``7cba29a``)           26                  19
+row, VC allocation assertion (``7cba29a``)            25, 1 equivalent    20
+tile, with the fourth cut (``142eddc``)               26                  19
+row, with the fourth cut (``142eddc``)                25, 1 equivalent    20
+====================================================  ==================  ======================
+
+All four runs drew the same mutants as tile-signoff-9 and row-signoff-5, and
+every mutant got the same verdict (``mutants.csv`` compared by number, draw
+and verdict). Coverage passed in all four.

@@ -158,5 +158,22 @@ The bench of the third pair took 37.7 s when run once more right after it,
 at a load average under 2. The walltimes swing by more than the cut, so the
 instruction counts are the measure. The bench is about 4% cheaper, far from
 the quarter that the goal needs. What is left is bound by the ring and by the
-checks that use it, and the mutant check of both levels for the four cycle
-cuts is still to be run.
+checks that use it.
+
+The mutant checks of both levels drew the same mutants and gave each the
+same verdict as before (``runs/bench-mutants.rst``). The whole runs of commit
+``142eddc`` measured the bench as follows, with the round-robin assertion in
+every VC allocation arbiter as well:
+
+==============================================================  ======
+run                                                             bench
+==============================================================  ======
+tile-signoff-10, whole run                                      32.8 s
+row-signoff-6, whole run                                        27.5 s
+tile, ``--only design,bench,coverage,mutants`` beside the row   41.8 s
+row, ``--only design,bench,coverage,mutants`` beside the tile   45.6 s
+==============================================================  ======
+
+The tile's whole run still misses the goal of 32 s. With two sign-off runs side
+by side the bench went over the 40 s that the sign-off asks for, which it
+reports as a note and not as a failure.

@@ -7,38 +7,40 @@ says otherwise. Overflow is global routing's, and DRC counts the router's
 markers. Runs marked sign-off were timed by the sign-off command's own
 extraction. Area is cell area.
 
-=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
-run                        level  D    stage         setup WNS ps      TNS ps   hold ps       overflow    DRC  area um2
-=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
-tile strips, whole ports   tile   4    global route  -                 -        -             50% of die  -    -
-tile strips, buffers+outs  tile   4    global route  -0.5 (placed)     -        -             18% of die  -    -
-tile no strips             tile   4    routed        +27.7             0        +9 (SS)       none        0    6,649 (placed)
-tile depth trial           tile   4-6  placed        -                 -        -             -           -    -
-row first pass             row    4    tree          -589              -12,500  -             -           0    -
-row final                  row    5    routed        -5.4 (sign-off)   -30      -16.5 (FF)    3 gcells    0    -
-tile-signoff-1             tile   5    sign-off      +40               0        -125 (shift)  -           0    8,231
-row rebuilt (row-final)    row    5    routed        -21.1 (sign-off)  -286     -62.3 (FF)    -           0    -
-tile-signoff-3             tile   5    sign-off      +27.4             0        +7.3 (FF)     -           0    8,267
-tile-signoff-5             tile   5    sign-off      +30.1             0        +4.9 (FF)     -           0    8,340
-row-closure, slack-1       row    5    sign-off      +6.4              0        +5.1 (FF)     -           0    -
-row-closure, express       row    5    sign-off      -234.4            -5,614   -1.4 (FF)     -           0    -
-row-closure, final         row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    -
-row-signoff-1              row    5    sign-off      +21.0             0        +9.5 (FF)     -           0    4,052 (own)
-tile-signoff-6             tile   5    sign-off      +22.7             0        +5.9 (FF)     -           0    8,358
-row-signoff-2              row    5    sign-off      -8.5              -8.5     +9.9 (FF)     -           0    4,304 (own)
-row, tile budgets          row    5    sign-off      +34.3             0        +9.5 (FF)     -           0    -
-row, ideal-clock hold fix  row    5    sign-off      -454.2            -151,400 +6.8 (FF)     -           0    -
-tile-signoff-7             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
-row-signoff-3              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
-tile-signoff-8             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
-row-signoff-4              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
-release-1.0 tile           tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
-release-1.0 row            row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
-release-1.0 tile, release  tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
-release-1.0 row, release   row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
-tile-signoff-9             tile   5    sign-off      +15.7             0        +5.9 (FF)     -           0    8,323
-row-signoff-5              row    5    sign-off      +33.2             0        +6.0 (FF)     -           0    4,084 (own)
-=========================  =====  ===  ============  ================  =======  ============  ==========  ===  ==============
+=========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
+run                        level  D    stage         setup WNS ps      TNS ps    hold ps       overflow    DRC  area um2
+=========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
+tile strips, whole ports   tile   4    global route  -                 -         -             50% of die  -    -
+tile strips, buffers+outs  tile   4    global route  -0.5 (placed)     -         -             18% of die  -    -
+tile no strips             tile   4    routed        +27.7             0         +9 (SS)       none        0    6,649 (placed)
+tile depth trial           tile   4-6  placed        -                 -         -             -           -    -
+row first pass             row    4    tree          -589              -12,500   -             -           0    -
+row final                  row    5    routed        -5.4 (sign-off)   -30       -16.5 (FF)    3 gcells    0    -
+tile-signoff-1             tile   5    sign-off      +40               0         -125 (shift)  -           0    8,231
+row rebuilt (row-final)    row    5    routed        -21.1 (sign-off)  -286      -62.3 (FF)    -           0    -
+tile-signoff-3             tile   5    sign-off      +27.4             0         +7.3 (FF)     -           0    8,267
+tile-signoff-5             tile   5    sign-off      +30.1             0         +4.9 (FF)     -           0    8,340
+row-closure, slack-1       row    5    sign-off      +6.4              0         +5.1 (FF)     -           0    -
+row-closure, express       row    5    sign-off      -234.4            -5,614    -1.4 (FF)     -           0    -
+row-closure, final         row    5    sign-off      +21.0             0         +9.5 (FF)     -           0    -
+row-signoff-1              row    5    sign-off      +21.0             0         +9.5 (FF)     -           0    4,052 (own)
+tile-signoff-6             tile   5    sign-off      +22.7             0         +5.9 (FF)     -           0    8,358
+row-signoff-2              row    5    sign-off      -8.5              -8.5      +9.9 (FF)     -           0    4,304 (own)
+row, tile budgets          row    5    sign-off      +34.3             0         +9.5 (FF)     -           0    -
+row, ideal-clock hold fix  row    5    sign-off      -454.2            -151,400  +6.8 (FF)     -           0    -
+tile-signoff-7             tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-3              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-8             tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-4              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+release-1.0 tile           tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+release-1.0 row            row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+release-1.0 tile, release  tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+release-1.0 row, release   row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-9             tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-5              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-10            tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-6              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+=========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
 
 Records:
 
@@ -60,9 +62,10 @@ Records:
 Pictures: ``rtr_row.png`` (the routed row), ``rtr_tile.png`` (the routed
 tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
 ``make tile-unit-picture``; its legend is in ``cell-growth.rst``).
+
 - ``ci-clean-build.rst``: the landing checks from an empty build folder,
   timed
 - ``release-1.0.rst``: release 1.0, both levels from a clean checkout through
   whole sign-off runs and every project check, and the whole runs after it
-  (tile-signoff-9, row-signoff-5)
+  (tile-signoff-9 and row-signoff-5, tile-signoff-10 and row-signoff-6)
 - ``bench-time.rst``: the bench's cycles and time, and how they were cut

@@ -193,3 +193,53 @@ mutants, row                   25, 20 of    25, 20 of 20
 No run under the release bars was made on ``c38bfb4``. The hand-off views
 were built in the layout step and are those of release 1.0, since the
 layouts are the same.
+
+Round-robin assertion in VC allocation
+--------------------------------------
+
+Commit ``142eddc`` adds the round-robin assertion to every VC allocation
+arbiter (``rr_bound`` on the requests before the held mask) and the bench's
+fourth time cut (74,795 cycles). A copy with fixed-priority VC allocation
+arbiters fails the assertion at 352 ns of the ports run, and one with
+fixed-priority switch allocation arbiters at 345 ns. ``SIGNOFF_ARGS=--record
+make signoff`` ran in a fresh clone of ``142eddc`` with a new build folder,
+whose layout step had built both levels from commit ``7cba29a`` (the same
+RTL and flow files). The whole run took 6,292 s. The synthesized netlists
+and the routed DEFs and netlists are the same as ``c38bfb4``'s apart from
+header and date lines, so the assertion changed no gate again.
+
+The tile's whole run (tile-signoff-10) ended in SIGNOFF PASS and the row's
+(row-signoff-6) in SIGNOFF OPEN on its mutant check alone, with the same
+figures as tile-signoff-9 and row-signoff-5 apart from the bench's time.
+``runs/signoff.csv`` did not change. Every project check passed.
+
+Tile::
+
+   PASS  slack        30 of 30 items passed, 829 s
+   PASS  bench        16 of 16 items passed, 1830 s
+   PASS  gatesim      24 of 24 items passed, 2257 s
+   PASS  mutants      2 of 2 items passed, 2413 s
+   PASS  ir           2 of 2 items passed, 2421 s
+   SIGNOFF PASS rtr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Row::
+
+   OPEN  mutants      1 of 2 items passed, 2804 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ...
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  =====================  =====================
+figure                      tile-signoff-9 /       tile-signoff-10 /
+                            row-signoff-5          row-signoff-6
+==========================  =====================  =====================
+setup, hold (tile)          +15.7, +5.9 ps         +15.7, +5.9 ps
+setup, hold (row)           +33.2, +6.0 ps         +33.2, +6.0 ps
+flat timing setup, hold     +16.5, +6.9 ps         +16.5, +6.9 ps
+tile, row power             13.70, 131.77 mW       13.70, 131.77 mW
+worst placement IR at 1.25  2.18%                  2.18% (u_tile_4, VSS)
+bench runs, tile / row run  35.4 / 24.1 s          32.8 / 27.5 s
+mutants, tile               26, 19 of 20           26, 19 of 20
+mutants, row                25, 20 of 20           25, 20 of 20
+==========================  =====================  =====================
+
+No run under the release bars was made on ``142eddc``.

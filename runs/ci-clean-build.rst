@@ -77,3 +77,8 @@ equivalence_row   15
 A third clean run, of commit ``88d419d`` with the bench's third time cut,
 passed all 15 steps in 4,024 s (67 minutes), alone on the machine with the
 bench group at 6 threads.
+
+A fourth clean run, of commit ``22ff344`` with the round-robin assertion in VC
+allocation and the bench's fourth time cut, passed all 15 steps in 3,663 s
+(61 minutes), alone on the machine. Its slowest steps were ``routed_tile``
+(1,862 s), ``routed_row`` (1,090 s) and ``bench_row`` (1,051 s).

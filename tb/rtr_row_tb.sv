@@ -227,6 +227,18 @@ module rtr_row_tb;
   always @(posedge core_domain_clock) cycle <= cycle + 1;
   always @(posedge ring_domain_clock) ring_cycle <= ring_cycle + 1;
 
+  // Status reads on an empty row run clk at a third of its rate. The clocks
+  // are asynchronous, so the crossings must hold at any ratio, and the reads
+  // then cost a third of the clk cycles. row_quiet is set at each rising edge
+  // when no flit, credit, packet or generator is active.
+  localparam real SLOW_CLOCK_FACTOR = 3.0;
+  bit slow_clock_allowed = 1;
+  bit row_quiet = 0;
+  int status_reading = 0;
+  int slow_cycles = 0;
+
+  wire core_clock_slow = slow_clock_allowed && row_quiet && status_reading > 0;
+
   // ---------------------------------------------------------------------------
   // packet table
 
@@ -836,13 +848,16 @@ module rtr_row_tb;
     logic [2:0] credit;
     logic [2:0] pulse;
     logic [FLIT_WIDTH-1:0] flit;
+    bit idle;
 
+    if (core_clock_slow) slow_cycles++;
     while (request_link.size() > 0)
       void'(make_packet(request_link.pop_front(), request_class.pop_front(), request_dest_x.pop_front(),
                         request_dest_y.pop_front(), request_mid_x.pop_front(), request_mid_y.pop_front(),
                         request_length.pop_front(), request_choice.pop_front(), request_choice_tile.pop_front()));
 
     phase = cycle % 8;
+    idle = rst_n === 1'b1 && ring_rst_n === 1'b1 && live_packets == 0 && extra_credit_link == NO_LINK;
     for (link = 0; link < link_count; link++) begin
 
       // neighbour in reset, cleared once and then held idle
@@ -867,6 +882,7 @@ module rtr_row_tb;
         if (out_credit[link] !== 3'b000) out_credit[link] <= 3'b000;
         if (in_valid[link] !== 1'b0) in_valid[link] <= 1'b0;
         if (in_flit[link] !== '0) in_flit[link] <= '0;
+        idle = 0;
         continue;
       end
       link_parked[link] = 0;
@@ -1030,7 +1046,13 @@ module rtr_row_tb;
         if (generate_mode[link] == GENERATE_UNIFORM) make_random_packet(link);
         else make_stream_packet(link);
       end
+
+      if (send_queued[link] + send_open[link] + send_piped[link] + receive_queued[link] + receive_initial[link] > 0 ||
+          (generate_mode[link] != GENERATE_NONE && send_enable[link]) || out_valid[link] !== 1'b0 ||
+          in_credit[link] !== 3'b000 || receive_pulse[link] != 3'b000)
+        idle = 0;
     end
+    row_quiet <= idle;
   end
 
   // ---------------------------------------------------------------------------
@@ -1357,6 +1379,7 @@ module rtr_row_tb;
     live = op != STATUS_READ || first_address >= STATUS_CREDIT_ERROR;
     if (live) status_live++;
     while (status_ticket_served != ticket) @(posedge ring_domain_clock);
+    status_reading++;
     for (int a = 0; a < count; a++) begin
       while (status_hold) @(posedge ring_domain_clock);
       seq_command[a] = ring_post(ring_frame(RING_WRITE, 0, 15, REG_STATUS_CMD,
@@ -1392,6 +1415,7 @@ module rtr_row_tb;
       end
     end
     ring_wait(seq_command[count - 1]);
+    status_reading--;
     if (op == STATUS_READ)
       for (int a = 0; a < count; a++) for (int k = 0; k < tile_count; k++) status_value[k][a] = values[k][a];
   endtask
@@ -3349,6 +3373,9 @@ module rtr_row_tb;
     int window_start;
     int ticket;
 
+    // the power window's timing stays that of clk alone
+    slow_clock_allowed = 0;
+
     bring_up();
     xb = config_set.x_base;
     y = config_set.y;
@@ -3460,8 +3487,8 @@ module rtr_row_tb;
   // run selection, clocks and watchdog
 
   task automatic finish_run();
-    $display("run %s: %0d packets, %0d Valiant, %0d ring frames, %0d cycles", test_name, packets_retired,
-             valiant_packets, ring_next_seq, cycle);
+    $display("run %s: %0d packets, %0d Valiant, %0d ring frames, %0d cycles (%0d slow)", test_name, packets_retired,
+             valiant_packets, ring_next_seq, cycle, slow_cycles);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -3476,6 +3503,7 @@ module rtr_row_tb;
     if (test_name == "test_mode") begin
       test_mode = 1;
       scan_clk_en = 2'b11;
+      slow_clock_allowed = 0;
     end
 
     for (int link = 0; link < link_count; link++) begin
@@ -3498,7 +3526,7 @@ module rtr_row_tb;
 
     // in test mode every flop runs on the scan clock, so the others stay still
     fork
-      if (!test_mode) forever #(period_ns / 2.0) clk = ~clk;
+      if (!test_mode) forever #((core_clock_slow ? SLOW_CLOCK_FACTOR : 1.0) * period_ns / 2.0) clk = ~clk;
       if (!test_mode) forever #4 ring_clk = ~ring_clk;
       if (test_mode) forever #5 scan_clk = ~scan_clk;
     join_none

@@ -197,3 +197,23 @@ row, with the fourth cut (``142eddc``)                25, 1 equivalent    20
 All four runs drew the same mutants as tile-signoff-9 and row-signoff-5, and
 every mutant got the same verdict (``mutants.csv`` compared by number, draw
 and verdict). Coverage passed in all four.
+
+Fifth time cut
+--------------
+
+Status reads on an empty row now run ``clk`` at a third of its rate
+(``runs/bench-time.rst``). Both levels had a
+``--only design,bench,gatesim,coverage,mutants`` run of commit ``6472157``
+side by side, with 6 threads each.
+
+======================================  ==================  ======================
+run                                     all (bar 26 of 30)  control (bar 14 of 20)
+======================================  ==================  ======================
+tile, slow status reads (``6472157``)   26                  19
+row, slow status reads (``6472157``)    25, 1 equivalent    20
+======================================  ==================  ======================
+
+Both runs drew the same mutants as tile-signoff-10 and row-signoff-6, and
+every mutant got the same verdict (``mutants.csv`` compared by number, draw,
+change and verdict). Bench, gate-level runs and coverage passed at both
+levels.

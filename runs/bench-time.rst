@@ -177,3 +177,58 @@ row, ``--only design,bench,coverage,mutants`` beside the tile   45.6 s
 The tile's whole run still misses the goal of 32 s. With two sign-off runs side
 by side the bench went over the 40 s that the sign-off asks for, which it
 reports as a note and not as a failure.
+
+Fifth time cut
+--------------
+
+The fourth cut left 47% of the cycles carrying ring frames while no flit
+moved. A probe in a private copy of the bench counted the cycles in which the
+row was empty (no packet inside, no flit or credit on a link, no generator
+running, both resets high): 34,407 of the 74,795, most of them during status
+reads at the ends of runs and between their phases. Those reads are bound by
+the 8 ns ring clock, and each ring cycle costs 8.4 ``clk`` cycles of
+simulation at 952 ps, although the core has nothing to do but the status
+handshake.
+
+The bench now runs ``clk`` at a third of its rate (2.856 ns) while a status
+sequence is in progress on an empty row. The clocks are asynchronous, so no
+crossing may depend on their ratio, and the status handshake must still
+complete within 8 ``ring_clk`` cycles (the identity checks read
+STATUS_STATE 9 ring cycles after each command). The clock goes back to 952 ps at the first rising
+edge after a packet, flit, credit or generator appears. The ``workload`` run
+keeps the nominal clock throughout, so that its power window, its FIGURE
+lines and its status reads at the nominal ratio stay as they were, and
+``test_mode`` runs on ``scan_clk`` alone. Status reads during traffic are at
+the nominal clock in every run.
+
+============  ======  ======  ===========
+run           before  now     slow cycles
+============  ======  ======  ===========
+ports         5,735   2,750   1,492
+loops         1,557   1,557   0
+modes         9,660   9,506   77
+backpressure  3,777   3,622   78
+ring          6,239   4,573   833
+core_reset    5,534   4,115   697
+ring_reset    5,853   5,258   298
+sweep_ring    9,854   5,525   2,122
+sweep_core    9,534   8,552   482
+test_mode     1,758   1,758   0
+random        4,298   3,206   546
+workload      10,996  10,996  0
+total         74,795  61,418  6,625
+============  ======  ======  ===========
+
+Every FIGURE line keeps its value. The ``ports``, ``loops``, ``modes``,
+``backpressure``, ``ring``, ``test_mode``, ``random`` and ``workload`` runs
+carry the same packets as before. In the four reset runs the generators see
+fewer ``clk`` cycles between ring events, so the packet counts move by up to
+6% (``core_reset`` 8,684 against 8,672, ``ring_reset`` 16,827 against 17,204,
+``sweep_ring`` 4,086 against 4,326, ``sweep_core`` 3,091 against 2,947).
+The sign-off's clock probe reads 2.856 ns as the usual ``clk`` period
+of the ``ports`` run, where slow cycles are the majority, and 952 ps in every
+other run.
+
+The twelve runs of the sign-off's build took, one after another on an idle
+machine, 26.3 s and 24.9 s before and 21.1 s and 21.4 s now (two pairs, back
+to back), about 17% less.

@@ -227,10 +227,10 @@ module rtr_row_tb;
   always @(posedge core_domain_clock) cycle <= cycle + 1;
   always @(posedge ring_domain_clock) ring_cycle <= ring_cycle + 1;
 
-  // Status reads on an empty row run clk at a third of its rate. The clocks
-  // are asynchronous, so the crossings must hold at any ratio, and the reads
-  // then cost a third of the clk cycles. row_quiet is set at each rising edge
-  // when no flit, credit, packet or generator is active.
+  // Status reads on an empty row run clk at a third of its rate, so they take
+  // a third of the clk cycles. The clocks are asynchronous, and no crossing
+  // may depend on their ratio. row_quiet is set at each rising edge when no
+  // flit, credit, packet or generator is active.
   localparam real SLOW_CLOCK_FACTOR = 3.0;
   bit slow_clock_allowed = 1;
   bit row_quiet = 0;

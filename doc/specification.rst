@@ -851,6 +851,13 @@ saturated uniform-random traffic with every VC occupied and random payloads,
 which is the power window. Each tile's per-output flit counters are
 snapshotted at the window's start and end and read over the ring.
 
+The testbench runs ``clk`` at 952 ps, except during status reads on an empty
+row, when it runs at 2.856 ns. Those reads are bound by the 8 ns ring clock,
+and the slower core clock makes them three times cheaper to simulate. The
+clocks are asynchronous, so the crossings must work at either ratio. The
+workload run keeps 952 ps throughout, and status reads during traffic are at
+952 ps in every run.
+
 ==============================  ===========================================  =================================
 figure                          meaning                                      goal
 ==============================  ===========================================  =================================

@@ -211,9 +211,11 @@ run                                     all (bar 26 of 30)  control (bar 14 of 2
 ======================================  ==================  ======================
 tile, slow status reads (``6472157``)   26                  19
 row, slow status reads (``6472157``)    25, 1 equivalent    20
+tile-signoff-11 (``e42d89a``)           26                  19
+row-signoff-7 (``e42d89a``)             25, 1 equivalent    20
 ======================================  ==================  ======================
 
-Both runs drew the same mutants as tile-signoff-10 and row-signoff-6, and
+All four runs drew the same mutants as tile-signoff-10 and row-signoff-6, and
 every mutant got the same verdict (``mutants.csv`` compared by number, draw,
 change and verdict). Bench, gate-level runs and coverage passed at both
 levels.

@@ -229,6 +229,23 @@ The sign-off's clock probe reads 2.856 ns as the usual ``clk`` period
 of the ``ports`` run, where slow cycles are the majority, and 952 ps in every
 other run.
 
+A private copy of the bench with the slow period at six times the nominal
+(5.7 ns, still faster than ``ring_clk``) passed all twelve runs as well.
+
 The twelve runs of the sign-off's build took, one after another on an idle
 machine, 26.3 s and 24.9 s before and 21.1 s and 21.4 s now (two pairs, back
 to back), about 17% less.
+
+=====================================================================  ======
+run                                                                    bench
+=====================================================================  ======
+tile, ``--only design,bench,gatesim,coverage,mutants`` beside the row  27.0 s
+row, ``--only design,bench,gatesim,coverage,mutants`` beside the tile  22.5 s
+tile-signoff-11, whole run                                             29.3 s
+row-signoff-7, whole run                                               23.1 s
+=====================================================================  ======
+
+The bench now meets the goal of 32 s in both whole runs, and stays under it
+with two sign-off runs side by side, where it took 41.8 s and 45.6 s before.
+The mutant checks of both levels drew the same mutants and gave each the same
+verdict as before (``runs/bench-mutants.rst``).

@@ -40,6 +40,8 @@ tile-signoff-9             tile   5    sign-off      +15.7             0        
 row-signoff-5              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
 tile-signoff-10            tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
 row-signoff-6              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-11            tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-7              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
 
 Records:

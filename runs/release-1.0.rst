@@ -243,3 +243,51 @@ mutants, row                25, 20 of 20           25, 20 of 20
 ==========================  =====================  =====================
 
 No run under the release bars was made on ``142eddc``.
+
+Slow clock for status reads
+---------------------------
+
+Commit ``e42d89a`` runs ``clk`` at a third of its rate during status reads on
+an empty row (``runs/bench-time.rst``). It changes the testbench alone.
+``SIGNOFF_ARGS=--record make signoff`` ran in a fresh clone of ``e42d89a``
+with a new, empty build folder, layout included, and took 6,898 s. The
+synthesized netlists and the routed DEFs and netlists are the same as
+``142eddc``'s apart from header and date lines.
+
+The tile's whole run (tile-signoff-11) ended in SIGNOFF PASS and the row's
+(row-signoff-7) in SIGNOFF OPEN on its mutant check alone, with the same
+figures as tile-signoff-10 and row-signoff-6 apart from the bench's time.
+``runs/signoff.csv`` did not change. Every project check passed.
+
+Tile::
+
+   PASS  slack        30 of 30 items passed, 352 s
+   PASS  bench        16 of 16 items passed, 1026 s
+   PASS  gatesim      24 of 24 items passed, 2345 s
+   PASS  mutants      2 of 2 items passed, 2489 s
+   PASS  ir           2 of 2 items passed, 2920 s
+   SIGNOFF PASS rtr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Row::
+
+   PASS  bench        17 of 17 items passed, 823 s
+   PASS  gatesim      24 of 24 items passed, 1158 s
+   OPEN  mutants      1 of 2 items passed, 2546 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ...
+   SIGNOFF OPEN rtr_row (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  =====================  =====================
+figure                      tile-signoff-10 /      tile-signoff-11 /
+                            row-signoff-6          row-signoff-7
+==========================  =====================  =====================
+setup, hold (tile)          +15.7, +5.9 ps         +15.7, +5.9 ps
+setup, hold (row)           +33.2, +6.0 ps         +33.2, +6.0 ps
+flat timing setup, hold     +16.5, +6.9 ps         +16.5, +6.9 ps
+tile, row power             13.70, 131.77 mW       13.70, 131.77 mW
+worst placement IR at 1.25  2.18%                  2.18% (u_tile_4, VSS)
+bench runs, tile / row run  32.8 / 27.5 s          29.3 / 23.1 s
+mutants, tile               26, 19 of 20           26, 19 of 20
+mutants, row                25, 20 of 20           25, 20 of 20
+==========================  =====================  =====================
+
+No run under the release bars was made on ``e42d89a``.

@@ -27,14 +27,15 @@ passed.
 
 After release 1.0, the round-robin bound became an assertion in every
 arbiter, in switch and in VC allocation, and the bench was cut from 92,068 to
-74,795 cycles (`runs/bench-time.rst`). Commit `142eddc` was then built in a
-fresh clone into a new build folder by `make signoff`
-(`runs/release-1.0.rst`, last section). Its netlists and layouts are the
-same as release 1.0's. The tile's whole run (tile-signoff-10) ends in SIGNOFF
-PASS and the row's (row-signoff-6) in SIGNOFF OPEN on the same five mutant
-survivors, and every project check passed. What else is open stands in
-`signoff/pending` with its figure: the bench took 32.8 s in the tile's whole
-run against a goal of 32 s (27.5 s in the row's), a row can come up
+61,418 cycles, the last step by running `clk` at a third of its rate during
+status reads on an empty row (`runs/bench-time.rst`). Commit `e42d89a` was
+then built in a fresh clone into a new, empty build folder by `make signoff`
+(`runs/release-1.0.rst`, last section). Its netlists and layouts are the same
+as release 1.0's. The tile's whole run (tile-signoff-11) ends in SIGNOFF PASS
+and the row's (row-signoff-7) in SIGNOFF OPEN on the same five mutant
+survivors, and every project check passed. The bench took 29.3 s in the
+tile's whole run and 23.1 s in the row's, under the goal of 32 s. What else is
+open stands in `signoff/pending` with its figure: a row can come up
 configured from a random power-up state unless `rst_n` is held past the ring
 reset (`doc/integration.rst`), and the tile's port cells are not held to its
 edges. The RTL was frozen at commit `9415996` and changed four times since:
@@ -61,12 +62,12 @@ The figures below are those of release 1.0 (layouts identical to commit
 | SLVT share | under 28% of cells | tile 6.0%, row 18.2% | release 1.0, `make check-vt` |
 | clock-path slew | 80 ps on every tree pin (SDC) | tile 63.2 ps, row 67.4 ps at SS | release 1.0, `make clock-report` |
 | clk insertion delay | given in the row's view | 532.5 to 633.6 ps at the row's registers at SS, view within 5 ps of the latest | release 1.0, `make clock-report` |
-| power at the workload | (none) | tile 13.70 mW, row 131.77 mW with its tiles at TT | tile-signoff-10, row-signoff-6 |
-| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.23%; row 1.51%; placements 2.18% worst (u_tile_4, VSS) from the sign-off analyses | tile-signoff-10, row-signoff-6, `make ir-placements` |
+| power at the workload | (none) | tile 13.70 mW, row 131.77 mW with its tiles at TT | tile-signoff-11, row-signoff-7 |
+| static IR drop | tile 0.8% and row 1.6% at measured power, 3% at 1.25 x in all eight placements | tile 0.23%; row 1.51%; placements 2.18% worst (u_tile_4, VSS) from the sign-off analyses | tile-signoff-11, row-signoff-7, `make ir-placements` |
 | DRC, LVS, router rules | clean | clean at both levels | release 1.0 |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 95%; row 83.3% and 100% | tile-signoff-10, row-signoff-6 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 86.7% and 95%; row 83.3% and 100% | tile-signoff-11, row-signoff-7 |
 | coverage | 90% of lines and branches | tile 100% and 99.5%, row 100% and 99.5% | release 1.0 |
-| bench time | 40 s (sign-off), 32 s goal on a loaded machine | tile run 32.8 s, row run 27.5 s (74,795 cycles) | tile-signoff-10, row-signoff-6 |
+| bench time | 40 s (sign-off), 32 s goal on a loaded machine | tile run 29.3 s, row run 23.1 s (61,418 cycles) | tile-signoff-11, row-signoff-7 |
 | scan | every flop on one of 8 chains, each domain shifted alone | 103,411 flops on chains of 12,917 to 12,973 | release 1.0, `make scan-shift` |
 | reset | no control output unknown after reset | 169 control bits known in every cycle | release 1.0, `make four-state-reset` |
 

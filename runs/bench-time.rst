@@ -233,9 +233,10 @@ Two levers on the cost of a cycle were measured first, with callgrind on the
 ``ports`` and ``loops`` runs. The seven concurrent assertions of the RTL,
 written as immediate assertions in clocked blocks, saved 1.2% of the
 instructions, too little for an RTL change. A build with every assertion off
-saved 14%. That 14% was not broken down further, but the difference from
-1.2% must lie in the logic that only the assertions read, such as
-``rr_bound``'s registers, and those checks stay.
+saved 14%. That 14% was not broken down further. By reasoning, not by
+measurement, most of it is the logic that only the assertions read, such as
+``rr_bound``'s registers, which a build without assertions drops. Those
+checks stay.
 
 A private copy of the bench with the slow period at six times the nominal
 (5.7 ns, still faster than ``ring_clk``) passed all twelve runs as well.

@@ -82,3 +82,8 @@ A fourth clean run, of commit ``22ff344`` with the round-robin assertion in VC
 allocation and the bench's fourth time cut, passed all 15 steps in 3,663 s
 (61 minutes), alone on the machine. Its slowest steps were ``routed_tile``
 (1,862 s), ``routed_row`` (1,090 s) and ``bench_row`` (1,051 s).
+
+A fifth clean run, of commit ``392c645`` with the slow clock for status reads,
+passed all 15 steps in 2,817 s (47 minutes), alone on the machine, with an
+empty ``HOME``. Its slowest steps were ``routed_tile`` (1,248 s),
+``bench_row`` (923 s) and ``routed_row`` (712 s).

@@ -12,6 +12,7 @@ export TMPDIR ?= /tmp
 -include tb/tb.mk
 -include model/model.mk
 -include scripts/scripts.mk
+-include eco/eco.mk
 
 .PHONY: help ci early lock-bench signoff
 

@@ -61,7 +61,7 @@ def sources_text(points):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the row's DEF with its grid")
-    parser.add_argument("--config", required=True, help="signoff/rtr_row.toml, whose tail this writes")
+    parser.add_argument("--config", required=True, help="signoff/rtr_row.common.toml, whose tail this writes")
     parser.add_argument("--check", action="store_true", help="only compare the configuration with the DEF")
     args = parser.parse_args()
 

@@ -25,7 +25,7 @@ IR_ROUTER_BUILD ?= $(IR_BUILD)/router
 IR_TILE_RESULTS ?= $(BUILD)/flow/tile/results/asap7/rtr_tile/base
 IR_ROW_RESULTS ?= $(BUILD)/flow/row/results/asap7/rtr_row/base
 IR_ROW_SDC ?= $(ROOT)/sdc/rtr_row_func.sdc
-IR_SOURCES ?= $(ROOT)/signoff/rtr_row.toml
+IR_SOURCES ?= $(ROOT)/signoff/rtr_row.common.toml
 IR_SOURCE_SIZE ?= 1.0
 IR_THREADS ?= 4
 

@@ -36,11 +36,11 @@ check-vt:
 .PHONY: bump-sources check-bumps
 bump-sources:
 	python3 $(ROOT)/scripts/bump_sources.py --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
-	  --config $(ROOT)/signoff/rtr_row.toml
+	  --config $(ROOT)/signoff/rtr_row.common.toml
 
 check-bumps:
 	python3 $(ROOT)/scripts/bump_sources.py --check --def $(call furthest,$(CHECK_ROW_RESULTS),def) \
-	  --config $(ROOT)/signoff/rtr_row.toml
+	  --config $(ROOT)/signoff/rtr_row.common.toml
 
 # cells of both levels by kind at each stage, listed by the router from each
 # stage's database

@@ -26,3 +26,129 @@ $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY):
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# reference of the change: the patched tile, synthesized as release 1.0's was
+ECO_TILE := $(ECO_BUILD)/tile
+ECO_TILE_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
+ECO_TILE_SYNTH_KEY := $(call content_key,$(TILE_SDC) $(SYNTH_SCRIPT),$(ECO_SRC_KEY) $(SYNTH_DONT_USE))
+ECO_TILE_NETLIST := $(ECO_TILE)/synth/1_2_yosys.v
+
+.PHONY: eco-tile-synth
+eco-tile-synth: $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY)
+
+$(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
+	rm -rf $(ECO_TILE)/stamps $(ECO_TILE)/synth
+	mkdir -p $(ECO_TILE)/stamps $(ECO_TILE)/synth/reports
+	SYNTH_TOP=rtr_tile SYNTH_RTL='$(ECO_TILE_RTL)' SYNTH_INCLUDE=$(ECO_SRC)/rtl \
+	SYNTH_LIBS='$(call kit_libs,SS)' SYNTH_LEFS='$(KIT_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_SDC=$(TILE_SDC) SYNTH_STAGES=$(ECO_TILE)/synth/synth_stages SYNTH_REPORTS=$(ECO_TILE)/synth/reports \
+	SYNTH_NETLIST=$(ECO_TILE_NETLIST) SYNTH_BLACKBOXES= NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_RUN) > $(ECO_TILE)/synth/synth.log 2>&1 || (tail -20 $(ECO_TILE)/synth/synth.log; exit 1)
+	touch $@
+
+# The ECO runs in the flow's environment as the variant "eco" of the tile, from
+# a copy of release 1.0's final database, and leaves 6_1_fill.odb there; the
+# flow's own final report and GDS merge then give 6_final.* of the variant.
+ECO_TILE_RESULTS := $(TILE_DIR)/results/asap7/rtr_tile/eco
+ECO_TILE_LOGS := $(TILE_DIR)/logs/asap7/rtr_tile/eco
+ECO_TILE_REPORTS := $(TILE_DIR)/reports/asap7/rtr_tile/eco
+ECO_TILE_KEY := $(call content_key,$(ROOT)/eco/tile_eco.tcl,$(ECO_SRC_KEY) $(TILE_FINAL_KEY))
+eco_tile_orfs = $(call orfs,tile) FLOW_VARIANT=eco
+
+.PHONY: eco-tile
+eco-tile: $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
+
+$(ECO_TILE)/stamps/final.$(ECO_TILE_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY) $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
+	rm -f $(ECO_TILE)/stamps/final.* $(ECO_TILE)/stamps/abstract.*
+	rm -rf $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
+	mkdir -p $(ECO_TILE)/stamps $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
+	cp $(TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_0_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_0_start.sdc
+	cp $(TILE_RESULTS)/5_route.sdc $(ECO_TILE_RESULTS)/5_route.sdc
+	$(eco_tile_orfs) RUN_SCRIPT=$(ROOT)/eco/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_TILE_RESULTS)/6_1_fill.odb
+	$(eco_tile_orfs) do-6_final.sdc do-6_report
+	$(eco_tile_orfs) do-gds
+	touch $@
+
+# views of the ECO'd tile for the row, one session for each corner as in
+# release 1.0
+ECO_TILE_ABSTRACT := $(ECO_TILE)/abstract
+ECO_TILE_LEF := $(ECO_TILE_ABSTRACT)/rtr_tile.lef
+ECO_TILE_LIB_SS := $(ECO_TILE_ABSTRACT)/rtr_tile_ss.lib
+ECO_TILE_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(ECO_TILE_KEY))
+
+.PHONY: eco-tile-abstract
+eco-tile-abstract: $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
+
+$(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY): $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
+	rm -rf $(ECO_TILE)/stamps/abstract.* $(ECO_TILE_ABSTRACT)
+	mkdir -p $(ECO_TILE_ABSTRACT)
+	grep -v set_driving_cell $(ECO_TILE_RESULTS)/6_final.sdc > $(ECO_TILE_ABSTRACT)/rtr_tile_views.sdc
+	for corner in SS:ss TT:tt FF:ff; do \
+	  ABSTRACT_DB=$(ECO_TILE_RESULTS)/6_final.odb ABSTRACT_SDC=$(ECO_TILE_ABSTRACT)/rtr_tile_views.sdc \
+	  ABSTRACT_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
+	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done)" \
+	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(ECO_TILE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(ECO_TILE_LOGS)/abstract_$${corner#*:}.log 2>&1 || \
+	    { tail -5 $(ECO_TILE_LOGS)/abstract_$${corner#*:}.log; exit 1; }; \
+	done
+	touch $@
+
+# The row's own logic is unchanged: its synthesis is run again from the
+# patched sources as the reference, and its routed database is taken as it
+# is, with the ECO'd tile merged into its GDS.
+ECO_ROW := $(ECO_BUILD)/row
+ECO_ROW_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(ROW_RTL))
+ECO_ROW_SYNTH_KEY := $(call content_key,$(ROW_SDC) $(SYNTH_SCRIPT),$(ECO_SRC_KEY) $(SYNTH_DONT_USE) $(ECO_TILE_ABSTRACT_KEY))
+ECO_ROW_NETLIST := $(ECO_ROW)/synth/1_2_yosys.v
+
+.PHONY: eco-row-synth
+eco-row-synth: $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
+
+$(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY): $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
+	rm -rf $(ECO_ROW)/stamps/synth.* $(ECO_ROW)/synth
+	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW)/synth/reports
+	SYNTH_TOP=rtr_row SYNTH_RTL='$(ECO_ROW_RTL)' SYNTH_INCLUDE=$(ECO_SRC)/rtl \
+	SYNTH_LIBS='$(call kit_libs,SS) $(ECO_TILE_LIB_SS)' SYNTH_LEFS='$(KIT_LEFS) $(ECO_TILE_LEF)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_BLACKBOXES=rtr_tile \
+	SYNTH_SDC=$(ROW_SDC) SYNTH_STAGES=$(ECO_ROW)/synth/synth_stages SYNTH_REPORTS=$(ECO_ROW)/synth/reports \
+	SYNTH_NETLIST=$(ECO_ROW_NETLIST) NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_RUN) > $(ECO_ROW)/synth/synth.log 2>&1 || (tail -20 $(ECO_ROW)/synth/synth.log; exit 1)
+	touch $@
+
+ECO_ROW_RESULTS := $(ROW_DIR)/results/asap7/rtr_row/eco
+ECO_ROW_LOGS := $(ROW_DIR)/logs/asap7/rtr_row/eco
+ECO_ROW_KEY := $(call content_key,,$(ECO_TILE_ABSTRACT_KEY) $(ROW_FINAL_KEY))
+
+.PHONY: eco-row
+eco-row: $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY) $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
+
+$(ECO_ROW)/stamps/final.$(ECO_ROW_KEY): $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY) $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
+	rm -f $(ECO_ROW)/stamps/final.*
+	rm -rf $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS)
+	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS)
+	cp $(addprefix $(ROW_RESULTS)/6_final.,odb def v sdc spef) $(ECO_ROW_RESULTS)/
+	$(call orfs,row) FLOW_VARIANT=eco TILE_LEF=$(ECO_TILE_LEF) TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
+	  TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds do-gds
+	touch $@
+
+# equivalence of the ECO'd netlists with the patched RTL
+ECOTILE_NETLIST = $(ECO_TILE_RESULTS)/6_final.v
+ECOTILE_RESULTS = $(ECO_TILE)/synth
+ECOROW_NETLIST = $(ECO_ROW_RESULTS)/6_final.v
+ECOROW_RESULTS = $(ECO_ROW)/synth
+
+.PHONY: eco-equiv-tile eco-equiv-row
+eco-equiv-tile eco-equiv-row: EQUIV_BUILD = $(realpath $(BUILD))/eco/equiv
+
+eco-equiv-tile: $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
+	$(call equiv_run,ECOTILE,rtr_tile,$(ECO_TILE_RTL),,clk ring_clk,scan_en)
+
+eco-equiv-row: $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY) $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
+	$(call equiv_run,ECOROW,rtr_row,$(ECO_ROW_RTL),rtr_tile,clk ring_clk scan_clk,scan_en test_mode)
+
+# release 1.0 rebuilt exactly: its netlists and DEFs against the committed digests
+.PHONY: release-1.0-check
+release-1.0-check:
+	python3 $(ROOT)/eco/release_digests.py --build $(BUILD) --digests $(ROOT)/eco/release-1.0.sha256

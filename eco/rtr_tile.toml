@@ -1,0 +1,39 @@
+# Router tile of release 1.1: release 1.0's routed tile with the ECO of eco/tile_eco.tcl
+include = ["signoff/rtr_tile.limits.toml", "signoff/rtr_tile.common.toml"]
+name = "rtr_tile-eco"
+design = "eco/designs/rtr_tile.json"
+
+# The reference is the patched RTL synthesized again, and the layout is the
+# flow's variant "eco" of the tile.
+[files]
+synth = "build/eco/tile/synth/1_2_yosys.v"
+def = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.def"
+gds = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.gds"
+
+# Logic and netlist change by the ECO, and the fillers and the wires around
+# the new gates are laid again; everything else stays where release 1.0 put it.
+[frozen]
+start = "build/flow/tile/results/asap7/rtr_tile/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# 64 AND2 at the D pins of the shadow copy and its valid bit, one OR2 for
+# each quarter of them, and three gates for wait_count == 64
+[[goal]]
+figure = "cells_added"
+max = 71
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch rewires 143 nets: the 64 new D nets and their 64 old ones, four
+# keep_copy nets, three for wait_done, and the outputs of ring_reset_sync and
+# wait_count. Clearing its first pass's spacing faults, the router also lays
+# 13 neighbours again, one clock leaf net among them.
+[[goal]]
+figure = "nets_rerouted"
+max = 156

@@ -32,6 +32,18 @@ wait
 ) &
 wait
 
+# release 1.1: the ECO on the routed databases, then the patched bench and
+# the ECO'd layouts' router rules and slack
+step eco_layout make eco-tile eco-tile-abstract eco-row NUM_CORES="$threads"
+(
+  step eco_bench_tile signoff run eco/rtr_tile.toml -j "$side_threads" --only lock,design,bench --out build/signoff_ci/eco_bench_tile
+  step eco_bench_row signoff run eco/rtr_row.toml -j "$side_threads" --only lock,design,bench --out build/signoff_ci/eco_bench_row
+) &
+(
+  step eco_routed_tile signoff run eco/rtr_tile.toml -j 7 --only frozen,routing,constrained,slack,goals --out build/signoff_ci/eco_routed_tile
+) &
+wait
+
 # floorplan and scan targets, Vt share
 step project_checks make project-checks
 
@@ -41,8 +53,12 @@ step flat_timing make flat-timing
 step scan_shift make scan-shift
 step four_state_reset make four-state-reset
 
-# last netlist of the flow against the RTL
+# last netlist of the flow against the RTL, release 1.0's layouts as they
+# were, and the ECO'd netlists against the patched RTL
 step equivalence_tile make equiv-tile
 step equivalence_row make equiv-row
+step release_1_0 make release-1.0-check
+step eco_equivalence_tile make eco-equiv-tile
+step eco_equivalence_row make eco-equiv-row
 
 summary ci

@@ -152,3 +152,60 @@ eco-equiv-row: $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY) $(ECO_ROW)/stamps/synth.$(
 .PHONY: release-1.0-check
 release-1.0-check:
 	python3 $(ROOT)/eco/release_digests.py --build $(BUILD) --digests $(ROOT)/eco/release-1.0.sha256
+
+# the row's own views, from its database timed with the ECO'd tile's views
+ECO_ROW_ABSTRACT := $(ECO_ROW)/abstract
+ECO_ROW_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(ECO_ROW_KEY))
+
+.PHONY: eco-row-abstract
+eco-row-abstract: $(ECO_ROW)/stamps/abstract.$(ECO_ROW_ABSTRACT_KEY)
+
+$(ECO_ROW)/stamps/abstract.$(ECO_ROW_ABSTRACT_KEY): $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY)
+	rm -rf $(ECO_ROW)/stamps/abstract.* $(ECO_ROW_ABSTRACT)
+	mkdir -p $(ECO_ROW_ABSTRACT)
+	grep -v set_driving_cell $(ECO_ROW_RESULTS)/6_final.sdc > $(ECO_ROW_ABSTRACT)/rtr_row_views.sdc
+	for corner in SS:ss TT:tt FF:ff; do \
+	  ABSTRACT_DB=$(ECO_ROW_RESULTS)/6_final.odb ABSTRACT_SDC=$(ECO_ROW_ABSTRACT)/rtr_row_views.sdc \
+	  ABSTRACT_SPEF=$(ECO_ROW_RESULTS)/6_final.spef \
+	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done) $(ECO_TILE_ABSTRACT)/rtr_tile_$${corner#*:}.lib" \
+	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(ECO_ROW_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(ECO_ROW_LOGS)/abstract_$${corner#*:}.log 2>&1 || \
+	    { tail -5 $(ECO_ROW_LOGS)/abstract_$${corner#*:}.log; exit 1; }; \
+	done
+	touch $@
+
+# hand-off constraints of the ECO'd layouts, resolved as release 1.0's were
+ECO_TILE_HANDOFF_SDC := $(ECO_TILE)/handoff_sdc
+ECO_TILE_SDC_KEY := $(call content_key,$(wildcard $(ROOT)/sdc/rtr_tile_*.sdc) $(ROOT)/flow/scripts/handoff_sdc.tcl,$(ECO_TILE_KEY))
+$(ECO_TILE)/stamps/sdc.$(ECO_TILE_SDC_KEY): $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
+	rm -f $(ECO_TILE)/stamps/sdc.*
+	$(call resolve_sdc,rtr_tile,$(ECO_TILE_RESULTS),$(ECO_TILE_HANDOFF_SDC))
+	touch $@
+
+ECO_ROW_HANDOFF_SDC := $(ECO_ROW)/handoff_sdc
+ECO_ROW_SDC_KEY := $(call content_key,$(wildcard $(ROOT)/sdc/rtr_row_*.sdc) $(ROOT)/flow/scripts/handoff_sdc.tcl,$(ECO_ROW_KEY))
+$(ECO_ROW)/stamps/sdc.$(ECO_ROW_SDC_KEY): $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY)
+	rm -f $(ECO_ROW)/stamps/sdc.*
+	$(call resolve_sdc,rtr_row,$(ECO_ROW_RESULTS),$(ECO_ROW_HANDOFF_SDC),$(ECO_TILE_LEF),$(ECO_TILE_ABSTRACT)/rtr_tile)
+	touch $@
+
+# make handoff gives release 1.1's views, by the flow's own hand-off recipe
+# pointed at the ECO'd layouts; make handoff-1.0 gives release 1.0's in
+# build/handoff-1.0. The variables are private, so that stages which the
+# hand-off needs are still built from their own folders.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+handoff: $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY) $(ECO_ROW)/stamps/abstract.$(ECO_ROW_ABSTRACT_KEY) \
+	  $(ECO_TILE)/stamps/sdc.$(ECO_TILE_SDC_KEY) $(ECO_ROW)/stamps/sdc.$(ECO_ROW_SDC_KEY)
+handoff: private TILE_RESULTS = $(ECO_TILE_RESULTS)
+handoff: private TILE_ABSTRACT = $(ECO_TILE_ABSTRACT)
+handoff: private TILE_HANDOFF_SDC = $(ECO_TILE_HANDOFF_SDC)
+handoff: private ROW_RESULTS = $(ECO_ROW_RESULTS)
+handoff: private ROW_ABSTRACT = $(ECO_ROW_ABSTRACT)
+handoff: private ROW_HANDOFF_SDC = $(ECO_ROW_HANDOFF_SDC)
+endif
+
+.PHONY: handoff-1.0
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0 \
+	  HANDOFF_CHECKS=$(FLOW_BUILD)/handoff_checks-1.0

@@ -4,6 +4,8 @@ IR_BUILD ?= $(BUILD)/checks/ir_placements
 IR_ROW_SIGNOFF ?= $(BUILD)/signoff/rtr_row
 IR_TILE_SIGNOFF ?= $(BUILD)/signoff/rtr_tile
 IR_TILE_ABSTRACT ?= $(BUILD)/flow/tile/abstract
+IR_ROW_DESIGN ?= rtr_row
+IR_TILE_DESIGN ?= rtr_tile
 IR_TILES ?= $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
 
 # Both runs are at the measured power, and static drop is linear in the current.
@@ -17,7 +19,7 @@ ir-placements:
 	rm -f $(IR_BUILD)/ir_placements.txt $(IR_BUILD)/ir_placements.csv
 	mkdir -p $(IR_BUILD)
 	python3 $(ROOT)/scripts/ir_placements.py signoff --row $(IR_ROW_SIGNOFF) --tile $(IR_TILE_SIGNOFF) \
-	  --tiles $(IR_TILES) --liberty $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib \
+	  --row-design $(IR_ROW_DESIGN) --block $(IR_TILE_DESIGN) --tiles $(IR_TILES) --liberty $(IR_TILE_ABSTRACT)/rtr_tile_tt.lib \
 	  --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT) --out $(IR_BUILD)
 
 # Cross-check with the router's own drop analysis of both layouts

@@ -18,7 +18,8 @@ lib = { slow = "build/eco/tile/abstract/rtr_tile_ss.lib", typical = "build/eco/t
 
 # The row's DEF is release 1.0's file, copied, and the sign-off takes no
 # start that equals the final layout, so the frozen table starts from
-# release 1.0's routed netlist.
+# release 1.0's routed netlist. Placement, pins, pin order and outline need a
+# DEF to compare with and are left out; the copy keeps them by construction.
 [frozen]
 start = "build/flow/row/results/asap7/rtr_row/base/6_final.v"
 keep = ["ports", "netlist", "logic", "clock_tree"]

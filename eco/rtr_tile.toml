@@ -10,8 +10,9 @@ synth = "build/eco/tile/synth/1_2_yosys.v"
 def = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.def"
 gds = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.gds"
 
-# Logic and netlist change by the ECO, and the fillers and the wires around
-# the new gates are laid again; everything else stays where release 1.0 put it.
+# Every release 1.0 cell keeps its place and the clock tree its cells and
+# sinks. The netlist and logic change by the ECO, and the base layers change
+# where the new gates take the fillers' sites, so those three are left out.
 [frozen]
 start = "build/flow/tile/results/asap7/rtr_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

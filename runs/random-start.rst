@@ -48,8 +48,9 @@ random          32     core reset  31
 Cause
 -----
 
-On release 1.0's RTL the random-start runs fail when the core reset is
-released 18 to 31 core cycles before the ring reset. We traced ``core_reset``
+On release 1.0's RTL the random-start runs fail only with the core reset
+released first, 18 to 31 core cycles ahead of the ring reset, and there only
+from some start states (4 of the 36 such starts in the sweep). We traced ``core_reset``
 (seed 25, core reset first, offset 24) in a debug build with a display of
 each tile's crossing signals. ``rst_n`` is low from 1.4 to 16.7 ns and
 ``ring_rst_n`` from 7.5 to 39.5 ns. The key lines for ``u_tile_6`` are these,
@@ -83,8 +84,7 @@ initial credits 69 cycles after ``rst_n`` rose, with its random row position
 in the shadow status (``00e6b709``). The failures of ``loops``,
 ``sweep_ring`` and ``random`` show the same signature in ``u_tile_1``: its
 initial credits 69 cycles after ``rst_n`` rose and a valid copy in its
-shadow status.
-With the ring reset released first, the ring side is in reset before the core
+shadow status. With the ring reset released first, the ring side is in reset before the core
 leaves its own, no request is answered from a random set, and none of those
 starts failed.
 

@@ -11,8 +11,11 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/patches/*.patch))
 ECO_SOURCES := $(sort $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ROOT)/tb/*/*.sv $(ROOT)/tb/*/*.py $(ROOT)/tb/cells/*.v))
 
-# patched sources: a copy of rtl/ and tb/ with every patch applied
+# patched sources: a copy of rtl/ and tb/ with every patch applied. The
+# layout's stages follow the RTL and its patch alone, so that a change of the
+# testbench redoes none of them.
 ECO_SRC_KEY := $(call content_key,$(ECO_SOURCES) $(ECO_PATCHES),)
+ECO_RTL_KEY := $(call content_key,$(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/eco/patches/rtl.patch,)
 
 .PHONY: eco-src
 eco-src: $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
@@ -30,13 +33,13 @@ $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY):
 # reference of the change: the patched tile, synthesized as release 1.0's was
 ECO_TILE := $(ECO_BUILD)/tile
 ECO_TILE_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
-ECO_TILE_SYNTH_KEY := $(call content_key,$(TILE_SDC) $(SYNTH_SCRIPT),$(ECO_SRC_KEY) $(SYNTH_DONT_USE))
+ECO_TILE_SYNTH_KEY := $(call content_key,$(TILE_SDC) $(SYNTH_SCRIPT),$(ECO_RTL_KEY) $(SYNTH_DONT_USE))
 ECO_TILE_NETLIST := $(ECO_TILE)/synth/1_2_yosys.v
 
 .PHONY: eco-tile-synth
 eco-tile-synth: $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY)
 
-$(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
+$(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): | $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
 	rm -rf $(ECO_TILE)/stamps $(ECO_TILE)/synth
 	mkdir -p $(ECO_TILE)/stamps $(ECO_TILE)/synth/reports
 	SYNTH_TOP=rtr_tile SYNTH_RTL='$(ECO_TILE_RTL)' SYNTH_INCLUDE=$(ECO_SRC)/rtl \
@@ -52,13 +55,13 @@ $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): $(ECO_BUILD)/stamps/src.$(ECO_SR
 ECO_TILE_RESULTS := $(TILE_DIR)/results/asap7/rtr_tile/eco
 ECO_TILE_LOGS := $(TILE_DIR)/logs/asap7/rtr_tile/eco
 ECO_TILE_REPORTS := $(TILE_DIR)/reports/asap7/rtr_tile/eco
-ECO_TILE_KEY := $(call content_key,$(ROOT)/eco/tile_eco.tcl,$(ECO_SRC_KEY) $(TILE_FINAL_KEY))
+ECO_TILE_KEY := $(call content_key,$(ROOT)/eco/tile_eco.tcl,$(ECO_RTL_KEY) $(TILE_FINAL_KEY))
 eco_tile_orfs = $(call orfs,tile) FLOW_VARIANT=eco
 
 .PHONY: eco-tile
-eco-tile: $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
+eco-tile: $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY) $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY)
 
-$(ECO_TILE)/stamps/final.$(ECO_TILE_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY) $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
+$(ECO_TILE)/stamps/final.$(ECO_TILE_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
 	rm -f $(ECO_TILE)/stamps/final.* $(ECO_TILE)/stamps/abstract.*
 	rm -rf $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
 	mkdir -p $(ECO_TILE)/stamps $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
@@ -100,13 +103,13 @@ $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY): $(ECO_TILE)/stamps/final.$
 # is, with the ECO'd tile merged into its GDS.
 ECO_ROW := $(ECO_BUILD)/row
 ECO_ROW_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(ROW_RTL))
-ECO_ROW_SYNTH_KEY := $(call content_key,$(ROW_SDC) $(SYNTH_SCRIPT),$(ECO_SRC_KEY) $(SYNTH_DONT_USE) $(ECO_TILE_ABSTRACT_KEY))
+ECO_ROW_SYNTH_KEY := $(call content_key,$(ROW_SDC) $(SYNTH_SCRIPT),$(ECO_RTL_KEY) $(SYNTH_DONT_USE) $(ECO_TILE_ABSTRACT_KEY))
 ECO_ROW_NETLIST := $(ECO_ROW)/synth/1_2_yosys.v
 
 .PHONY: eco-row-synth
 eco-row-synth: $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
 
-$(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY): $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
+$(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY): $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY) | $(ECO_BUILD)/stamps/src.$(ECO_SRC_KEY)
 	rm -rf $(ECO_ROW)/stamps/synth.* $(ECO_ROW)/synth
 	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW)/synth/reports
 	SYNTH_TOP=rtr_row SYNTH_RTL='$(ECO_ROW_RTL)' SYNTH_INCLUDE=$(ECO_SRC)/rtl \
@@ -209,3 +212,6 @@ endif
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0 \
 	  HANDOFF_CHECKS=$(FLOW_BUILD)/handoff_checks-1.0
+
+# the patched testbench: random-start sweep and four-state reset check
+-include $(ROOT)/eco/bench.mk

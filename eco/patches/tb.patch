@@ -13,7 +13,19 @@
    // link arrays and the row's buses
    logic in_valid [NUM_LINKS];
    logic [FLIT_WIDTH-1:0] in_flit [NUM_LINKS];
-@@ -1468,7 +1474,7 @@
+@@ -1456,11 +1462,6 @@
+   int neighbour_skew [NUM_LINKS];
+   int ring_release_cycle = 0;
+ 
+-  // With both resets together the core can leave its reset and ask for a
+-  // reload before the ring reset has passed its synchronizer, so the row may
+-  // come back on the set committed before the resets as well as unconfigured.
+-  bit enable_before_reset = 0;
+-
+   function automatic bit committed_enable();
+     return tile_committed[0][REG_CTRL][0];
+   endfunction
+@@ -1468,7 +1469,7 @@
    task automatic assert_core_reset();
      // An express output's edge stage copies its input flit in every cycle,
      // so it shows up to three flits with valid low while the tiles flush.
@@ -22,7 +34,7 @@
        reset_fall_cycle = cycle;
        reset_watches = link_count;
        for (int link = 0; link < link_count; link++) begin
-@@ -1511,13 +1517,13 @@
+@@ -1511,13 +1512,13 @@
  
    // The network's core reset: the row and every neighbour model. A neighbour
    // leaves reset neighbour_skew cycles after the row, before it when negative.
@@ -38,8 +50,12 @@
      assert_core_reset();
      $display("core reset at %0.1f ns for %0d cycles", $realtime, length);
      row_outputs_known = 0;
-@@ -1533,8 +1539,8 @@
-     if (!committed_enable() && !enable_before_reset) credit_allowed_cycle = NEVER;
+@@ -1530,11 +1531,11 @@
+     for (int link = 0; link < link_count; link++) neighbour_release[link] = core_release_cycle + neighbour_skew[link];
+     neighbour_reset = 0;
+     credit_allowed_cycle = core_release_cycle + CREDIT_WAIT_CYCLES + 2;
+-    if (!committed_enable() && !enable_before_reset) credit_allowed_cycle = NEVER;
++    if (!committed_enable()) credit_allowed_cycle = NEVER;
    endtask
  
 -  task automatic ring_reset_part(input int length);
@@ -49,10 +65,19 @@
      ring_rst_n <= 1'b0;
      for (int seq = ring_next_seq - 64; seq < ring_next_seq; seq++)
        if (seq >= 0 && !ring_done[seq % RING_SLOTS]) ring_droppable[seq % RING_SLOTS] = 1;
-@@ -1579,6 +1585,115 @@
-     enable_before_reset = 0;
-   endtask
+@@ -1570,13 +1571,150 @@
  
+   task automatic both_resets(input int core_length = 16, input int ring_length = 4);
+     join_checks();
+-    enable_before_reset = committed_enable();
+     fork
+       core_reset_part(core_length);
+       ring_reset_part(ring_length);
+     join
+     wait_ring(3);
+-    enable_before_reset = 0;
++  endtask
++
 +  // Power-up from a random start. Both resets are held off until each is
 +  // asserted for exactly its minimum length, and the one asserted first falls
 +  // about 1 ns into the run, on the start state. rst_n moves on clk edges and
@@ -62,9 +87,9 @@
 +  localparam int POWER_UP_RING_CYCLES = 4;
 +  localparam realtime POWER_UP_START_NS = 1.0;
 +
-+  bit power_up_watch = 0;
-+  int power_up_credits = 0;
-+  int power_up_flits = 0;
++  bit unconfigured_watch = 0;
++  int unconfigured_credits = 0;
++  int unconfigured_flits = 0;
 +
 +  task automatic power_up_ring_reset(input realtime assert_at, input realtime release_at);
 +    #(assert_at - $realtime);
@@ -112,44 +137,74 @@
 +             reset_offset, ring_release, core_release);
 +
 +    join_checks();
-+    enable_before_reset = 0;
++    unconfigured_credits = 0;
++    unconfigured_flits = 0;
 +    fork
 +      core_reset_part(POWER_UP_CORE_CYCLES, core_release - core_length);
 +      power_up_ring_reset(ring_release - ring_length, ring_release);
 +      begin
 +        wait (row_outputs_known);
-+        power_up_watch = 1;
++        unconfigured_watch = 1;
 +      end
 +    join
 +    wait_ring(3);
 +  endtask
 +
-+  // From any start state both resets leave every tile unconfigured: no
-+  // credit and no flit on any link through the credit wait, and a shadow
-+  // status with no valid copy and no credits returned.
++  // From any start state and in mid-traffic, both resets leave every tile
++  // unconfigured: no credit and no flit on any link through the credit wait,
++  // and a shadow status with valid, mode and credits released all 0.
 +  always @(posedge core_domain_clock) begin
-+    if (power_up_watch && row_outputs_known) for (int link = 0; link < link_count; link++) begin
++    if (unconfigured_watch && row_outputs_known) for (int link = 0; link < link_count; link++) begin
 +      if (in_credit[link] !== 3'b000) begin
-+        power_up_credits++;
-+        if (power_up_credits <= 4)
-+          fail($sformatf("%s in: credit %b at power-up, cycle %0d", link_name(link),
++        unconfigured_credits++;
++        if (unconfigured_credits <= 4)
++          fail($sformatf("%s in: credit %b after both resets, cycle %0d", link_name(link),
 +                         in_credit[link], cycle));
 +      end
 +      if (out_valid[link] !== 1'b0) begin
-+        power_up_flits++;
-+        if (power_up_flits <= 4)
-+          fail($sformatf("%s out: valid %b at power-up, cycle %0d", link_name(link),
++        unconfigured_flits++;
++        if (unconfigured_flits <= 4)
++          fail($sformatf("%s out: valid %b after both resets, cycle %0d", link_name(link),
 +                         out_valid[link], cycle));
 +      end
 +    end
 +  end
 +
-+  task automatic check_power_up();
++  task automatic check_unconfigured(input string when);
 +    while (cycle < core_release_cycle + 4 + CREDIT_WAIT_CYCLES + 24) @(posedge core_domain_clock);
-+    power_up_watch = 0;
-+    $display("power-up: %0d credit pulses and %0d valid flits through the credit wait", power_up_credits,
-+             power_up_flits);
++    unconfigured_watch = 0;
++    $display("%s: %0d credit pulses and %0d valid flits through the credit wait", when, unconfigured_credits,
++             unconfigured_flits);
 +    check_identity(0, 0, 0, 0, 0);
++    for (int k = 0; k < tile_count; k++)
++      if (status_value[k][0][3:0] !== 4'h0 || $isunknown(status_value[k][0]))
++        fail($sformatf("tile %0d: shadow status %h %s, expected valid, mode and credits 0", k, status_value[k][0],
++                       when));
++  endtask
++
++  // Both resets while the row runs. rst_n falls core_lead core cycles ahead
++  // of ring_rst_n, behind it when negative. Any lead from -33 to 15 overlaps
++  // the two, and rst_n rises first from a lead of -17 on.
++  task automatic both_resets_in_traffic(input int core_lead);
++    realtime ring_assert;
++    join_checks();
++    status_pause();
++    ring_drain_writes();
++    unconfigured_credits = 0;
++    unconfigured_flits = 0;
++    @(posedge ring_domain_clock);
++    ring_assert = $realtime + 24.0;
++    $display("both resets in traffic: rst_n falls %0d core cycles ahead of ring_rst_n", core_lead);
++    fork
++      core_reset_part(16, ring_assert - core_lead * period_ns);
++      ring_reset_part(4, ring_assert);
++      begin
++        wait (!row_outputs_known);
++        wait (row_outputs_known);
++        unconfigured_watch = 1;
++      end
++    join
++    wait_ring(3);
 +  endtask
 +
 +  // the first reset of a run, from the random start when one is asked for
@@ -158,14 +213,12 @@
 +      both_resets(core_length, ring_length);
 +    end else begin
 +      power_up_resets();
-+      check_power_up();
++      check_unconfigured("power-up");
 +    end
-+  endtask
-+
-   // ---------------------------------------------------------------------------
-   // configuration
+   endtask
  
-@@ -1675,7 +1790,7 @@
+   // ---------------------------------------------------------------------------
+@@ -1675,7 +1813,7 @@
    // reset from the start state, then configuration and initial credits
    task automatic bring_up(input bit configure_row = 1, input int mode = MODE_MINIMAL);
      set_skew(0);
@@ -174,7 +227,23 @@
      if (configure_row) begin
        configure_default(mode);
        wait_credits();
-@@ -3040,7 +3155,7 @@
+@@ -3024,11 +3162,12 @@
+     wait_cycles(random_below(60));
+     traffic_stop();
+     set_random_skew();
+-    both_resets(16, 4);
+-    wait_cycles(150);
+-    check_shadow_either_later(mode_set[set], x_set[set], y_set[set], mode_set[1 - set], x_set[1 - set], y_set[1 - set], 1);
++    both_resets_in_traffic(random_range(-32, 14));
++    check_unconfigured("both resets in traffic");
+     configure_set(1 - set);
+     wait_credits();
++    check_shadow_either_later(mode_set[1 - set], x_set[1 - set], y_set[1 - set], mode_set[1 - set], x_set[1 - set],
++                              y_set[1 - set]);
+     random_phase(150, 80);
+   endtask
+ 
+@@ -3040,7 +3179,7 @@
  
      // both resets at their minimum lengths from the start state
      set_random_skew();
@@ -183,7 +252,71 @@
  
      // The unconfigured row is checked once a configured one would have
      // returned its credits, so that credits without a valid copy show.
-@@ -3261,7 +3376,8 @@
+@@ -3131,7 +3270,6 @@
+     int set;
+     int seq;
+     int reloaded;
+-    int ticket;
+     int shadow_command;
+     int shadow_reads [8];
+     bring_up();
+@@ -3175,8 +3313,9 @@
+     // The ring reset takes four ring cycles to reach the nodes, against four
+     // core cycles for the core reset, so it starts from two ring cycles
+     // before rst_n falls to two after, across the reload request and the
+-    // update that answers it. The core keeps the reloaded set or comes back
+-    // unconfigured, never with the reset values.
++    // update that answers it. Every offset reaches the core before its credit
++    // wait has run out, so the tiles come back unconfigured and return no
++    // credit, even where the ring reset starts after rst_n rises.
+     for (int offset = -2; offset < 3; offset++) begin
+       set = 1 - set;
+       stage_set(set);
+@@ -3184,32 +3323,29 @@
+       seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
+       ring_wait(seq);
+       join_checks();
+-      enable_before_reset = committed_enable();
++      unconfigured_credits = 0;
++      unconfigured_flits = 0;
+       fork
+         begin
+           wait_ring(3);
+           core_reset();
++          credit_allowed_cycle = NEVER;
+         end
+         begin
+           wait_ring(2 + offset);
+           ring_reset_part(4);
+           wait_ring(3);
+         end
+-      join
+-      enable_before_reset = 0;
+-      ticket = check_ticket();
+-      fork
+-        automatic int ring_offset = offset;
+         begin
+-          check_shadow_either(mode_set[set], x_set[set], y_set[set], mode_set[set], x_set[set], y_set[set], 1);
+-          reloaded = 0;
+-          for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
+-          $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", ring_offset,
+-                   reloaded);
+-          checks_pending--;
++          wait (!row_outputs_known);
++          wait (row_outputs_known);
++          unconfigured_watch = 1;
+         end
+-      join_none
+-      check_queued(ticket);
++      join
++      check_unconfigured($sformatf("reload sweep, ring reset %0d ring cycles after rst_n fell", offset));
++      reloaded = 0;
++      for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
++      $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", offset, reloaded);
+     end
+     join_checks();
+ 
+@@ -3261,7 +3397,8 @@
        x_base = random_range(0, 60);
        y = random_range(0, 9);
        set_random_skew();
@@ -193,7 +326,7 @@
        adapt_value = {20'h0, 4'(random_below(4)), 4'(random_range(1, 6)), 4'(random_below(3))};
        configure(x_base, y, x_base + random_range(8, 40), y + random_range(0, 3), random_below(4));
        wait_credits();
-@@ -3288,6 +3404,16 @@
+@@ -3288,6 +3425,16 @@
      end
    endtask
  
@@ -210,7 +343,7 @@
    // ---------------------------------------------------------------------------
    // workload: a permutation at full rate, then saturated random traffic
  
-@@ -3499,7 +3625,13 @@
+@@ -3499,7 +3646,13 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -224,7 +357,7 @@
      if (test_name == "test_mode") begin
        test_mode = 1;
        scan_clk_en = 2'b11;
-@@ -3554,6 +3686,7 @@
+@@ -3554,6 +3707,7 @@
        "test_mode": run_test_mode();
        "random": run_random();
        "workload": run_workload();

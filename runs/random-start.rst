@@ -152,6 +152,55 @@ RTL whose output registers reset to valid, and the option checks on an order
 other than the two and on offsets 16 (ring reset first) and 34 (core reset
 first), where the pulses no longer overlap.
 
+Both resets in mid-traffic
+--------------------------
+
+Release 1.1 gives the two resets one outcome in mid-traffic too, and a ring
+reset that reaches a tile during the 64-cycle wait after a core reset counts
+as part of the same reset. The bench used to accept either set or an
+unconfigured tile in these cases and now holds them to the one outcome. In
+``both_resets_during_update`` (twice in ``sweep_ring``, once in
+``sweep_core``) ``rst_n`` falls from 32 core cycles behind ``ring_rst_n`` to
+14 ahead of it, a random lead in each call, so that either reset can be
+released first. The reload sweep of ``sweep_core`` starts the ring reset from
+two ring cycles before the fall of ``rst_n`` to two after it, and at the last
+offset it starts after ``rst_n`` has risen. After each case the bench watches
+every link for a credit or a valid flit through the credit wait and reads
+valid, mode and initial credits 0 in the shadow status of every tile. It then
+configures the other set, reads it back from every tile and sends traffic.
+
+The patched RTL passes all of these. Release 1.0 failed at every lead drawn
+with ``rst_n`` falling first (5, 8, 9, 13 and 14 core cycles), by initial
+credits from all eight tiles after the credit wait, and passed every lead
+drawn with ``ring_rst_n`` falling first. In the reload sweep it fails at the
+first offset where the ring reset starts after ``rst_n`` falls, with all
+eight tiles reloaded. The runs below use the bench-list options, then seeds
+1 to 8 from the all-zero start. With these checks ``sweep_core`` fails on release
+1.0 as well, so five of the ten random-start runs of the bench list pass there,
+against six in the power-up results above.
+
+=====================================  ===============================  ===========
+run                                    release 1.0                      patched RTL
+=====================================  ===============================  ===========
+``sweep_ring``, bench-list options     fails at power-up                pass
+``sweep_core``, bench-list options     fails, reload sweep offset 1     pass
+``sweep_ring``, seeds 1 to 8           3 pass, 5 fail (leads 5 to 14)   8 pass
+``sweep_core``, seeds 1 to 8           8 fail, reload sweep offset 1    8 pass
+=====================================  ===============================  ===========
+
+The shadow status check after both resets now also asks for mode 0. On
+release 1.0 the power-up sweep (``make eco-random-start ECO_RTL=release``)
+therefore fails a fifth start, seed 31 with the core reset first at offset 30,
+and passes 67 of 72. Its tile 6 had loaded a random committed set with enable
+clear and read ``00d6de04``, mode 2 without a valid copy. On the patched RTL
+the sweep passes 72 of 72 in 11.3 s with four runs side by side.
+
+The new checks add about 2 us of simulated time to ``sweep_core`` and 1 us to
+``sweep_ring``. ``rtl_simulation_s`` of the twelve runs in
+``signoff run --only lock,design,bench -j 4`` went from 24.2 s to 25.5 s at a
+load average of 6 to 7. A first run at a load average of 8 gave 36.5 s, with
+every run slower, the unchanged ones included.
+
 Not run
 -------
 

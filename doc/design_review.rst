@@ -220,3 +220,138 @@ results named here come from the runs in ``runs/index.rst``.
        open in ``signoff/pending``.
      - Tile layout to GDS with 0 router violations and setup met at SS
        (``runs/tile-edge-strips.rst``).
+
+Release 1.1 reset change
+------------------------
+
+The change drops the core's shadow copy when the synchronized ring reset is
+seen while the 64-cycle start-up wait after a core reset runs. It was read
+against the requirements, the reset and configuration sections of the
+specification, the interface and the integration notes, and the release 1.0
+RTL of the reset synchronizers, ``rtr_tile``, ``config_sync``,
+``ring_node``, ``input_port`` and ``status_counters``. We worked through
+power-up in each release order at the minimum and at longer lengths, each
+reset alone in mid-traffic, each reset in each cycle of an update, a status
+command and a reload, and both together. We also ran the row's RTL, with and
+without the change, in two-state simulation from random initial values in a
+small harness that is not part of the repository (36 seeds and 12 ring clock
+phases for each case), the frozen ``core_reset``, ``ring_reset``,
+``sweep_ring`` and ``sweep_core`` runs on the changed RTL (all pass), and the
+four-state reset check on both RTLs with probes on the configuration state.
+Gate-level runs, metastability and clock-tree delays were not simulated and
+enter only the bounds below. The ECO scripts and the sign-off configurations
+were not reviewed.
+
+The change rests on one bound, which holds. The ring reset passes four
+``ring_clk`` flops (two in the row's synchronizer, one for distribution, one
+on entry to the tile) and then two ``clk`` flops in ``config_sync``. The copy
+is dropped at most 4 x 8 ns + 4 x 0.952 ns = 35.8 ns after ``ring_rst_n`` falls
+at the pin, counting one core period for the crossing path. The core reset
+passes four ``clk`` flops and the wait counts 64 more, so the last cycle that
+can drop a copy comes at least 67 x 0.952 ns = 63.8 ns after ``rst_n`` rises.
+Whenever the resets overlap at the pins, the drop therefore comes at least
+28 ns (29 core cycles) before the wait ends. It also comes before any credit
+is returned, because credits need the end of the wait. With the ring reset
+asserted 50 ps before ``rst_n`` rises, the simulated margin was 30.5 to
+38.1 ns. Release 1.0 came up with random configured tiles in 40 of 432 starts
+with the core released first, and the change in none. Ring first, equal
+release, a 200 ns ring reset and a 100 ns core reset gave no failure on
+either RTL. A second core reset in the wait restarts the wait, and the bound
+then holds from the last release. The status handshake is not changed, and
+either reset re-arms it as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The requirement cannot be met as written by any design. A ring reset
+       asserted just before ``rst_n`` rises must leave the row unconfigured,
+       and one asserted just after it is a ring reset alone, which keeps the
+       reloaded set in release 1.0. Both reach the core within the same
+       synchronizer uncertainty. In ``sweep_core``, ``rst_n`` rises at about
+       6,907.2 ns and ``ring_rst_n`` falls at 6,908.0 ns without overlap, and
+       0 of 8 tiles keep the reloaded set with the change. With the change a
+       ring reset asserted d after ``rst_n`` rises drops the copy for d up to
+       28 ns and never from 39 ns (63.8 - 35.8 and 64.7 - 25.9 ns). Between
+       the two, each tile takes either outcome, because each has its own
+       synchronizer and clock arrival. The harness dropped every copy up to
+       31 ns and kept every copy from 39 ns.
+     - serious
+     - None in the RTL. The smallest requirement that can be met is that a
+       ring reset asserted before ``rst_n`` is released, or less than 3 ring
+       cycles (24 ns) after it, leaves the row unconfigured, and one asserted
+       5 ring cycles (40 ns) or more after it is a ring reset alone. Between
+       them each tile comes up either way. Any design has such a band of at
+       least one ring cycle and two core cycles, and it must lie after the
+       release. The specification and interface state these figures.
+     - A directed run that starts the ring reset in each ring cycle from two
+       before ``rst_n`` falls to six after it rises, and checks every tile's
+       shadow status for none below 24 ns and the reloaded set from 40 ns.
+       This goes beyond the planned random-start options.
+   * - E2
+     - The bound needs the resets to overlap at the pins. At power-up with
+       ``ring_rst_n`` first asserted 50 ns after ``rst_n`` rises, the core
+       reloads a random committed set before the ring reset reaches it, and
+       36 of 432 random starts came up with configured tiles. Removing the
+       die's reset order without a replacement allows that case.
+     - serious
+     - The integration notes replace the order with the smallest
+       requirement: at power-up ``ring_rst_n`` is asserted before ``rst_n``
+       is released, or at most 24 ns after it.
+     - Random-start runs whose options also move the assertion of the ring
+       reset, up to the release of ``rst_n``, since that is where the margin
+       is smallest. A release offset alone does not reach it.
+   * - E3
+     - The four-state check cannot see the cause on RTL. With every flop
+       unknown, ``shadow_load`` is unknown for 11 core cycles after the
+       tiles leave reset (19.5 to 29.0 ns), but an ``if`` on an unknown
+       condition keeps the old value. Release 1.0 then shows every shadow
+       copy known and zero, and the check passes on it.
+     - serious
+     - The check runs on the synthesized tile, where the unknown select
+       makes the copy unknown until a drop clears it, or it treats a cycle
+       with an unknown load condition as an unknown copy until the shadow
+       is next cleared.
+     - The four-state check with that rule, seen to fail on release 1.0 and
+       to pass on the change.
+   * - E4
+     - The frozen checks accept the old outcomes. The reload sweep of
+       ``sweep_core`` allows the reloaded set or none, a both-resets update
+       allows the old set, the new one or none, and credits are allowed
+       after both resets if enable was set before. These runs pass on the
+       changed RTL but would pass without the drop too.
+     - minor
+     - The patched bench expects no valid copy and no credit after every
+       overlapping pair of resets.
+     - ``sweep_core`` and ``sweep_ring`` with those expectations, seen to
+       fail on release 1.0 at ring resets one and two ring cycles after
+       ``rst_n`` falls.
+   * - E5
+     - At power-up the ring input can carry random frames from an upstream
+       row whose ring reset does not overlap this row's. Once this row's
+       ring side is released, a random write of ``CTRL`` with enable set and
+       a random update to node 15 would configure its tiles with a random
+       set, after the wait, with credits returned.
+     - minor
+     - None in the row. The integration notes ask that the ring resets of
+       all rows of one chain overlap at power-up, which one controller per
+       chain gives.
+     - None in the row's bench, whose ring input is idle at reset. The
+       die's reset scheme carries it.
+   * - E6
+     - The documents state the old outcomes. The interface gives "either"
+       for both resets, the ring reset alone keeps the copy without
+       exception, ``shadow_valid`` means a valid copy since the core reset,
+       and the reset cases expect the reloaded set after a ring reset in the
+       cycle of ``rst_n``.
+     - minor
+     - The specification, interface and integration notes give release
+       1.1's outcome, the band of E1, the power-up rule of E2 and release
+       1.0's difference in a sentence.
+     - Document review against the patched bench.

@@ -255,8 +255,9 @@ is returned, because credits need the end of the wait. With the ring reset
 asserted 50 ps before ``rst_n`` rises, the simulated margin was 30.5 to
 38.1 ns. Release 1.0 came up with random configured tiles in 40 of 432 starts
 with the core released first, and the change in none. Ring first, equal
-release, a 200 ns ring reset and a 100 ns core reset gave no failure on
-either RTL. A second core reset in the wait restarts the wait, and the bound
+release, a 200 ns ring reset and a 100 ns core reset gave no failure with the
+change. Release 1.0 failed only where the core left reset before the ring
+reset had reached the ring nodes. A second core reset in the wait restarts the wait, and the bound
 then holds from the last release. The status handshake is not changed, and
 either reset re-arms it as in release 1.0.
 

@@ -290,7 +290,8 @@ either reset re-arms it as in release 1.0.
        5 ring cycles (40 ns) or more after it is a ring reset alone. Between
        them each tile comes up either way. Any design has such a band of at
        least one ring cycle and two core cycles, and it must lie after the
-       release. The specification and interface state these figures.
+       release. The specification and interface state the band with one
+       more ring cycle for metastability, as 20 ns and 40 ns.
      - A directed run that starts the ring reset in each ring cycle from two
        before ``rst_n`` falls to six after it rises, and checks every tile's
        shadow status for none below 24 ns and the reloaded set from 40 ns.
@@ -304,7 +305,8 @@ either reset re-arms it as in release 1.0.
      - serious
      - The integration notes replace the order with the smallest
        requirement: at power-up ``ring_rst_n`` is asserted before ``rst_n``
-       is released, or at most 24 ns after it.
+       is released, or at most 24 ns after it (20 ns in the notes, with one
+       more ring cycle for metastability).
      - Random-start runs whose options also move the assertion of the ring
        reset, up to the release of ``rst_n``, since that is where the margin
        is smallest. A release offset alone does not reach it.
@@ -318,9 +320,11 @@ either reset re-arms it as in release 1.0.
      - The check runs on the synthesized tile, where the unknown select
        makes the copy unknown until a drop clears it, or it treats a cycle
        with an unknown load condition as an unknown copy until the shadow
-       is next cleared.
-     - The four-state check with that rule, seen to fail on release 1.0 and
-       to pass on the change.
+       is next cleared. Not done for release 1.1: the row
+       ``four-state-random-start`` of ``signoff/pending`` lists it.
+     - The random-start runs of the bench and ``make eco-random-start``,
+       which fail on release 1.0 (``runs/random-start.rst``). The four-state
+       check with that rule was not written.
    * - E4
      - The frozen checks accept the old outcomes. The reload sweep of
        ``sweep_core`` allows the reloaded set or none, a both-resets update

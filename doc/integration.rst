@@ -173,18 +173,20 @@ sampled high, and returns its initial credits only once 64 ``clk`` cycles
 have passed and its configuration is valid, so a row that is not configured
 yet never opens its ports.
 
-At power-up the flops start in any state. The bench starts from all zeros,
-and in runs by hand from random initial values one start in six left two
-tiles configured with the random contents of their committed registers after
-both resets at their minimum lengths, so that they returned initial credits
-without any update (``doc/specification.rst``, Reset cases). The cause was
-not settled. Until it is, the die must hold ``rst_n`` low until
-``ring_rst_n`` has been released, so that the ring side is cleared before the
-core asks it for a reload, and software should not start traffic before every
-row has been configured as below. In runs by hand of a copy of ``sweep_ring``
-from 36 random initial states, a first core reset of 48 ``clk`` cycles (about
-46 ns, past the 32 ns ring reset) left every tile unconfigured each time,
-while the 16-cycle reset left tiles configured in 3 of the 36.
+At power-up the flops start in any state. The two resets only need to
+overlap: each is asserted for at least its minimum length, ``ring_rst_n`` is
+asserted before ``rst_n`` is released or at most 20 ns after it, and they may
+be released in either order and at any offset. Every tile then comes up unconfigured and returns
+no credit until software configures it as below. A ring reset that starts
+later than that may not clear a random committed set in time
+(``doc/specification.rst``, Resets and start-up). The ring resets of all rows in one ring chain must overlap as well, so
+that no row upstream sends random frames into a row whose ring side has
+already left its reset.
+The sign-off's testbench starts ten of its twelve runs from random flop
+states with both resets at exactly their minimum lengths, in both release
+orders, and every full sign-off also sweeps 36 random starts in each order
+(``runs/random-start.rst``). Release 1.0 asked the die to hold ``rst_n`` low
+until ``ring_rst_n`` had been released; release 1.1 does not.
 
 Configuration bring-up
 ----------------------

@@ -311,11 +311,25 @@ that was in place before the reset. Frames that reach a node while its ring
 side is in reset are dropped, and every frame that arrives 4 or more
 ``ring_clk`` cycles after ``ring_rst_n`` is first sampled high is handled.
 
-When both resets are asserted together, the core comes back either on the set
-that was committed before the reset or unconfigured, depending on which
-synchronizer finishes first. After any ring reset, software writes and updates
-every node before it relies on the configuration, and the next update loads
-the new set in either case.
+When the two resets overlap, each asserted for at least its minimum length
+and released in either order at any offset, every tile comes back
+unconfigured from any start state. No port accepts a flit, no credit is
+returned, and the shadow status (status address ``0x21``) reads valid 0,
+mode 0 and initial credits 0. The first update with ``CTRL.enable`` set then
+configures the tile as after a core reset alone.
+
+A tile cannot see the pins, so it takes a ring reset as part of the same reset
+when it reaches the core before the 64-cycle wait after a core reset has run
+out. Measured from the rise of ``rst_n`` to the fall of ``ring_rst_n`` at the
+pins, a ring reset asserted up to 20 ns after the release still counts as both
+resets together and leaves every tile unconfigured. One asserted 40 ns or more
+after it is a ring reset alone, and each tile keeps the set that it reloaded
+after the core reset. In between, each tile comes back in one of those two
+states. After any ring reset, software writes and updates every node before it
+relies on the configuration.
+
+Release 1.0 differs in this case only: a tile could come back on the set that
+was committed before the resets, which at power-up is random.
 
 Configuration ring
 ------------------

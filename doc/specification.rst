@@ -327,6 +327,7 @@ signal                    from             to               rule
 ``status_rdata``          config_sync      ring_node        held register, qualified by the acknowledge
 ``shadow``                config_sync      core logic       the core's copy of the configuration
 ``shadow_valid``          config_sync      core logic       a copy with enable set was loaded since reset
+                                                            or since the last dropped copy
 ``status_cmd_*``          config_sync      status_counters  one-cycle pulse with op and address
 ``status_value``          status_counters  config_sync      value at ``status_cmd_addr``, combinational
 ``credits_released``      input ports      status_counters  initial credits returned, sticky until reset
@@ -486,6 +487,43 @@ Each reset can also come alone.
 - After both resets, in either order, the committed set holds its reset values
   with enable clear. The ports stay closed until software configures the row
   and sends an update.
+
+When the two resets overlap at the pins, the core may leave its reset before
+the ring reset has reached the ring node. Its reload request is then answered
+from a committed set that the ring reset has not cleared yet, which at
+power-up holds random values. The core cannot tell such a copy from a good one
+by its contents, so it goes by time instead. While the start-up wait after a
+core reset is still running (``startup_wait``, high until ``wait_count``
+reaches 64), a synchronized ring reset drops the shadow copy
+(``drop_copy`` in ``config_sync``): the shadow goes to zero and
+``shadow_valid`` to 0, exactly as in a core reset. A tile therefore comes up
+unconfigured after any two overlapping resets, whatever state it started
+from. Release 1.0 lacked this rule and could come back on the random set
+(``runs/random-start.rst``).
+
+The rule needs the ring reset to reach the core before the wait runs out. Let
+``ring_rst_n`` fall at time T and ``rst_n`` rise at R, with T no later than R
+since the two overlap. The ring reset passes the row's two-flop synchronizer,
+the distribution register and the tile's entry register, which takes at most
+five ring cycles with one for sampling and metastability (40 ns), and then
+the core's own synchronizer, at most three core cycles (2.9 ns). So
+``drop_copy`` is high by T + 42.9 ns. The tile leaves its core reset at the
+earliest three core cycles after R and then waits 64 cycles, so the wait runs
+until R + 63.8 ns at least. The margin is at least 20.9 ns, about 21 core
+cycles, in every release order and offset.
+
+The same bound sets the edge between both resets and a ring reset alone.
+A ring reset asserted after ``rst_n`` has risen still drops the copy if it
+reaches the core before the wait runs out. With the delays above, one
+asserted up to 20.9 ns after the release always does, and one asserted
+39.8 ns or more after it never does (its earliest arrival, three ring cycles
+and two core cycles, comes after the latest end of the wait, 69 core cycles).
+Between the two, the phases of the two clocks decide for each tile, which
+then comes back either unconfigured or on its reloaded set. No design can
+close that band, since the core sees the ring reset only through its
+synchronizers. In mid-traffic each reset alone behaves as described above,
+since a tile that has run out its wait keeps its shadow copy through a ring
+reset.
 
 Clocks
 ------
@@ -880,10 +918,13 @@ Reset cases
 ~~~~~~~~~~~
 
 The reset rules of ``doc/interface.rst`` are checked by four runs of the
-testbench and by the four-state reset check (``make four-state-reset``, source
-in ``tb/four_state/``). The table gives, for each case, the run that makes it
-and what is checked there. Every run also starts with both resets from
-power-up (20 ``clk`` and 5 ``ring_clk`` cycles) before its own cases.
+testbench, by the random starts of the bench list and a sweep of them, and by
+the four-state reset check (``make eco-four-state-reset``). Release 1.1's
+testbench and check are release 1.0's with the patches in ``eco/patches/``.
+The table gives, for each case, the run that makes it and what is checked
+there. Ten of the twelve runs start from a random state with both resets at
+exactly 16 ``clk`` and 4 ``ring_clk`` cycles, and ``test_mode`` and
+``workload`` start from zero with both resets for 20 and 5 cycles.
 
 =================================  ================  ==================================================
 case                               run               what is checked
@@ -937,18 +978,31 @@ ring reset at 4 cycles             ``ring_reset``,   Every ring reset of these r
                                    ``sweep_ring``,   cycles, apart from the power-up reset.
                                    ``sweep_core``
 both resets together               ``sweep_ring``,   At 16 and 4 cycles with random neighbour skews,
-                                   ``sweep_core``    once from the start state, where the row comes back
-                                                     unconfigured and returns no credit, and three times
-                                                     during an update under traffic, where every tile
-                                                     holds the old set, the new one or none. The row is
-                                                     then configured again, and traffic routes by the
-                                                     new set.
-random start state                 four-state        The simulator starts every flop unknown and both
+                                   ``sweep_core``    once at power-up and three times under traffic
+                                                     during an update, with ``rst_n`` falling from 32
+                                                     core cycles after ``ring_rst_n`` to 14 before it.
+                                                     No credit or valid flit comes out through the
+                                                     64-cycle wait, and every tile's shadow status
+                                                     reads valid, mode and credits 0. The row is then
+                                                     configured again, and traffic routes by the new
+                                                     set.
+random start state                 ten runs of the   Every flop starts at a random value, and both
+                                   bench list, and   resets run at exactly 16 and 4 cycles, released in
+                                   the sweep         either order at every overlapping offset (0 to 15
+                                                     core cycles with the ring reset first, 0 to 33 with
+                                                     the core reset first). The row comes up
+                                                     unconfigured as above. The sweep
+                                                     (``make eco-random-start``) takes 36 seeds in each
+                                                     order (``runs/random-start.rst``).
+unknown start state                four-state        The simulator starts every flop unknown and both
                                    reset check       resets run at 16 and 4 cycles. No control output is
                                                      unknown from the cycle after each side leaves
                                                      reset, no credit or valid flit comes out through
-                                                     the 64-cycle wait while unconfigured, and each
-                                                     credit bit gives exactly D pulses after an update.
+                                                     the 64-cycle wait while unconfigured, every tile's
+                                                     shadow status reads known and unconfigured, and
+                                                     each credit bit gives exactly D pulses after an
+                                                     update. It passes on release 1.0 too, since an
+                                                     unknown load leaves the shadow copy at zero.
 ring reset in each cycle of an     ``sweep_ring``    An update to every node and a status command to
 update and a status command                          ``u_tile_0`` are sent back to back, and the ring
                                                      reset starts 0 to 10 ring cycles after them.
@@ -965,24 +1019,16 @@ update and a status command                          each of the 24 core cycles 
                                                      set, and a new status command is answered with it.
 ring reset in each cycle of the    ``sweep_core``    The ring reset starts in each ring cycle from 2
 reload after a core reset                            before ``rst_n`` falls to 2 after, across the
-                                                     reload request and the update that answers it.
-                                                     Every tile holds the reloaded set or none, never
-                                                     the reset values. The row comes back unconfigured
-                                                     up to a ring reset in the cycle of ``rst_n`` and
-                                                     on the reloaded set after it.
+                                                     reload request and the update that answers it,
+                                                     and at the last offset after ``rst_n`` has risen.
+                                                     Each offset counts as both resets together, and
+                                                     the row comes back unconfigured every time.
 =================================  ================  ==================================================
 
-One case is open. The testbench runs start from the simulator's all-zero
-state, and a random two-state start would need a run option in the bench list
-of ``design.json``. Run by hand with random initial values, ``sweep_ring``
-passes on five of six seeds and fails on the sixth. After both resets at their
-minimum lengths, ``u_tile_5`` and ``u_tile_7`` return their initial credits
-86 cycles from the start although no update was sent, so they came back on
-their random committed set with open ports. The core's reload request is
-answered before the ring reset reaches the ring nodes, as in the reload sweep
-of ``sweep_core``, where a ring reset that starts one ring cycle after
-``rst_n`` leaves the reloaded set. The four-state check does not show this, because an unknown
-enable bit is not taken as set. In the same runs by hand, with seeds 1 to 36,
-the failure came on 3 seeds with the first core reset at 16 cycles and on
-none with it at 48 cycles, which holds ``rst_n`` low past the release of the
-ring reset. The integration notes ask the die for that order.
+Release 1.0 came back on the set committed before the resets in some of
+these cases. From random start states with the core reset released first,
+the ring side answered the core's reload request before the ring reset reached
+it, and the core copied the random committed set and opened its ports. Under
+traffic it kept the reloaded set when the ring reset came after ``rst_n``
+fell. Release 1.0's four-state check passed all the same, and its testbench
+ran from the all-zero state only (``runs/random-start.rst``).

@@ -15,6 +15,7 @@ name = "rtr_tile"
 lef = "build/eco/tile/abstract/rtr_tile.lef"
 gds = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.gds"
 lib = { slow = "build/eco/tile/abstract/rtr_tile_ss.lib", typical = "build/eco/tile/abstract/rtr_tile_tt.lib", fast = "build/eco/tile/abstract/rtr_tile_ff.lib" }
+report = "build/signoff/rtr_tile-eco/report.json"
 
 # The row's DEF is release 1.0's file, copied, and the sign-off takes no
 # start that equals the final layout, so the frozen table starts from

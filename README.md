@@ -82,7 +82,7 @@ runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` in a new, empty build folder: bench, coverage and mutants under sign-off beside the layout of both levels, early sign-off on the placed layouts, routed-layout checks of both levels side by side, the floorplan and Vt checks, the clock report, flat timing, the scan and reset simulations and equivalence |
+| `make ci` | the test command, run by `.ci/run` in a new, empty build folder: bench, coverage and mutants under sign-off beside the layout of both levels, early sign-off on the placed layouts, routed-layout checks of both levels side by side, the ECO of release 1.1 with its patched bench and the ECO'd tile's routing and slack, the floorplan and Vt checks, the clock report, flat timing, the scan and reset simulations, release 1.0's digests and equivalence |
 | `make tile-final`, `make row-route` | the layout flow by stage (see `flow/flow.mk`); a stage reruns when the content of its inputs changes |
 | `make bench`, `make bench-<run>` | the row testbench in Verilator |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
@@ -92,9 +92,12 @@ runs the protocol models.
 | `make cell-growth` | the cells that each flow stage adds, by kind, at both levels |
 | `make tile-unit-picture` | the routed tile coloured by unit |
 | `make scan-shift`, `make four-state-reset` | the scan shift simulation of the routed row, and the four-state reset check of the RTL |
-| `make handoff` | the views for die integration in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC of both levels, the scan chains' order and a checksum list, each checked (see `doc/integration.rst`) |
-| `make signoff` | both levels to GDS and the hand-off views, a whole sign-off run of each, then every project check above; `SIGNOFF_ARGS=--record` renews the recorded figures, and `SIGNOFF_ARGS=--release` applies the release bars against them |
-| `signoff run signoff/rtr_tile.toml` | sign-off of the tile, then `signoff/rtr_row.toml` for the row |
+| `make eco-tile`, `make eco-row` | release 1.1's ECO (`eco/`): the patches applied to a copy of the sources, the patched levels synthesized again as references, the scripted ECO on release 1.0's routed tile, its views, and the row's GDS with the ECO'd tile |
+| `make eco-random-start`, `make eco-four-state-reset` | 36 random power-up starts in each reset order on the patched RTL, and the patched four-state reset check; `ECO_RTL=release` runs either on release 1.0's RTL |
+| `make eco-equiv-tile`, `make eco-equiv-row`, `make release-1.0-check` | equivalence of the ECO'd netlists with the patched RTL, and release 1.0's netlists and DEFs against their committed digests |
+| `make handoff` | release 1.1's views for die integration in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC of both levels, the scan chains' order and a checksum list, each checked (see `doc/integration.rst`); `make handoff-1.0` gives release 1.0's in `build/handoff-1.0/` |
+| `make signoff` | both levels to GDS, release 1.0's digests, the ECO and release 1.1's hand-off views, a whole sign-off run of each level and of each ECO configuration, then every project check above on release 1.0's layouts and again on the ECO'd ones; `SIGNOFF_ARGS=--record` renews the recorded figures, and `SIGNOFF_ARGS=--release` applies the release bars against them |
+| `signoff run signoff/rtr_tile.toml` | sign-off of release 1.0's tile, then `signoff/rtr_row.toml` for the row; `eco/rtr_tile.toml` and `eco/rtr_row.toml` sign off release 1.1's |
 
 `build/` is kept outside the checkout (a link to a folder under `/var/cache`).
 

@@ -13,7 +13,7 @@
    // link arrays and the row's buses
    logic in_valid [NUM_LINKS];
    logic [FLIT_WIDTH-1:0] in_flit [NUM_LINKS];
-@@ -1456,11 +1462,6 @@
+@@ -1456,10 +1462,9 @@
    int neighbour_skew [NUM_LINKS];
    int ring_release_cycle = 0;
  
@@ -21,11 +21,13 @@
 -  // reload before the ring reset has passed its synchronizer, so the row may
 -  // come back on the set committed before the resets as well as unconfigured.
 -  bit enable_before_reset = 0;
--
++  // pin times of the last release of rst_n and assertion of ring_rst_n
++  realtime core_rise_ns = 0;
++  realtime ring_fall_ns = 0;
+ 
    function automatic bit committed_enable();
      return tile_committed[0][REG_CTRL][0];
-   endfunction
-@@ -1468,7 +1469,7 @@
+@@ -1468,7 +1473,7 @@
    task automatic assert_core_reset();
      // An express output's edge stage copies its input flit in every cycle,
      // so it shows up to three flits with valid low while the tiles flush.
@@ -34,7 +36,7 @@
        reset_fall_cycle = cycle;
        reset_watches = link_count;
        for (int link = 0; link < link_count; link++) begin
-@@ -1511,13 +1512,13 @@
+@@ -1511,13 +1516,13 @@
  
    // The network's core reset: the row and every neighbour model. A neighbour
    // leaves reset neighbour_skew cycles after the row, before it when negative.
@@ -50,7 +52,13 @@
      assert_core_reset();
      $display("core reset at %0.1f ns for %0d cycles", $realtime, length);
      row_outputs_known = 0;
-@@ -1530,11 +1531,11 @@
+@@ -1525,17 +1530,19 @@
+     row_outputs_known = 1;
+     wait_cycles(length - 8);
+     rst_n <= 1'b1;
++    core_rise_ns = $realtime;
+     status_hold = 0;
+     core_release_cycle = cycle + 1;
      for (int link = 0; link < link_count; link++) neighbour_release[link] = core_release_cycle + neighbour_skew[link];
      neighbour_reset = 0;
      credit_allowed_cycle = core_release_cycle + CREDIT_WAIT_CYCLES + 2;
@@ -63,9 +71,11 @@
 +  task automatic ring_reset_part(input int length, input realtime assert_at = 0);
 +    do @(posedge ring_domain_clock); while ($realtime < assert_at - 1.0);
      ring_rst_n <= 1'b0;
++    ring_fall_ns = $realtime;
      for (int seq = ring_next_seq - 64; seq < ring_next_seq; seq++)
        if (seq >= 0 && !ring_done[seq % RING_SLOTS]) ring_droppable[seq % RING_SLOTS] = 1;
-@@ -1570,13 +1571,150 @@
+     ring_drop_from = ring_cycle;
+@@ -1570,13 +1577,167 @@
  
    task automatic both_resets(input int core_length = 16, input int ring_length = 4);
      join_checks();
@@ -170,6 +180,23 @@
 +    end
 +  end
 +
++  // A ring reset asserted after rst_n rises may leave tiles configured, so
++  // credits are counted per tile here and judged once the status is read.
++  bit reload_watch = 0;
++  int tile_credit_pulses [8];
++
++  always @(posedge core_domain_clock) begin
++    if (reload_watch && row_outputs_known) for (int link = 0; link < link_count; link++) begin
++      if (in_credit[link] !== 3'b000) tile_credit_pulses[link_tile(link)]++;
++      if (out_valid[link] !== 1'b0) begin
++        unconfigured_flits++;
++        if (unconfigured_flits <= 4)
++          fail($sformatf("%s out: valid %b after a late ring reset, cycle %0d", link_name(link), out_valid[link],
++                         cycle));
++      end
++    end
++  end
++
 +  task automatic check_unconfigured(input string when);
 +    while (cycle < core_release_cycle + 4 + CREDIT_WAIT_CYCLES + 24) @(posedge core_domain_clock);
 +    unconfigured_watch = 0;
@@ -218,7 +245,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1675,7 +1813,7 @@
+@@ -1675,7 +1836,7 @@
    // reset from the start state, then configuration and initial credits
    task automatic bring_up(input bit configure_row = 1, input int mode = MODE_MINIMAL);
      set_skew(0);
@@ -227,7 +254,7 @@
      if (configure_row) begin
        configure_default(mode);
        wait_credits();
-@@ -3024,11 +3162,12 @@
+@@ -3024,11 +3185,12 @@
      wait_cycles(random_below(60));
      traffic_stop();
      set_random_skew();
@@ -243,7 +270,7 @@
      random_phase(150, 80);
    endtask
  
-@@ -3040,7 +3179,7 @@
+@@ -3040,7 +3202,7 @@
  
      // both resets at their minimum lengths from the start state
      set_random_skew();
@@ -252,7 +279,56 @@
  
      // The unconfigured row is checked once a configured one would have
      // returned its credits, so that credits without a valid copy show.
-@@ -3131,7 +3270,6 @@
+@@ -3127,11 +3289,55 @@
+     join_none
+   endtask
+ 
++  // Outcome of a ring reset asserted late in the core's start-up, by its time
++  // from the rise of rst_n at the pins. Up to 20 ns every tile comes back
++  // unconfigured, from 40 ns every tile keeps the reloaded set, and in
++  // between each tile takes one of the two. An unconfigured tile returns no
++  // credit, and one with the set returns its initial credits.
++  localparam realtime BOTH_RESETS_LIMIT_NS = 20.0;
++  localparam realtime RING_RESET_ALONE_NS = 40.0;
++
++  task automatic check_reload_outcome(input int offset, input int set, output int reloaded);
++    realtime late;
++    string expected;
++    logic [31:0] value;
++    logic [31:0] loaded;
++    late = ring_fall_ns - core_rise_ns;
++    if (late <= BOTH_RESETS_LIMIT_NS) expected = "unconfigured";
++    else if (late >= RING_RESET_ALONE_NS) expected = "the reloaded set";
++    else expected = "either";
++    while (cycle < core_release_cycle + 4 + CREDIT_WAIT_CYCLES + 24) @(posedge core_domain_clock);
++    reload_watch = 0;
++    status_bulk(STATUS_READ, STATUS_SHADOW, 1);
++    reloaded = 0;
++    for (int k = 0; k < tile_count; k++) begin
++      value = status_value[k][0];
++      loaded = {8'h0, 8'(y_set[set]), 8'(x_set[set] + k), 4'h0, 1'b1, 2'(mode_set[set]), 1'b1};
++      if (value === loaded) begin
++        reloaded++;
++        if (late <= BOTH_RESETS_LIMIT_NS)
++          fail($sformatf("tile %0d: shadow status %h, the reloaded set, with ring_rst_n falling %0.1f ns after rst_n rose; expected unconfigured",
++                         k, value, late));
++        if (tile_credit_pulses[k] == 0)
++          fail($sformatf("tile %0d: reloaded set without a credit pulse on its links", k));
++      end else if (value[3:0] === 4'h0 && !$isunknown(value)) begin
++        if (late >= RING_RESET_ALONE_NS)
++          fail($sformatf("tile %0d: shadow status %h, unconfigured, with ring_rst_n falling %0.1f ns after rst_n rose; expected %h",
++                         k, value, late, loaded));
++        if (tile_credit_pulses[k] != 0)
++          fail($sformatf("tile %0d: unconfigured with %0d credit pulses on its links", k, tile_credit_pulses[k]));
++      end else begin
++        fail($sformatf("tile %0d: shadow status %h is neither the reloaded set %h nor unconfigured", k, value, loaded));
++      end
++    end
++    $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0.1f ns after it rose, expected %s, %0d of 8 tiles reloaded",
++             offset, late, expected, reloaded);
++  endtask
++
+   task automatic run_sweep_core();
      int set;
      int seq;
      int reloaded;
@@ -260,33 +336,35 @@
      int shadow_command;
      int shadow_reads [8];
      bring_up();
-@@ -3175,8 +3313,9 @@
-     // The ring reset takes four ring cycles to reach the nodes, against four
-     // core cycles for the core reset, so it starts from two ring cycles
-     // before rst_n falls to two after, across the reload request and the
+@@ -3172,19 +3378,20 @@
+     check_shadow_reads(shadow_reads, set);
+     join_checks();
+ 
+-    // The ring reset takes four ring cycles to reach the nodes, against four
+-    // core cycles for the core reset, so it starts from two ring cycles
+-    // before rst_n falls to two after, across the reload request and the
 -    // update that answers it. The core keeps the reloaded set or comes back
 -    // unconfigured, never with the reset values.
-+    // update that answers it. Every offset reaches the core before its credit
-+    // wait has run out, so the tiles come back unconfigured and return no
-+    // credit, even where the ring reset starts after rst_n rises.
-     for (int offset = -2; offset < 3; offset++) begin
+-    for (int offset = -2; offset < 3; offset++) begin
++    // The ring reset starts in each ring cycle from two before rst_n falls to
++    // six after it rises, across the reload request, its answer and the end
++    // of the credit wait. Each offset is judged by its time from the rise of
++    // rst_n at the pins (check_reload_outcome).
++    for (int offset = -2; offset < 9; offset++) begin
        set = 1 - set;
        stage_set(set);
-@@ -3184,32 +3323,29 @@
++      void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_EXTENT, {16'h0, 8'd9, 8'd47})));
+       status_settle_live();
        seq = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
        ring_wait(seq);
        join_checks();
 -      enable_before_reset = committed_enable();
-+      unconfigured_credits = 0;
 +      unconfigured_flits = 0;
++      for (int k = 0; k < tile_count; k++) tile_credit_pulses[k] = 0;
        fork
          begin
            wait_ring(3);
-           core_reset();
-+          credit_allowed_cycle = NEVER;
-         end
-         begin
-           wait_ring(2 + offset);
+@@ -3195,21 +3402,24 @@
            ring_reset_part(4);
            wait_ring(3);
          end
@@ -304,19 +382,27 @@
 -          checks_pending--;
 +          wait (!row_outputs_known);
 +          wait (row_outputs_known);
-+          unconfigured_watch = 1;
++          reload_watch = 1;
          end
 -      join_none
 -      check_queued(ticket);
 +      join
-+      check_unconfigured($sformatf("reload sweep, ring reset %0d ring cycles after rst_n fell", offset));
-+      reloaded = 0;
-+      for (int k = 0; k < tile_count; k++) reloaded += status_value[k][0][0];
-+      $display("reload sweep: ring reset %0d ring cycles after rst_n fell, %0d of 8 tiles reloaded", offset, reloaded);
++      check_reload_outcome(offset, set, reloaded);
++
++      // a ring reset alone leaves the reloaded set, which routes
++      if (reloaded == tile_count) begin
++        config_set.x_base = x_set[set];
++        config_set.y = y_set[set];
++        config_set.x_max = 47;
++        config_set.y_max = 9;
++        config_set.mode = mode_set[set];
++        wait_credits();
++        random_phase(150, 80);
++      end
      end
      join_checks();
  
-@@ -3261,7 +3397,8 @@
+@@ -3261,7 +3471,8 @@
        x_base = random_range(0, 60);
        y = random_range(0, 9);
        set_random_skew();
@@ -326,7 +412,7 @@
        adapt_value = {20'h0, 4'(random_below(4)), 4'(random_range(1, 6)), 4'(random_below(3))};
        configure(x_base, y, x_base + random_range(8, 40), y + random_range(0, 3), random_below(4));
        wait_credits();
-@@ -3288,6 +3425,16 @@
+@@ -3288,6 +3499,16 @@
      end
    endtask
  
@@ -343,7 +429,7 @@
    // ---------------------------------------------------------------------------
    // workload: a permutation at full rate, then saturated random traffic
  
-@@ -3499,7 +3646,13 @@
+@@ -3499,7 +3720,13 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -357,7 +443,7 @@
      if (test_name == "test_mode") begin
        test_mode = 1;
        scan_clk_en = 2'b11;
-@@ -3554,6 +3707,7 @@
+@@ -3554,6 +3781,7 @@
        "test_mode": run_test_mode();
        "random": run_random();
        "workload": run_workload();

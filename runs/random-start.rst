@@ -162,9 +162,9 @@ unconfigured tile in these cases and now holds them to the one outcome. In
 ``both_resets_during_update`` (twice in ``sweep_ring``, once in
 ``sweep_core``) ``rst_n`` falls from 32 core cycles behind ``ring_rst_n`` to
 14 ahead of it, a random lead in each call, so that either reset can be
-released first. The reload sweep of ``sweep_core`` starts the ring reset from
-two ring cycles before the fall of ``rst_n`` to two after it, and at the last
-offset it starts after ``rst_n`` has risen. After each case the bench watches
+released first. The reload sweep of ``sweep_core`` started the ring reset from
+two ring cycles before the fall of ``rst_n`` to two after it, and now goes on
+past the rise of ``rst_n`` (see the next section). After each case the bench watches
 every link for a credit or a valid flit through the credit wait and reads
 valid, mode and initial credits 0 in the shadow status of every tile. It then
 configures the other set, reads it back from every tile and sends traffic.
@@ -200,6 +200,57 @@ The new checks add about 2 us of simulated time to ``sweep_core`` and 1 us to
 ``signoff run --only lock,design,bench -j 4`` went from 24.2 s to 25.5 s at a
 load average of 6 to 7. A first run at a load average of 8 gave 36.5 s, with
 every run slower, the unchanged ones included.
+
+Ring reset after the release of rst_n
+-------------------------------------
+
+A ring reset that reaches a tile before its 64-cycle wait after a core reset
+has run out counts as part of the same reset, so the outcome of a late ring
+reset depends on its time from the rise of ``rst_n`` at the pins. Up to 20 ns
+every tile comes back unconfigured, from 40 ns every tile keeps the set it
+reloaded after the core reset, and in between each tile takes one of the two.
+The reload sweep of ``sweep_core`` now starts the ring reset in each ring
+cycle from two before the fall of ``rst_n`` to six after its rise (11
+offsets, on a configured row after an update). The bench takes each
+offset's time at the pins and picks the expectation from it. A tile counts as
+reloaded when its shadow status is exactly the committed set with initial
+credits released and it has returned credits on its own links, and as
+unconfigured when valid, mode and credits read 0 and it has returned no
+credit. Any valid flit during the wait fails. After an offset that leaves
+every tile with the set, the bench waits for all credits and sends 150
+cycles of traffic routed by that set.
+
+The table gives the runs with the bench-list options of ``sweep_core`` (seed
+4), with the times of the patched RTL's run. They move by less than 1 ns with
+the start state and the RTL, so offsets 5 and 6 fall in the band in every run
+so far, and the patched RTL brought every tile back unconfigured at both.
+
+======  ========  =============  ============  ============  =============
+offset  time      expected       release 1.0   patched RTL   never drops
+======  ========  =============  ============  ============  =============
+-2      -31.9 ns  unconfigured   0 reloaded    0 reloaded    0 reloaded
+-1      -24.1 ns  unconfigured   0 reloaded    0 reloaded    0 reloaded
+0       -15.4 ns  unconfigured   0 reloaded    0 reloaded    0 reloaded
+1       -7.9 ns   unconfigured   8, fails      0 reloaded    8, fails
+2       -0.1 ns   unconfigured   8, fails      0 reloaded    8, fails
+3       8.6 ns    unconfigured   8, fails      0 reloaded    8, fails
+4       16.1 ns   unconfigured   8, fails      0 reloaded    8, fails
+5       24.4 ns   either         8 reloaded    0 reloaded    8 reloaded
+6       32.2 ns   either         8 reloaded    0 reloaded    8 reloaded
+7       40.4 ns   reloaded set   8 reloaded    8 reloaded    8 reloaded
+8       48.4 ns   reloaded set   8 reloaded    8 reloaded    8 reloaded
+======  ========  =============  ============  ============  =============
+
+Release 1.0 fails at offsets 1 to 4, as does a faulted copy of the patched
+RTL that never drops the copy (last column, run from the all-zero start). A second
+faulted copy that drops the copy at any ring reset, also after the wait,
+fails at offset 7: tile k reads ``00000k08``, credits released without a
+valid copy, where the reloaded set was expected. The patched RTL passes
+every offset. All twelve runs of ``eco/designs/rtr_row.json`` pass in
+``signoff run --only lock,design,bench -j 4`` with ``rtl_simulation_s`` at
+22.6 s (load average 2 to 5), against 25.5 s before at a load average of 6 to
+7. ``sweep_core`` simulates 14 us instead of 10 us. ``make eco-random-start``
+passes 72 of 72 on the patched RTL.
 
 Not run
 -------

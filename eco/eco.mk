@@ -74,8 +74,23 @@ $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_
 	$(eco_tile_orfs) do-gds
 	touch $@
 
-# views of the ECO'd tile for the row, one session for each corner as in
-# release 1.0
+# views of one level at each corner, one session each as in release 1.0
+# $(1) top, $(2) results, $(3) views folder, $(4) logs, $(5) the tile's views
+# without their corner, for the row
+define eco_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	grep -v set_driving_cell $(2)/6_final.sdc > $(3)/$(1)_views.sdc
+	for corner in SS:ss TT:tt FF:ff; do \
+	  ABSTRACT_DB=$(2)/6_final.odb ABSTRACT_SDC=$(3)/$(1)_views.sdc ABSTRACT_SPEF=$(2)/6_final.spef \
+	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done) $(if $(5),$(5)_$${corner#*:}.lib)" \
+	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(4)/abstract_$${corner#*:}.log 2>&1 || \
+	    { tail -5 $(4)/abstract_$${corner#*:}.log; exit 1; }; \
+	done
+endef
+
+# views of the ECO'd tile for the row
 ECO_TILE_ABSTRACT := $(ECO_TILE)/abstract
 ECO_TILE_LEF := $(ECO_TILE_ABSTRACT)/rtr_tile.lef
 ECO_TILE_LIB_SS := $(ECO_TILE_ABSTRACT)/rtr_tile_ss.lib
@@ -85,17 +100,8 @@ ECO_TILE_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(
 eco-tile-abstract: $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
 
 $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY): $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY)
-	rm -rf $(ECO_TILE)/stamps/abstract.* $(ECO_TILE_ABSTRACT)
-	mkdir -p $(ECO_TILE_ABSTRACT)
-	grep -v set_driving_cell $(ECO_TILE_RESULTS)/6_final.sdc > $(ECO_TILE_ABSTRACT)/rtr_tile_views.sdc
-	for corner in SS:ss TT:tt FF:ff; do \
-	  ABSTRACT_DB=$(ECO_TILE_RESULTS)/6_final.odb ABSTRACT_SDC=$(ECO_TILE_ABSTRACT)/rtr_tile_views.sdc \
-	  ABSTRACT_SPEF=$(ECO_TILE_RESULTS)/6_final.spef \
-	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done)" \
-	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(ECO_TILE_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(ECO_TILE_LOGS)/abstract_$${corner#*:}.log 2>&1 || \
-	    { tail -5 $(ECO_TILE_LOGS)/abstract_$${corner#*:}.log; exit 1; }; \
-	done
+	rm -f $(ECO_TILE)/stamps/abstract.*
+	$(call eco_views,rtr_tile,$(ECO_TILE_RESULTS),$(ECO_TILE_ABSTRACT),$(ECO_TILE_LOGS))
 	touch $@
 
 # The row's own logic is unchanged: its synthesis is run again from the
@@ -164,17 +170,8 @@ ECO_ROW_ABSTRACT_KEY := $(call content_key,$(ROOT)/flow/scripts/abstract.tcl,$(E
 eco-row-abstract: $(ECO_ROW)/stamps/abstract.$(ECO_ROW_ABSTRACT_KEY)
 
 $(ECO_ROW)/stamps/abstract.$(ECO_ROW_ABSTRACT_KEY): $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY)
-	rm -rf $(ECO_ROW)/stamps/abstract.* $(ECO_ROW_ABSTRACT)
-	mkdir -p $(ECO_ROW_ABSTRACT)
-	grep -v set_driving_cell $(ECO_ROW_RESULTS)/6_final.sdc > $(ECO_ROW_ABSTRACT)/rtr_row_views.sdc
-	for corner in SS:ss TT:tt FF:ff; do \
-	  ABSTRACT_DB=$(ECO_ROW_RESULTS)/6_final.odb ABSTRACT_SDC=$(ECO_ROW_ABSTRACT)/rtr_row_views.sdc \
-	  ABSTRACT_SPEF=$(ECO_ROW_RESULTS)/6_final.spef \
-	  ABSTRACT_LIBS="$$(for vt in LVT RVT SLVT; do ls $(KIT_LIB_DIR)/asap7sc7p5t_*_$${vt}_$${corner%:*}_nldm_*.lib* | grep -v FAKE; done) $(ECO_TILE_ABSTRACT)/rtr_tile_$${corner#*:}.lib" \
-	  ABSTRACT_CORNER=$${corner#*:} ABSTRACT_DIR=$(ECO_ROW_ABSTRACT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(ECO_ROW_LOGS)/abstract_$${corner#*:}.log 2>&1 || \
-	    { tail -5 $(ECO_ROW_LOGS)/abstract_$${corner#*:}.log; exit 1; }; \
-	done
+	rm -f $(ECO_ROW)/stamps/abstract.*
+	$(call eco_views,rtr_row,$(ECO_ROW_RESULTS),$(ECO_ROW_ABSTRACT),$(ECO_ROW_LOGS),$(ECO_TILE_ABSTRACT)/rtr_tile)
 	touch $@
 
 # hand-off constraints of the ECO'd layouts, resolved as release 1.0's were

@@ -50,14 +50,4 @@ eco-four-state-reset: eco-src
 	    $(ECO_SRC)/tb/four_state/four_state_reset_tb.sv; do \
 	  test -f $$file || { echo "eco-four-state-reset: missing $$file"; exit 1; }; echo $$file; \
 	done > $(ECO_FOUR_STATE_BUILD)/files.f
-	@start=$$(date +%s); \
-	  timeout $(ECO_FOUR_STATE_TIMEOUT_S) $(call SIM_BENCH,$(ECO_FOUR_STATE_BUILD)/files.f,four_state_reset_tb,) \
-	    > $(ECO_FOUR_STATE_BUILD)/four_state_reset.log 2>&1; status=$$?; \
-	  grep -E '^(CHECK|CREDITS|SAMPLES) ' $(ECO_FOUR_STATE_BUILD)/four_state_reset.log; \
-	  grep -E 'shadow status|no answer' $(ECO_FOUR_STATE_BUILD)/four_state_reset.log | head -8; \
-	  last=$$(tail -1 $(ECO_FOUR_STATE_BUILD)/four_state_reset.log); \
-	  checks=$$(grep -c '^CHECK .*, pass$$' $(ECO_FOUR_STATE_BUILD)/four_state_reset.log); \
-	  echo "eco-four-state-reset on $(ECO_RTL) RTL: $$last in $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "FOUR STATE PASS" ] && [ $$checks -eq 4 ] || \
-	    { [ $$status -eq 124 ] && echo "eco-four-state-reset: time-out after $(ECO_FOUR_STATE_TIMEOUT_S) s"; \
-	      echo "eco-four-state-reset: see $(ECO_FOUR_STATE_BUILD)/four_state_reset.log"; exit 1; }
+	$(call four_state_run,$(ECO_FOUR_STATE_BUILD),eco-four-state-reset on $(ECO_RTL) RTL,4,$(ECO_FOUR_STATE_TIMEOUT_S),shadow status|no answer)

@@ -92,6 +92,24 @@ scan-shift:
 # Four-state reset of the row's RTL: no control output may be unknown after
 # reset. FOUR_STATE_RTL_ROOT on the command line reads design.json's files
 # from another copy of the sources.
+# One four-state run of the reset check from a file list, which passes on its
+# last line and the count of passed CHECK lines.
+# $(1) build folder with files.f, $(2) name in messages, $(3) CHECK lines,
+# $(4) time-out in s, $(5) a pattern of further lines to print
+define four_state_run
+	@start=$$(date +%s); \
+	  timeout $(4) $(call SIM_BENCH,$(1)/files.f,four_state_reset_tb,) \
+	    > $(1)/four_state_reset.log 2>&1; status=$$?; \
+	  grep -E '^(CHECK|CREDITS|SAMPLES) ' $(1)/four_state_reset.log; \
+	  $(if $(5),grep -E '$(5)' $(1)/four_state_reset.log | head -8;) \
+	  last=$$(tail -1 $(1)/four_state_reset.log); \
+	  checks=$$(grep -c '^CHECK .*, pass$$' $(1)/four_state_reset.log); \
+	  echo "$(2): $$last in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "FOUR STATE PASS" ] && [ $$checks -eq $(3) ] || \
+	    { [ $$status -eq 124 ] && echo "$(2): time-out after $(4) s"; \
+	      echo "$(2): see $(1)/four_state_reset.log"; exit 1; }
+endef
+
 FOUR_STATE_BUILD := $(TB_BUILD)/four_state/reset
 FOUR_STATE_RTL_ROOT ?= $(ROOT)
 FOUR_STATE_TIMEOUT_S ?= 300
@@ -108,13 +126,4 @@ four-state-reset:
 	  print('\n'.join(files))" > $(FOUR_STATE_BUILD)/rtl.f
 	printf '%s\n' $(TB_CELLS) $$(cat $(FOUR_STATE_BUILD)/rtl.f) $(ROOT)/tb/four_state/four_state_reset_tb.sv \
 	  > $(FOUR_STATE_BUILD)/files.f
-	@start=$$(date +%s); \
-	  timeout $(FOUR_STATE_TIMEOUT_S) $(call SIM_BENCH,$(FOUR_STATE_BUILD)/files.f,four_state_reset_tb,) \
-	    > $(FOUR_STATE_BUILD)/four_state_reset.log 2>&1; status=$$?; \
-	  grep -E '^(CHECK|CREDITS|SAMPLES) ' $(FOUR_STATE_BUILD)/four_state_reset.log; \
-	  last=$$(tail -1 $(FOUR_STATE_BUILD)/four_state_reset.log); \
-	  checks=$$(grep -c '^CHECK .*, pass$$' $(FOUR_STATE_BUILD)/four_state_reset.log); \
-	  echo "four-state-reset: $$last in $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "FOUR STATE PASS" ] && [ $$checks -eq 3 ] || \
-	    { [ $$status -eq 124 ] && echo "four-state-reset: time-out after $(FOUR_STATE_TIMEOUT_S) s"; \
-	      echo "four-state-reset: see $(FOUR_STATE_BUILD)/four_state_reset.log"; exit 1; }
+	$(call four_state_run,$(FOUR_STATE_BUILD),four-state-reset,3,$(FOUR_STATE_TIMEOUT_S))

@@ -42,6 +42,8 @@ tile-signoff-10            tile   5    sign-off      +15.7             0        
 row-signoff-6              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
 tile-signoff-11            tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
 row-signoff-7              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-eco-signoff-1         tile   5    sign-off      +16.3             0         +5.7 (FF)     -           0    8,329
+row-eco-signoff-1          row    5    sign-off      +33.4             0         +6.0 (FF)     -           0    4,084 (own)
 =========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
 
 Records:
@@ -71,3 +73,7 @@ tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
   whole sign-off runs and every project check, and the whole runs after it
   (tile-signoff-9 and row-signoff-5, tile-signoff-10 and row-signoff-6)
 - ``bench-time.rst``: the bench's cycles and time, and how they were cut
+- ``random-start.rst``: release 1.0's power-up from random states, its cause,
+  and the random-start runs of release 1.1's bench
+- ``tile-eco.rst``: release 1.1's ECO on the routed tile, and the whole runs
+  of both ECO configurations (tile-eco-signoff-1, row-eco-signoff-1)

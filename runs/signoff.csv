@@ -21,6 +21,28 @@ rtr_row,synth_cells,5394
 rtr_row,tile_throughput_share,1
 rtr_row,timed_endpoints,25472
 rtr_row,wire_length_um,812535
+rtr_row-eco,bench_buffer_depth,5
+rtr_row-eco,bench_express_link_cycles,2
+rtr_row-eco,bench_express_loop_cycles,12
+rtr_row-eco,bench_mesh_loop_cycles,8
+rtr_row-eco,bench_power_end_ns,7340
+rtr_row-eco,bench_power_start_ns,3888
+rtr_row-eco,bench_router_latency_cycles,6
+rtr_row-eco,bench_tile_flits_per_cycle,7
+rtr_row-eco,cell_area_um2,4084.05
+rtr_row-eco,core_area_um2,107301
+rtr_row-eco,die_area_um2,110000
+rtr_row-eco,excepted_endpoints,32
+rtr_row-eco,exceptions,13
+rtr_row-eco,hold_slack_ns,0.005996
+rtr_row-eco,max_delays_ns,0.952
+rtr_row-eco,period_ns,0.952
+rtr_row-eco,power_mw,131.777
+rtr_row-eco,setup_slack_ns,0.03336
+rtr_row-eco,synth_cells,5394
+rtr_row-eco,tile_throughput_share,1
+rtr_row-eco,timed_endpoints,25472
+rtr_row-eco,wire_length_um,812535
 rtr_tile,bench_buffer_depth,5
 rtr_tile,bench_express_link_cycles,2
 rtr_tile,bench_express_loop_cycles,12
@@ -42,3 +64,24 @@ rtr_tile,setup_slack_ns,0.015688
 rtr_tile,synth_cells,35878
 rtr_tile,timed_endpoints,51812
 rtr_tile,wire_length_um,341892
+rtr_tile-eco,bench_buffer_depth,5
+rtr_tile-eco,bench_express_link_cycles,2
+rtr_tile-eco,bench_express_loop_cycles,12
+rtr_tile-eco,bench_mesh_loop_cycles,8
+rtr_tile-eco,bench_power_end_ns,7340
+rtr_tile-eco,bench_power_start_ns,3888
+rtr_tile-eco,bench_router_latency_cycles,6
+rtr_tile-eco,bench_tile_flits_per_cycle,7
+rtr_tile-eco,cell_area_um2,8329.15
+rtr_tile-eco,core_area_um2,9980.46
+rtr_tile-eco,die_area_um2,10422.8
+rtr_tile-eco,excepted_endpoints,1185
+rtr_tile-eco,exceptions,12
+rtr_tile-eco,hold_slack_ns,0.005673
+rtr_tile-eco,max_delays_ns,0.952
+rtr_tile-eco,period_ns,0.952
+rtr_tile-eco,power_mw,13.7042
+rtr_tile-eco,setup_slack_ns,0.016289
+rtr_tile-eco,synth_cells,35898
+rtr_tile-eco,timed_endpoints,51812
+rtr_tile-eco,wire_length_um,342262

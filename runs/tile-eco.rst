@@ -86,5 +86,54 @@ arrival, and the ECO moved that mean enough to pick another register
 different part of the tree with the express stages. Its own arrival differs
 by under 1 ps.
 
-Not run here: the whole sign-off runs of both ECO configurations, which
-``runs/index.rst`` lists with their figures.
+Whole sign-off runs
+-------------------
+
+``signoff run eco/rtr_tile.toml --record`` (tile-eco-signoff-1, 41 min on
+8 threads) ended in SIGNOFF PASS with 28 checks passed. Against release 1.0's
+tile (tile-signoff-11):
+
+=====================  =====================  =====================
+figure                 release 1.0            ECO'd tile
+=====================  =====================  =====================
+setup slack, SS        +15.7 ps               +16.3 ps
+hold slack, FF         +5.9 ps (shift)        +5.7 ps (shift)
+cell area              8,323 um2              8,329.1 um2
+placed cells           50,198                 50,269
+power at workload      13.70 mW               13.70 mW
+IR drop                0.23%                  0.23%
+mutants                26 of 30, 19 of 20     26 of 30, 19 of 20
+coverage               100% lines,            100% lines,
+                       99.5% branches         100% branches
+bench                  29.3 s                 23.6 s
+=====================  =====================  =====================
+
+``signoff run eco/rtr_row.toml --record`` (row-eco-signoff-1, 54 min) ended
+in SIGNOFF OPEN with 29 checks passed and only the mutant score open, at 25 of
+30 with one more proved equivalent. The draw and the five survivors are
+release 1.0's (``runs/bench-mutants.rst``). Setup +33.4 ps (release 1.0
++33.2 ps), hold +6.0 ps, 131.78 mW and 1.51% of IR drop, as in row-signoff-7.
+The row's ``levels`` check read tile-eco-signoff-1, and ``frozen`` found the
+row's netlist, logic and clock tree unchanged from release 1.0's.
+
+The project's checks on the ECO'd layouts:
+
+=========================================  ==========================================
+check                                      result
+=========================================  ==========================================
+``make flat-timing``                       setup +11.8 ps (SS), hold +6.9 ps (FF)
+``make clock-report``                      PASS
+``make scan-shift`` (ECO'd netlists)       SCAN PASS
+``make eco-four-state-reset``              FOUR STATE PASS
+``make eco-random-start``                  72 of 72 starts pass
+``make eco-equiv-tile``, ``eco-equiv-row``  EQUIVALENT, EQUIVALENT
+``make ir-placements`` (ECO runs)          worst 2.18% (u_tile_4, VSS), as release 1.0
+``make handoff``                           release 1.1's views built and checked
+``make release-1.0-check``                 6 files equal release 1.0's
+=========================================  ==========================================
+
+The bench of the ECO's configuration is release 1.0's with the patches in
+``eco/patches/`` (``runs/random-start.rst``), and ten of its twelve runs
+start from random flop states. The gate-level runs passed on the
+resynthesized netlist and on the ECO'd one, from three random starts and from
+all ones.

@@ -35,12 +35,38 @@ as release 1.0's. The tile's whole run (tile-signoff-11) ends in SIGNOFF PASS
 and the row's (row-signoff-7) in SIGNOFF OPEN on the same five mutant
 survivors, and every project check passed. The bench took 29.3 s in the
 tile's whole run and 23.1 s in the row's, under the goal of 32 s. What else is
-open stands in `signoff/pending` with its figure: a row can come up
-configured from a random power-up state unless `rst_n` is held past the ring
-reset (`doc/integration.rst`), and the tile's port cells are not held to its
-edges. The RTL was frozen at commit `9415996` and changed four times since:
+open stands in `signoff/pending` with its figure: the tile's port cells are
+not held to its edges. A release 1.0 row can come up configured from a random
+power-up state unless `rst_n` is held past the ring reset, which release 1.1
+below removes. The RTL was frozen at commit `9415996` and changed four times since:
 for the row's failing gate-level runs, for the four-state reset check, and
 twice for the round-robin assertions, which synthesis removes.
+
+**Release 1.1** is release 1.0 with one functional ECO, made on release 1.0's
+routed databases. At power-up the two resets now only need to overlap, in
+either release order and at any offset: every tile comes up unconfigured from
+any start state, where release 1.0 asked the die to hold `rst_n` past the ring
+reset (`doc/interface.rst`, `doc/integration.rst`). The cause, a reload
+answered from the random committed set before the ring reset reached the ring
+node, and the tests that show it are in `runs/random-start.rst`. The RTL
+change is `eco/patches/rtl.patch`: a ring reset seen during the start-up wait
+drops the shadow copy. `rtl/`, the testbench, `sdc/` and `flow/` stay as
+release 1.0 left them, and `make release-1.0-check` shows that the build still
+gives release 1.0's netlists and DEFs. The ECO (`eco/tile_eco.tcl`) added 71
+cells to the routed tile and laid 156 nets again, 13 of them neighbours that
+the router ripped up, with no cell moved (`runs/tile-eco.rst`). From the
+sources of commit `660c969`, the ECO configurations were run whole:
+tile-eco-signoff-1 ends in SIGNOFF PASS (setup +16.3 ps, hold +5.7 ps, against
++15.7 ps and +5.9 ps before the ECO), and row-eco-signoff-1 in SIGNOFF OPEN
+on the same mutant score as release 1.0's row, 25 of 30 with the same five
+survivors, with every other check passed (setup +33.4 ps, hold +6.0 ps). The
+bench, ten of whose twelve runs now start from random flop states, took
+23.6 s and 24.4 s there. Every project check passed on the ECO'd layouts
+(`runs/tile-eco.rst`). The release run of
+release 1.1 (`make signoff` from a clean checkout into an empty build folder,
+and `signoff run --release` on each ECO configuration) has not been made yet.
+`make handoff` gives release 1.1's views, and `make handoff-1.0` release
+1.0's.
 
 The figures below are those of release 1.0 (layouts identical to commit
 `72fa3b4`'s) unless the run column names another.

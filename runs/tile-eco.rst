@@ -37,7 +37,7 @@ figure                         value
 cells added                    71 (64 AND2, 4 OR2, AND5, AND3, inverter)
 cells removed, resized, moved  0, 0, 0
 nets laid again                156: 143 whose pins changed, 13 neighbours
-router violations              26 after the first pass, 0 after the fifth
+router violations              16 after the first pass, 0 after the sixth
 =============================  =====================================================
 
 The 13 neighbours are nets that the detailed router ripped up while it

@@ -56,6 +56,10 @@ padding (sites a side)   first pass   nets laid again   clock nets   max displac
 Padding 2 was kept, for the clock trunk ``clknet_0_ring_clk`` that the other
 two rerouted.
 
+The stage repeats exactly. A clean landing build of commit ``a28685f``, in a
+new build folder, gave the same ECO'd DEF, header line aside, as the build
+of this record, and release 1.0's DEFs of both levels as well.
+
 The sign-off's ``frozen`` check of ``eco/rtr_tile.toml`` (start: release 1.0's
 ``6_final.def``) found no change of ports, pins, pin order, outline,
 placement or clock tree. ``equiv`` proved the ECO'd netlist equal to the

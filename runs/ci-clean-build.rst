@@ -87,3 +87,13 @@ A fifth clean run, of commit ``392c645`` with the slow clock for status reads,
 passed all 15 steps in 2,817 s (47 minutes), alone on the machine, with an
 empty ``HOME``. Its slowest steps were ``routed_tile`` (1,248 s),
 ``bench_row`` (923 s) and ``routed_row`` (712 s).
+
+Sixth run, with release 1.1's ECO steps
+---------------------------------------
+
+A clean run of ``a28685f`` passed 21 of 22 steps in 4,605 s (77 minutes). The
+ECO stage took 90 s and the patched bench 352 s (tile) and 310 s (row), and
+release 1.0's digests and both ECO equivalences passed. ``eco_routed_tile``
+failed on one goal: ``die_area_um2`` comes from the placement check, which the
+step did not run. Commit ``dd5594f`` adds it; ``--only frozen,placement,goals``
+then passed all five goals. The whole CI run was not repeated after the fix.

@@ -55,7 +55,7 @@ $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): | $(ECO_BUILD)/stamps/src.$(ECO_
 ECO_TILE_RESULTS := $(TILE_DIR)/results/asap7/rtr_tile/eco
 ECO_TILE_LOGS := $(TILE_DIR)/logs/asap7/rtr_tile/eco
 ECO_TILE_REPORTS := $(TILE_DIR)/reports/asap7/rtr_tile/eco
-ECO_TILE_KEY := $(call content_key,$(ROOT)/eco/tile_eco.tcl,$(ECO_RTL_KEY) $(TILE_FINAL_KEY))
+ECO_TILE_KEY := $(call content_key,$(ROOT)/eco/tile_eco.tcl $(ROOT)/eco/eco_procs.tcl,$(ECO_RTL_KEY) $(TILE_FINAL_KEY))
 eco_tile_orfs = $(call orfs,tile) FLOW_VARIANT=eco
 
 .PHONY: eco-tile
@@ -104,9 +104,9 @@ $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY): $(ECO_TILE)/stamps/final.$
 	$(call eco_views,rtr_tile,$(ECO_TILE_RESULTS),$(ECO_TILE_ABSTRACT),$(ECO_TILE_LOGS))
 	touch $@
 
-# The row's own logic is unchanged: its synthesis is run again from the
-# patched sources as the reference, and its routed database is taken as it
-# is, with the ECO'd tile merged into its GDS.
+# The row is synthesized again from the patched sources as the reference of
+# its change, and eco/row_eco.tcl edits release 1.0's routed row to match it,
+# with the ECO'd tile's views and GDS in place of release 1.0's.
 ECO_ROW := $(ECO_BUILD)/row
 ECO_ROW_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(ROW_RTL))
 ECO_ROW_SYNTH_KEY := $(call content_key,$(ROW_SDC) $(SYNTH_SCRIPT),$(ECO_RTL_KEY) $(SYNTH_DONT_USE) $(ECO_TILE_ABSTRACT_KEY))
@@ -128,18 +128,25 @@ $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY): $(ECO_TILE)/stamps/abstract.$(ECO_
 
 ECO_ROW_RESULTS := $(ROW_DIR)/results/asap7/rtr_row/eco
 ECO_ROW_LOGS := $(ROW_DIR)/logs/asap7/rtr_row/eco
-ECO_ROW_KEY := $(call content_key,,$(ECO_TILE_ABSTRACT_KEY) $(ROW_FINAL_KEY))
+ECO_ROW_REPORTS := $(ROW_DIR)/reports/asap7/rtr_row/eco
+ECO_ROW_KEY := $(call content_key,$(ROOT)/eco/row_eco.tcl $(ROOT)/eco/eco_procs.tcl,$(ECO_RTL_KEY) $(ECO_TILE_ABSTRACT_KEY) $(ROW_FINAL_KEY))
+eco_row_orfs = $(call orfs,row) FLOW_VARIANT=eco TILE_LEF=$(ECO_TILE_LEF) TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
+  TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds
 
 .PHONY: eco-row
 eco-row: $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY) $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
 
 $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY): $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY) $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
-	rm -f $(ECO_ROW)/stamps/final.*
-	rm -rf $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS)
-	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS)
-	cp $(addprefix $(ROW_RESULTS)/6_final.,odb def v sdc spef) $(ECO_ROW_RESULTS)/
-	$(call orfs,row) FLOW_VARIANT=eco TILE_LEF=$(ECO_TILE_LEF) TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
-	  TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds do-gds
+	rm -f $(ECO_ROW)/stamps/final.* $(ECO_ROW)/stamps/abstract.*
+	rm -rf $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS) $(ECO_ROW_REPORTS)
+	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS) $(ECO_ROW_REPORTS)
+	cp $(ROW_RESULTS)/6_final.odb $(ECO_ROW_RESULTS)/6_0_start.odb
+	cp $(ROW_RESULTS)/6_final.sdc $(ECO_ROW_RESULTS)/6_0_start.sdc
+	cp $(ROW_RESULTS)/5_route.sdc $(ECO_ROW_RESULTS)/5_route.sdc
+	$(eco_row_orfs) RUN_SCRIPT=$(ROOT)/eco/row_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_ROW_RESULTS)/6_1_fill.odb
+	$(eco_row_orfs) do-6_final.sdc do-6_report
+	$(eco_row_orfs) do-gds
 	touch $@
 
 # equivalence of the ECO'd netlists with the patched RTL

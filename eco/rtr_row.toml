@@ -4,7 +4,7 @@ name = "rtr_row-eco"
 design = "eco/designs/rtr_row.json"
 
 # The reference is the row synthesized again from the patched sources, and
-# the layout is release 1.0's, its GDS merged again with the ECO'd tile.
+# the layout is the flow's variant "eco" of the row, with the ECO'd tile.
 [files]
 synth = "build/eco/row/synth/1_2_yosys.v"
 def = "build/flow/row/results/asap7/rtr_row/eco/6_final.def"
@@ -17,22 +17,37 @@ gds = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.gds"
 lib = { slow = "build/eco/tile/abstract/rtr_tile_ss.lib", typical = "build/eco/tile/abstract/rtr_tile_tt.lib", fast = "build/eco/tile/abstract/rtr_tile_ff.lib" }
 report = "build/signoff/rtr_tile-eco/report.json"
 
-# The row's DEF is release 1.0's file, copied, and the sign-off takes no
-# start that equals the final layout, so the frozen table starts from
-# release 1.0's routed netlist. Placement, pins, pin order and outline need a
-# DEF to compare with and are left out; the copy keeps them by construction.
+# Every release 1.0 cell keeps its place and the clock tree its cells and
+# sinks. The netlist and logic change by the ECO, and the base layers change
+# where the new gates take the fillers' sites, so those three are left out.
 [frozen]
-start = "build/flow/row/results/asap7/rtr_row/base/6_final.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
+start = "build/flow/row/results/asap7/rtr_row/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# An AO222 at the D pin of each of the 16 frame registers that carry the row
+# registers, 11 gates that decode the frame and drive the selects, and an
+# inverter for each of the 3 row registers whose QN feeds none
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 30
 
 [[goal]]
 figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "cells_resized"
 max = 0
+
+# The patch rewires 91 nets: the 16 new D nets and their 16 old ones, the 11
+# decode outputs, the 13 frame ports that the decode reads, the values of the
+# 32 row registers (3 of them new) and the QN of the 3 that get an inverter.
+# Clearing its first pass's spacing faults, the router also lays 28
+# neighbours again.
+[[goal]]
+figure = "nets_rerouted"
+max = 119

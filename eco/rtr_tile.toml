@@ -10,6 +10,14 @@ synth = "build/eco/tile/synth/1_2_yosys.v"
 def = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.def"
 gds = "build/flow/tile/results/asap7/rtr_tile/eco/6_final.gds"
 
+# An update takes the row registers from its own frame, so the tile no longer
+# reads these ports. They stay, with their input buffers, so that the tile's
+# pins and their load on the row's wiring are release 1.0's.
+[[allow]]
+what = "unread_input"
+names = ["row_x_base", "row_y"]
+reason = "the update frame carries the row registers; the ports and their input buffers stay as release 1.0 placed them"
+
 # Every release 1.0 cell keeps its place and the clock tree its cells and
 # sinks. The netlist and logic change by the ECO, and the base layers change
 # where the new gates take the fillers' sites, so those three are left out.
@@ -31,10 +39,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch rewires 143 nets: the 64 new D nets and their 64 old ones, four
-# keep_copy nets, three for wait_done, and the outputs of ring_reset_sync and
-# wait_count. Clearing its first pass's spacing faults, the router also lays
-# 13 neighbours again, one clock leaf net among them.
+# The patch rewires 175 nets. The reset change has 143: the 64 new D nets and
+# their 64 old ones, four keep_copy nets, three for wait_done, and the outputs
+# of ring_reset_sync and wait_count. The row registers' change has 32: the 16
+# buffered row_x_base and row_y nets and the 16 ring_in_data nets that take
+# their loads. Clearing its first pass's spacing faults, the router also lays
+# 31 neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 156
+max = 206

@@ -1,70 +1,19 @@
-# Release 1.1 ECO of the routed tile: a ring reset seen during the start-up wait clears the shadow copy
+# Release 1.1 ECO of the routed tile
 #
 # eco/patches/rtl.patch clears u_config_sync.shadow and shadow_valid when
 # drop_copy = ring_reset_sync && wait_count != 64. Each of those 64 registers
 # keeps its release 1.0 next-state logic, and an AND2 at its D pin takes it to
 # zero while drop_copy is high. The new gates go into the gaps that the fillers
-# leave, with every release 1.0 cell locked in place.
+# leave, with every release 1.0 cell locked in place. The patch also has an
+# update commit the row registers from its frame, which moves 16 gate inputs
+# and adds no cell.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-proc find_register {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 950 "ECO: no register $name in the start database."
-  }
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    utl::error FLW 951 "ECO: $name is a [[$inst getMaster] getName], not a scan flop."
-  }
-  return $inst
-}
-
-proc output_net {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 952 "ECO: [$inst getName] drives no net."
-  }
-  return $net
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set new_cells {}
 set touched_nets {}
-
-proc add_cell {master_name name location pins} {
-  upvar new_cells new_cells touched_nets touched_nets
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-    lappend touched_nets $net
-  }
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  lappend new_cells $inst
-  return $inst
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType SIGNAL
-  return $net
-}
-
-proc centre {insts} {
-  set x 0
-  set y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set count [llength $insts]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
 
 # registers that the change clears
 set cleared {}
@@ -80,18 +29,7 @@ for {set bit 0} {$bit < 7} {incr bit} {
   lappend wait_count [find_register "wait_count\\\[$bit\\\]\$_SDFFE_PP0P_"]
 }
 
-# Fillers come out first, and every release 1.0 cell is locked, so that
-# legalization moves only the new gates into the freed sites.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-global_route -start_incremental
+set locked [eco_start]
 
 # wait_done = wait_count == 64; the flops give QN, so bits 0 to 5 are taken
 # as they are and bit 6 through an inverter
@@ -139,55 +77,33 @@ for {set group 0} {$group < 4} {incr group} {
 }
 utl::report "ECO: [llength $new_cells] cells added"
 
-# legalize the new cells only
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -instances $new_cells -left 2 -right 2
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# reroute every net whose pins changed
-set touched_nets [lsort -unique $touched_nets]
-foreach net $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO: [llength $touched_nets] nets rerouted"
-global_route -end_incremental
-
-set droute_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend droute_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$droute_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-if {![design_is_routed]} {
-  utl::error FLW 953 "ECO: the tile has unrouted nets."
-}
-
-# every new cell on the grid
-set unpowered 0
-foreach inst $new_cells {
-  foreach supply {VDD VSS} {
-    if {[[$inst findITerm $supply] getNet] eq "NULL"} {
-      incr unpowered
+# An update commits the row registers from its own frame, data bits 15:0,
+# rather than from the row_x_base and row_y ports. Each port's input buffer
+# feeds one gate of the committed register's next state, which moves to the
+# buffered ring_in_data bit. The port buffers stay, so that the tile's pins
+# load the row as before.
+set rewired 0
+foreach port {row_x_base row_y} first_data_bit {0 8} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set old_net [[buffered_input "$port\[$bit\]"] getNet]
+    set loads {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    if {[llength $loads] != 1} {
+      utl::error FLW 957 "ECO: $port\[$bit\] has [llength $loads] loads, not one."
+    }
+    set data_bit [expr {$first_data_bit + $bit}]
+    set new_net [[buffered_input "ring_in_data\[$data_bit\]"] getNet]
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $new_net
+    lappend touched_nets $old_net $new_net
+    incr rewired
   }
 }
-if {$unpowered > 0} {
-  utl::error FLW 954 "ECO: $unpowered supply pins of new cells are open."
-}
+utl::report "ECO: $rewired row register inputs moved to the update frame"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_finish tile $locked $new_cells $touched_nets

@@ -40,7 +40,8 @@ step eco_layout make eco-tile eco-tile-abstract eco-row NUM_CORES="$threads"
   step eco_bench_row signoff run eco/rtr_row.toml -j "$side_threads" --only lock,design,bench --out build/signoff_ci/eco_bench_row
 ) &
 (
-  step eco_routed_tile signoff run eco/rtr_tile.toml -j 7 --only frozen,placement,routing,constrained,slack,goals --out build/signoff_ci/eco_routed_tile
+  step eco_routed_tile signoff run eco/rtr_tile.toml -j 7 --only frozen,placement,structure,routing,constrained,slack,goals --out build/signoff_ci/eco_routed_tile
+  step eco_routed_row signoff run eco/rtr_row.toml -j 7 --only frozen,placement,structure,routing,constrained,slack --out build/signoff_ci/eco_routed_row
 ) &
 wait
 

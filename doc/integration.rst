@@ -385,8 +385,6 @@ the local output, 805 cells a tile in all (``doc/specification.rst``, Known
 redundancies). The other open items stand in ``signoff/pending`` with their
 figures. These matter to integration:
 
-- At power-up, ``rst_n`` must be held low until ``ring_rst_n`` has been
-  released (see Clocks and resets).
 - During a core reset a flit output can change with valid low, once on a
   mesh or local port and up to three times on an express port
   (``doc/interface.rst``), so a receiver must qualify flits by valid.

@@ -151,9 +151,9 @@ bits    field
 
 A router rewrites only these fields when it forwards a flit: the VC class of
 every flit, and in a head the intermediate and the left-source-row bit. Every
-other bit leaves the row as it entered. In particular the intermediate field of
-a class 0 packet that never took a Valiant path is left unchanged. A packet that enters through a row port
-other than ``local_in`` must have the left-source-row bit set.
+other bit leaves the row as it entered. Only a Valiant choice writes the
+intermediate. A packet that enters through a row port other than
+``local_in`` must have the left-source-row bit set.
 
 Routing
 -------
@@ -197,8 +197,11 @@ At every tile where a class 0 head has not yet left its source row and has not
 arrived, the router chooses between the minimal output and a Valiant output.
 The Valiant candidate is an intermediate drawn at random with
 
-- mid_x = x + rx clipped to [0, ``wafer_x_max``], with rx from -8 to 7;
-- mid_y = y + ry clipped to [0, ``wafer_y_max``], with ry from -1 to 1.
+- mid_x = x + rx clipped to [0, ``wafer_x_max``];
+- mid_y = y + ry clipped to [0, ``wafer_y_max``].
+
+Before clipping, rx is uniform from -8 to 7, and ry is 0 in half of the draws
+and -1 or +1 in a quarter each.
 
 The candidate is discarded, and the minimal output taken, where the
 intermediate equals the current tile or the destination. Otherwise the Valiant
@@ -245,14 +248,16 @@ leaves the tile's output port in cycle 6. A flit that leaves a tile on an
 express output in cycle t arrives at the tile four positions away in cycle
 t + 2. Mesh links add no cycle.
 
-A receiver returns the credit of a head 3 cycles after writing it, and of a
-body flit as soon as 1 cycle after. The sender's next flit into the freed
-entry can then arrive 5 cycles later on a mesh link and 9 on an express link,
-so an entry is reused every 8 cycles on a mesh or local link and every 12 on
-an express link. At D = 4 a mesh or local link carries one flit per cycle with
+A credit pulse is on a tile's ``P_in_credit`` 4 cycles after the head that it
+frees arrived, 2 after a body flit, and the next flit into that entry can
+arrive 4 cycles after the pulse on a mesh link and 8 on an express link. An
+express edge stage of the row adds a cycle each way. An entry that holds a
+head is thus reused every 8 cycles on a mesh or local link and every 12 on an
+express link. At D = 4 a mesh or local link carries one flit per cycle with
 two VCs in use, and an express link with all three. A VC can send the head of
 a packet two cycles after the tail of the packet before it. A tile forwards
-at most 7 x min(D, 4) / 4 flits per cycle.
+at least 7 x min(D, 4) / 4 flits per cycle with traffic that keeps every port
+busy.
 
 Where several input VCs compete for one output VC or one output port, each
 output VC and each output port grants in round-robin order. Which one wins in
@@ -294,13 +299,14 @@ to 16 ``clk`` cycles apart, and no part of the network may be reset alone.
 
 While the core is in reset, no port accepts a flit and every credit counter
 is zero. After ``rst_n`` is released, a tile returns D credits for each VC of
-each input port, as D pulses on all three credit bits, once two conditions
-hold: 64 ``clk`` cycles have passed since it left reset, and its shadow
-configuration is valid (``CTRL.enable`` was 1 in the copy). A tile leaves
-reset 4 ``clk`` cycles after ``rst_n`` is first sampled high. A sender must not
-send before it holds credits. Once returned, the initial credits are not
-withdrawn until the next core reset, and a later copy with ``CTRL.enable``
-clear does not stop the ports.
+each input port once two conditions hold: 64 ``clk`` cycles have passed since
+it left reset, and its shadow configuration is valid (bit 0 of status address
+``0x21``). The credits come as D pulses on each credit bit, all three together
+until the first flit into the port is forwarded. A tile leaves reset 4 ``clk``
+cycles after ``rst_n`` is first sampled high. A sender must not send before it
+holds credits. Once returned, the initial credits are not withdrawn until the
+next core reset, and a later copy with ``CTRL.enable`` clear does not stop the
+ports.
 
 A ring reset alone clears the ring side, including the committed set, and
 drops any frame in flight. The core keeps routing on its shadow copy, and does
@@ -373,11 +379,12 @@ the address and the data: the register's value for a read, its new value for
 a write, and 0 for an update.
 
 Each node keeps a staged set that writes change, and a committed set that only
-an update changes. An update copies staged to committed, and the tile's node
-also copies the ring master's committed row registers into its committed set.
-The core's shadow copy is then loaded from the tile's committed set within 4
-``ring_clk`` cycles. An update to node 15 passes the ring master before any
-tile, so the tiles take the new row registers.
+an update changes. An update copies staged to committed. At a tile it also
+copies in the ring master's committed row registers as they stand when the
+frame passes the master (for an update to node 15, those that it commits
+there), so a frame sent after it cannot change what the tile commits. The
+core's shadow copy is then loaded from the tile's committed set within 4
+``ring_clk`` cycles.
 
 Tile registers
 ~~~~~~~~~~~~~~
@@ -389,33 +396,37 @@ address  name              fields                                       reset
 0x01     ADAPT             [3:0] valiant_bias, [7:4] row_threshold,      0x241
                            [11:8] row_penalty
 0x02     EXTENT            [7:0] wafer_x_max, [15:8] wafer_y_max         0xffff
-0x03     SEED              [15:0] random seed (0 is taken as 1), used    0x0001
-                           from the first valid copy after a core
-                           reset
+0x03     SEED              [15:0] random seed (a 0 reads back as 0       0x0001
+                           and is used as 1), used from the first
+                           valid copy after a core reset
 0x08     COMMITTED_CTRL    committed copy of CTRL, read only             0
 0x09     COMMITTED_ADAPT   committed copy of ADAPT, read only            0x241
 0x0a     COMMITTED_EXTENT  committed copy of EXTENT, read only           0xffff
 0x0b     COMMITTED_SEED    committed copy of SEED, read only             0x0001
 0x0c     COMMITTED_ROW     [7:0] row_x_base, [15:8] row_y, read only     0
-0x10     STATUS_CMD        [7:0] status address, [9:8] status op         0
-0x11     STATUS_DATA       [31:0] result of the last status read         0
-0x12     STATUS_STATE      [0] busy, [1] done                            0
+0x10     STATUS_CMD        [7:0] status address, [9:8] status op,        0
+                           reads the last accepted command
+0x11     STATUS_DATA       [31:0] result of the last status read,        0
+                           read only
+0x12     STATUS_STATE      [0] busy, [1] done, read only                 0
 =======  ================  ==========================================  =======
 
-Reads of 0x00 to 0x03 return the staged values. Other addresses read 0, and
-writes to read-only or unused addresses change nothing.
+Reads of 0x00 to 0x03 return the staged values. Addresses not in the table
+read 0, and writes to read-only or unused addresses change nothing. Bits
+outside the fields are not stored and read 0.
 
 A write to STATUS_CMD starts a status command in the core, unless one is busy,
 in which case the write is ignored. busy is set at once, and done is set with
 busy cleared within 8 ``ring_clk`` cycles. done is cleared by the next
 accepted command. A command that is busy when the core is reset completes
-during the reset with STATUS_DATA undefined, so busy never stays set. With no
-command busy, a core reset leaves STATUS_DATA as it is, because it is a
-ring-side register. A ring
-reset clears STATUS_STATE, and a command that it cuts off never sets done
-afterwards, though the core may still carry it out. The status ops are 0 read
-(STATUS_DATA takes the value at the status address), 1 snapshot and 2 clear
-errors. Op 3 does nothing and completes like the others.
+during the reset with STATUS_DATA undefined, so busy never stays set. A
+command written while the core is in reset completes the same way and has no
+effect in the core. With no command busy, a core reset leaves STATUS_DATA as it
+is, because it is a ring-side register. A ring reset clears STATUS_STATE, and
+a command that it cuts off never sets done afterwards, though the core may
+still carry it out. The status ops are 0 read (STATUS_DATA takes the value at
+the status address), 1 snapshot and 2 clear errors. Op 3 does nothing and
+completes like the others.
 
 Row registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -431,6 +442,9 @@ address  name                fields                          reset
 0x0a     COMMITTED_ID        committed copy, read only       0
 =======  ==================  ==============================  =====
 
+ROW_X_BASE + 7 and ROW_Y must not exceed EXTENT's ``wafer_x_max`` and
+``wafer_y_max``.
+
 Status (core side)
 ~~~~~~~~~~~~~~~~~~
 
@@ -443,12 +457,18 @@ address      value
 ===========  ======================================================  =======
 0x00-0x06    snapshot of flits sent on output port p (32 bits)
 0x07         snapshot of ``clk`` cycles since the end of reset
+             (a snapshot n cycles after the tile leaves reset
+             reads n + 2)
 0x08-0x1c    snapshot of flits written into input VC (3 p + c),
              in bits 15:0
 0x20         [20:0] sticky credit error of output VC (3 p + c);
              cleared by the clear errors op and by core reset
-0x21         [0] shadow valid, [2:1] mode, [3] initial credits
-             returned, [15:8] tile x, [23:16] tile y
+0x21         [0] shadow valid, set by a copy with
+             ``CTRL.enable`` set and cleared only by a core
+             reset or both resets together, [2:1] mode,
+             [3] initial credits returned, [15:8] tile x and
+             [23:16] tile y from the shadow copy (the tile
+             index and 0 while it is clear)
 0x22         [2:0] tile index, [15:8] D
 ===========  ======================================================  =======
 
@@ -458,18 +478,20 @@ first snapshot after power-up, and neither reset changes them.
 Requests that meet
 ------------------
 
-===============================================  ================================
-case                                             outcome
-===============================================  ================================
-two input VCs request one output VC              round robin, bound above
-two input ports request one output port          round robin, bound above
-two VCs of one input port are ready              round robin, bound above
-a write and an update to one node in             the write lands first, since
-consecutive frames                               frames are handled in ring order
-a status command while one is busy               the new command is ignored
-an update while a status command is busy         both complete, independently
-a snapshot in the cycle a flit leaves            the flit is counted in the
-                                                 snapshot
-a clear errors op in the cycle of a new          the new error stays set
+================================================  ================================
+case                                              outcome
+================================================  ================================
+two input VCs request one output VC               round robin, bound above
+two input ports request one output port           round robin, bound above
+two VCs of one input port are ready               round robin, bound above
+a write and an update to one node in              the write lands first, since
+consecutive frames                                frames are handled in ring order
+a status command while one is busy                the new command is ignored
+an update while a status command is busy          both complete, independently
+a snapshot in the cycle a flit leaves             the flit is counted in the
+                                                  snapshot
+a snapshot in the cycle a flit arrives at a tile  the flit is counted in the
+                                                  next snapshot
+a clear errors op in the cycle of a new           the new error stays set
 credit error
-===============================================  ================================
+================================================  ================================

@@ -308,7 +308,8 @@ port                width  dir  domain    meaning
 ``ring_in_data``    52     in   ring_clk
 ``ring_out_valid``  1      out  ring_clk  ring frame to the east
 ``ring_out_data``   52     out  ring_clk
-``row_x_base``      8      in   ring_clk  ring master's committed row registers
+``row_x_base``      8      in   ring_clk  ring master's committed row registers,
+                                          not read (an update carries them)
 ``row_y``           8      in   ring_clk
 ==================  =====  ===  ========  ==============================================
 
@@ -393,8 +394,8 @@ Each tile registers two bits. ``congestion_out[0]`` is set when the free class
 0 credits at the east and east express outputs together are fewer than D, and
 ``congestion_out[1]`` likewise for west. The summary in the top counts the set
 bits of the eight tiles in two register stages and returns both counts to all
-tiles on ``row_congestion``. A count reaches RC 3 cycles after the credit
-counters it was computed from.
+tiles on ``row_congestion``. A count reaches the tiles 3 cycles after the
+credit counters it was computed from, and RC uses it one cycle later.
 
 In adaptive mode RC takes the Valiant path when occ_min + penalty exceeds
 occ_val + bias, with the terms as defined in *Interface of the router row*.
@@ -409,7 +410,12 @@ Configuration and status crossing
 ---------------------------------
 
 The configuration lives on the ring side as a committed set that only an
-update command changes. An update flips ``update_toggle``. The core brings the
+update command changes. The ring master writes its row registers into data
+bits 15:0 of each update that it passes to the tiles, for an update to node
+15 the values that it commits in the same edge. A tile's node commits them
+from the frame, so every tile takes the row registers as they stood when the
+frame passed the master, however many ring cycles later the frame reaches it.
+An update flips ``update_toggle``. The core brings the
 toggle through a two-flop synchronizer, and on a change it copies the
 committed set into its shadow copy. This is a qualified crossing. The
 committed bits change in the same ``ring_clk`` edge as the toggle, and the

@@ -254,7 +254,17 @@
      if (configure_row) begin
        configure_default(mode);
        wait_credits();
-@@ -3024,11 +3185,12 @@
+@@ -2756,6 +2917,9 @@
+     drain();
+     check_idle_credits();
+     check_no_credit_errors();
++
++    // updates that meet master frames, each from both resets
++    run_update_order(0);
+   endtask
+ 
+   // ports accept in the first cycle after their initial credits
+@@ -3024,11 +3188,12 @@
      wait_cycles(random_below(60));
      traffic_stop();
      set_random_skew();
@@ -270,7 +280,7 @@
      random_phase(150, 80);
    endtask
  
-@@ -3040,7 +3202,7 @@
+@@ -3040,7 +3205,7 @@
  
      // both resets at their minimum lengths from the start state
      set_random_skew();
@@ -279,7 +289,7 @@
  
      // The unconfigured row is checked once a configured one would have
      // returned its credits, so that credits without a valid copy show.
-@@ -3127,11 +3289,55 @@
+@@ -3127,11 +3292,55 @@
      join_none
    endtask
  
@@ -336,7 +346,7 @@
      int shadow_command;
      int shadow_reads [8];
      bring_up();
-@@ -3172,19 +3378,20 @@
+@@ -3172,19 +3381,20 @@
      check_shadow_reads(shadow_reads, set);
      join_checks();
  
@@ -364,7 +374,7 @@
        fork
          begin
            wait_ring(3);
-@@ -3195,21 +3402,24 @@
+@@ -3195,21 +3405,24 @@
            ring_reset_part(4);
            wait_ring(3);
          end
@@ -402,7 +412,7 @@
      end
      join_checks();
  
-@@ -3261,7 +3471,8 @@
+@@ -3261,7 +3474,8 @@
        x_base = random_range(0, 60);
        y = random_range(0, 9);
        set_random_skew();
@@ -412,7 +422,7 @@
        adapt_value = {20'h0, 4'(random_below(4)), 4'(random_range(1, 6)), 4'(random_below(3))};
        configure(x_base, y, x_base + random_range(8, 40), y + random_range(0, 3), random_below(4));
        wait_credits();
-@@ -3288,6 +3499,16 @@
+@@ -3288,6 +3502,131 @@
      end
    endtask
  
@@ -426,10 +436,125 @@
 +    random_phase(100, 60);
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // row registers taken by an update
++
++  localparam logic [7:0] REG_COMMITTED_ROW = 8'h0c;
++  localparam int ORDER_PACKET_CYCLES = 100;
++
++  // frames posted on a falling ring_clk edge go out from the next rising one
++  task automatic post_after_gap(input int seq, input int gap);
++    while (!ring_sent[seq % RING_SLOTS]) @(negedge ring_domain_clock);
++    repeat (gap) @(negedge ring_domain_clock);
++  endtask
++
++  task automatic check_sent_after(input int seq, input int earlier, input int gap);
++    if (ring_send_cycle[seq % RING_SLOTS] != ring_send_cycle[earlier % RING_SLOTS] + 1 + gap)
++      fail($sformatf("ring frame %0d sent %0d ring cycles after frame %0d, expected %0d", seq,
++                     ring_send_cycle[seq % RING_SLOTS] - ring_send_cycle[earlier % RING_SLOTS], earlier, 1 + gap));
++  endtask
++
++  task automatic check_committed_row(input int k, input int seq, input logic [15:0] expected, input string when);
++    logic [RING_WIDTH-1:0] frame;
++    ring_wait(seq);
++    frame = ring_response[seq % RING_SLOTS];
++    if (frame[RING_OP_LSB +: 2] != RING_RESPONSE)
++      fail($sformatf("tile %0d: read of COMMITTED_ROW %s lost on the ring", k, when));
++    else if (frame[31:0] !== {16'h0, expected})
++      fail($sformatf("tile %0d: COMMITTED_ROW %h %s, expected %h", k, frame[31:0], when, expected));
++  endtask
++
++  // From both resets, the first set goes out with its broadcast update, and a
++  // master write and update follow gap idle ring cycles behind it. The update
++  // passes u_tile_7 eight ring cycles after the master, so gaps 0 to 8 put the
++  // master's next commit at every point of that passage and just beyond.
++  task automatic update_order_case(input int gap, input bit from_power_up);
++    int seq_first;
++    int seq_update;
++    int seq_write;
++    int seq_master;
++    int reads [8];
++    int start;
++    int errors_before;
++    string when;
++
++    // both resets, row unconfigured
++    set_skew(0);
++    if (from_power_up) power_up(16, 4);
++    else both_resets(16, 4);
++    ring_drain();
++    errors_before = errors;
++
++    // first set, then the master frames
++    seq_first = ring_post(ring_frame(RING_WRITE, 0, 15, REG_EXTENT, 32'hffff));
++    void'(ring_post(ring_frame(RING_WRITE, 0, 15, REG_CTRL, {29'h0, 2'(MODE_MINIMAL), 1'b1})));
++    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, 16)));
++    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_Y, 8)));
++    seq_update = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
++    post_after_gap(seq_update, gap);
++    seq_write = ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, 40));
++    seq_master = ring_post(ring_frame(RING_UPDATE, 0, 0, 0, 0));
++    for (int k = 0; k < tile_count; k++) reads[k] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_COMMITTED_ROW, 0));
++
++    // committed row registers and frame spacing
++    when = $sformatf("with the master frames %0d cycles behind", gap);
++    for (int k = 0; k < tile_count; k++) check_committed_row(k, reads[k], 16'h0810, when);
++    for (int seq = seq_first + 1; seq <= seq_update; seq++) check_sent_after(seq, seq - 1, 0);
++    check_sent_after(seq_write, seq_update, gap);
++    check_sent_after(seq_master, seq_write, 0);
++
++    // The tiles keep x base 16 until their next update, so a flit to the
++    // position of u_tile_5 leaves there and nowhere else.
++    config_set = '{x_base: 16, y: 8, x_max: 255, y_max: 255, mode: MODE_MINIMAL};
++    wait_credits();
++    request_packet(LINK_LOCAL, 0, tile_x(5), config_set.y, tile_x(5), config_set.y, 1);
++    wait_cycles(1);
++    while (request_link.size() > 0) @(posedge core_domain_clock);
++    start = cycle;
++    while (live_packets > 0 && cycle - start < ORDER_PACKET_CYCLES) @(posedge core_domain_clock);
++    if (live_packets > 0)
++      fail($sformatf("flit from local[0] to (%0d,%0d) still in the row %0d cycles on, %s", tile_x(5), config_set.y,
++                     ORDER_PACKET_CYCLES, when));
++    else if (last_exit_link != LINK_LOCAL + 5)
++      fail($sformatf("flit from local[0] to (%0d,%0d) left by %s, expected local[5]", tile_x(5), config_set.y,
++                     link_name(last_exit_link)));
++    start = cycle;
++    while (!row_idle() && cycle - start < 12) @(posedge core_domain_clock);
++    $display("update order, master frames %0d idle ring cycles behind the broadcast update: %0d errors", gap,
++             errors - errors_before);
++  endtask
++
++  task automatic run_update_order(input bit from_power_up);
++    int seq_tile;
++    int seq_read;
++    int seq_all;
++    int reads [8];
++    int errors_before;
++
++    for (int gap = 0; gap <= 8; gap++) update_order_case(gap, from_power_up && gap == 0);
++
++    // A tile update, a read of it and a broadcast update with new row
++    // registers in consecutive frames. The master holds x base 40 committed
++    // and 64 staged, and the tile must take 40.
++    ring_drain();
++    errors_before = errors;
++    void'(ring_post(ring_frame(RING_WRITE, 0, 0, REG_ROW_X_BASE, 64)));
++    seq_tile = ring_post(ring_frame(RING_UPDATE, 0, 4, 0, 0));
++    seq_read = ring_post(ring_frame(RING_READ, 0, 4, REG_COMMITTED_ROW, 0));
++    seq_all = ring_post(ring_frame(RING_UPDATE, 0, 15, 0, 0));
++    for (int k = 0; k < tile_count; k++) reads[k] = ring_post(ring_frame(RING_READ, 0, k + 1, REG_COMMITTED_ROW, 0));
++    check_committed_row(3, seq_read, 16'h0828, "between its own update and a broadcast one");
++    for (int k = 0; k < tile_count; k++) check_committed_row(k, reads[k], 16'h0840, "after the broadcast update");
++    check_sent_after(seq_read, seq_tile, 0);
++    check_sent_after(seq_all, seq_read, 0);
++    config_set.x_base = 64;
++    $display("update order, tile update, read and broadcast update back to back: %0d errors", errors - errors_before);
++  endtask
++
    // ---------------------------------------------------------------------------
    // workload: a permutation at full rate, then saturated random traffic
  
-@@ -3499,7 +3720,13 @@
+@@ -3499,7 +3838,13 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -443,11 +568,12 @@
      if (test_name == "test_mode") begin
        test_mode = 1;
        scan_clk_en = 2'b11;
-@@ -3554,6 +3781,7 @@
+@@ -3554,6 +3899,8 @@
        "test_mode": run_test_mode();
        "random": run_random();
        "workload": run_workload();
 +      "power_up": run_power_up();
++      "update_order": run_update_order(1);
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      join_checks();

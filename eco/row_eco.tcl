@@ -5,7 +5,8 @@
 # update to node 15, which commits them in the same edge, and the committed
 # ones for an update to one tile. Each of those 16 frame registers keeps its
 # release 1.0 next state for every other frame, through an AO222 at its D pin
-# whose selects come from a decode of the incoming frame.
+# whose selects come from a decode of the incoming frame. New nets that reach
+# from one group of the master's registers to the other are buffered.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 
@@ -14,32 +15,95 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 set new_cells {}
 set touched_nets {}
 
-# The flops give QN. A row register's value is taken from the inverter that
-# its QN feeds, or from a new inverter beside it where it feeds none.
+# The flops give QN, so each row register's value comes from a new inverter
+# beside it. The inverters that the registers already feed drive long nets
+# to the tiles, and a further load on them breaks the slew limit.
 proc register_value {inst} {
   upvar new_cells new_cells touched_nets touched_nets
-  set inverters {}
-  foreach iterm [[output_net $inst] getITerms] {
-    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-      lappend inverters [$iterm getInst]
-    }
-  }
-  if {[llength $inverters] > 0} {
-    return [[[lindex $inverters 0] findITerm Y] getNet]
-  }
   set name [string map {\\ {} [ _ ] {}} [lindex [split [$inst getName] \$] 0]]
   regsub {^u_ring_master\.} $name {} name
   set value [new_net eco_${name}_value]
-  add_cell INVx1_ASAP7_75t_R eco_${name}_inv [$inst getLocation] [list A [output_net $inst] Y $value]
+  add_cell INVx2_ASAP7_75t_R eco_${name}_inv [$inst getLocation] [list A [output_net $inst] Y $value]
   return $value
 }
 
-proc port_net {port} {
+# Every port of the row meets a buffer first, so the decode reads each frame
+# bit after it.
+proc port_buffer {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL"} {
     utl::error FLW 955 "ECO: no port $port."
   }
-  return [$bterm getNet]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match {[BH][UB]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 956 "ECO: $port does not feed exactly one buffer."
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+proc buffered_port {port} {
+  return [[[port_buffer $port] findITerm Y] getNet]
+}
+
+# The ring master's registers lie in two groups 300 um apart, so a new net
+# whose loads are far from its driver gets a chain of buffers to each group
+# of loads, one buffer for every 100 um of the way.
+proc buffer_far_loads {net} {
+  upvar new_cells new_cells touched_nets touched_nets
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {100 * $microns}]
+  set group_gap [expr {60 * $microns}]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+
+  # loads in groups along x
+  set by_x [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set groups {}
+  set group {}
+  set last_x {}
+  foreach entry $by_x {
+    lassign $entry iterm x
+    if {$last_x ne {} && $x - $last_x > $group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set last_x $x
+  }
+  lappend groups $group
+
+  set chain 0
+  foreach group $groups {
+    lassign [centre [lmap iterm $group {$iterm getInst}]] group_x group_y
+    set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+    set buffers [expr {$distance / $step}]
+    if {$buffers == 0} {
+      continue
+    }
+    set feed $net
+    for {set index 1} {$index <= $buffers} {incr index} {
+      set fraction [expr {double($index) / ($buffers + 1)}]
+      set x [expr {round($driver_x + ($group_x - $driver_x) * $fraction)}]
+      set y [expr {round($driver_y + ($group_y - $driver_y) * $fraction)}]
+      set name [$net getName]_chain${chain}_$index
+      set out [new_net $name]
+      add_cell BUFx4_ASAP7_75t_R ${name}_buf [list $x $y] [list A $feed Y $out]
+      set feed $out
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr chain
+  }
 }
 
 set locked [eco_start]
@@ -62,7 +126,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 proc frame_field {first count} {
   set nets {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend nets [port_net "ring_in_data\[$bit\]"]
+    lappend nets [buffered_port "ring_in_data\[$bit\]"]
   }
   return $nets
 }
@@ -70,8 +134,12 @@ proc frame_field {first count} {
 lassign [frame_field 40 4] node0 node1 node2 node3
 lassign [frame_field 44 6] row0 row1 row2 row3 row4 row5
 lassign [frame_field 50 2] op0 op1
-set valid [port_net ring_in_valid]
-set decode_place [centre $frame_registers]
+set valid [buffered_port ring_in_valid]
+set port_buffers [list [port_buffer ring_in_valid]]
+for {set bit 40} {$bit < 52} {incr bit} {
+  lappend port_buffers [port_buffer "ring_in_data\[$bit\]"]
+}
+set decode_place [centre $port_buffers]
 
 # update for this row: valid, op 2, row field 0
 set row_zero_low [new_net eco_row_zero_low]
@@ -119,6 +187,13 @@ foreach register $frame_registers staged $staged_values committed $committed_val
   $d_pin connect $new_d
   add_cell AO222x2_ASAP7_75t_R eco_ring_out_data_${bit}_row [$register getLocation] \
     [list A1 $keep_frame A2 $old_d B1 $take_staged B2 $staged C1 $take_committed C2 $committed Y $new_d]
+}
+
+# buffers on the new nets that reach far
+foreach net [lsort -unique $touched_nets] {
+  if {[string match eco_* [$net getName]]} {
+    buffer_far_loads $net
+  }
 }
 utl::report "ECO: [llength $new_cells] cells added"
 

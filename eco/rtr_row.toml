@@ -25,11 +25,14 @@ start = "build/flow/row/results/asap7/rtr_row/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # An AO222 at the D pin of each of the 16 frame registers that carry the row
-# registers, 11 gates that decode the frame and drive the selects, and an
-# inverter for each of the 3 row registers whose QN feeds none
+# registers, 11 gates that decode the frame and drive the selects, an inverter
+# beside each of the 32 row registers for its value, and 62 buffers in chains
+# to loads 100 um or more from their driver: 9 on the three selects to the
+# far group of frame registers, 50 on the 16 row_y values and 3 on row_x_base
+# values
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 121
 
 [[goal]]
 figure = "cells_removed"
@@ -43,11 +46,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch rewires 91 nets: the 16 new D nets and their 16 old ones, the 11
-# decode outputs, the 13 frame ports that the decode reads, the values of the
-# 32 row registers (3 of them new) and the QN of the 3 that get an inverter.
-# Clearing its first pass's spacing faults, the router also lays 28
-# neighbours again.
+# The patch rewires 182 nets: the 16 new D nets and their 16 old ones, the
+# 11 decode outputs, the 13 buffered frame bits that the decode reads, the 32
+# row registers' QN nets and the 32 value nets of their new inverters, and the
+# 62 nets of the buffer chains. Clearing its first pass's spacing faults, the
+# router also lays 53 neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 119
+max = 235

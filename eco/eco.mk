@@ -49,9 +49,26 @@ $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY): | $(ECO_BUILD)/stamps/src.$(ECO_
 	$(SYNTH_RUN) > $(ECO_TILE)/synth/synth.log 2>&1 || (tail -20 $(ECO_TILE)/synth/synth.log; exit 1)
 	touch $@
 
-# The ECO runs in the flow's environment as the variant "eco" of the tile, from
-# a copy of release 1.0's final database, and leaves 6_1_fill.odb there; the
-# flow's own final report and GDS merge then give 6_final.* of the variant.
+# An ECO stage runs in the flow's environment as the variant "eco" of its
+# level, from a copy of release 1.0's final database, and leaves 6_1_fill.odb
+# there; the flow's own final report and GDS merge then give 6_final.* of the
+# variant. $(1) ECO folder, $(2) release 1.0's results, $(3) results,
+# $(4) logs, $(5) reports, $(6) the flow's make command, $(7) the script
+define eco_stage
+	rm -f $(1)/stamps/final.* $(1)/stamps/abstract.*
+	rm -rf $(3) $(4) $(5)
+	mkdir -p $(1)/stamps $(3) $(4) $(5)
+	cp $(2)/6_final.odb $(3)/6_0_start.odb
+	cp $(2)/6_final.sdc $(3)/6_0_start.sdc
+	cp $(2)/5_route.sdc $(3)/5_route.sdc
+	$(6) RUN_SCRIPT=$(ROOT)/eco/$(7) RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(3)/6_1_fill.odb
+	$(6) do-6_final.sdc do-6_report
+	$(6) do-gds
+	touch $@
+endef
+
+# the tile's ECO
 ECO_TILE_RESULTS := $(TILE_DIR)/results/asap7/rtr_tile/eco
 ECO_TILE_LOGS := $(TILE_DIR)/logs/asap7/rtr_tile/eco
 ECO_TILE_REPORTS := $(TILE_DIR)/reports/asap7/rtr_tile/eco
@@ -62,17 +79,7 @@ eco_tile_orfs = $(call orfs,tile) FLOW_VARIANT=eco
 eco-tile: $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY) $(ECO_TILE)/stamps/synth.$(ECO_TILE_SYNTH_KEY)
 
 $(ECO_TILE)/stamps/final.$(ECO_TILE_KEY): $(TILE_DIR)/stamps/final.$(TILE_FINAL_KEY)
-	rm -f $(ECO_TILE)/stamps/final.* $(ECO_TILE)/stamps/abstract.*
-	rm -rf $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
-	mkdir -p $(ECO_TILE)/stamps $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS) $(ECO_TILE_REPORTS)
-	cp $(TILE_RESULTS)/6_final.odb $(ECO_TILE_RESULTS)/6_0_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_0_start.sdc
-	cp $(TILE_RESULTS)/5_route.sdc $(ECO_TILE_RESULTS)/5_route.sdc
-	$(eco_tile_orfs) RUN_SCRIPT=$(ROOT)/eco/tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(ECO_TILE_RESULTS)/6_1_fill.odb
-	$(eco_tile_orfs) do-6_final.sdc do-6_report
-	$(eco_tile_orfs) do-gds
-	touch $@
+	$(call eco_stage,$(ECO_TILE),$(TILE_RESULTS),$(ECO_TILE_RESULTS),$(ECO_TILE_LOGS),$(ECO_TILE_REPORTS),$(eco_tile_orfs),tile_eco.tcl)
 
 # views of one level at each corner, one session each as in release 1.0
 # $(1) top, $(2) results, $(3) views folder, $(4) logs, $(5) the tile's views
@@ -137,17 +144,7 @@ eco_row_orfs = $(call orfs,row) FLOW_VARIANT=eco TILE_LEF=$(ECO_TILE_LEF) TILE_L
 eco-row: $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY) $(ECO_ROW)/stamps/synth.$(ECO_ROW_SYNTH_KEY)
 
 $(ECO_ROW)/stamps/final.$(ECO_ROW_KEY): $(ROW_DIR)/stamps/final.$(ROW_FINAL_KEY) $(ECO_TILE)/stamps/abstract.$(ECO_TILE_ABSTRACT_KEY)
-	rm -f $(ECO_ROW)/stamps/final.* $(ECO_ROW)/stamps/abstract.*
-	rm -rf $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS) $(ECO_ROW_REPORTS)
-	mkdir -p $(ECO_ROW)/stamps $(ECO_ROW_RESULTS) $(ECO_ROW_LOGS) $(ECO_ROW_REPORTS)
-	cp $(ROW_RESULTS)/6_final.odb $(ECO_ROW_RESULTS)/6_0_start.odb
-	cp $(ROW_RESULTS)/6_final.sdc $(ECO_ROW_RESULTS)/6_0_start.sdc
-	cp $(ROW_RESULTS)/5_route.sdc $(ECO_ROW_RESULTS)/5_route.sdc
-	$(eco_row_orfs) RUN_SCRIPT=$(ROOT)/eco/row_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(ECO_ROW_RESULTS)/6_1_fill.odb
-	$(eco_row_orfs) do-6_final.sdc do-6_report
-	$(eco_row_orfs) do-gds
-	touch $@
+	$(call eco_stage,$(ECO_ROW),$(ROW_RESULTS),$(ECO_ROW_RESULTS),$(ECO_ROW_LOGS),$(ECO_ROW_REPORTS),$(eco_row_orfs),row_eco.tcl)
 
 # equivalence of the ECO'd netlists with the patched RTL
 ECOTILE_NETLIST = $(ECO_TILE_RESULTS)/6_final.v

@@ -67,16 +67,21 @@ proc eco_start {} {
   return $locked
 }
 
-proc buffered_input {port} {
+# A port's one load, which the flow made a buffer
+proc port_buffer {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL"} {
     utl::error FLW 955 "ECO: no port $port."
   }
   set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    utl::error FLW 956 "ECO: $port does not feed exactly one input buffer."
+  if {[llength $loads] != 1 || ![string match {[BH][UB]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 956 "ECO: $port does not feed exactly one buffer."
   }
-  return [[[lindex $loads 0] getInst] findITerm Y]
+  return [[lindex $loads 0] getInst]
+}
+
+proc buffered_port {port} {
+  return [[[port_buffer $port] findITerm Y] getNet]
 }
 
 # Legalize the new cells only, reroute every net whose pins changed, fill,

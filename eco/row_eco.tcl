@@ -27,24 +27,6 @@ proc register_value {inst} {
   return $value
 }
 
-# Every port of the row meets a buffer first, so the decode reads each frame
-# bit after it.
-proc port_buffer {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL"} {
-    utl::error FLW 955 "ECO: no port $port."
-  }
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1 || ![string match {[BH][UB]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    utl::error FLW 956 "ECO: $port does not feed exactly one buffer."
-  }
-  return [[lindex $loads 0] getInst]
-}
-
-proc buffered_port {port} {
-  return [[[port_buffer $port] findITerm Y] getNet]
-}
-
 # The ring master's registers lie in two groups 300 um apart, so a new net
 # whose loads are far from its driver gets a chain of buffers to each group
 # of loads, one buffer for every 100 um of the way.
@@ -134,6 +116,8 @@ proc frame_field {first count} {
 lassign [frame_field 40 4] node0 node1 node2 node3
 lassign [frame_field 44 6] row0 row1 row2 row3 row4 row5
 lassign [frame_field 50 2] op0 op1
+# Every port of the row meets a buffer first, so the decode reads each frame
+# bit after it.
 set valid [buffered_port ring_in_valid]
 set port_buffers [list [port_buffer ring_in_valid]]
 for {set bit 40} {$bit < 52} {incr bit} {

@@ -85,7 +85,7 @@ utl::report "ECO: [llength $new_cells] cells added"
 set rewired 0
 foreach port {row_x_base row_y} first_data_bit {0 8} {
   for {set bit 0} {$bit < 8} {incr bit} {
-    set old_net [[buffered_input "$port\[$bit\]"] getNet]
+    set old_net [buffered_port "$port\[$bit\]"]
     set loads {}
     foreach iterm [$old_net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -96,7 +96,7 @@ foreach port {row_x_base row_y} first_data_bit {0 8} {
       utl::error FLW 957 "ECO: $port\[$bit\] has [llength $loads] loads, not one."
     }
     set data_bit [expr {$first_data_bit + $bit}]
-    set new_net [[buffered_input "ring_in_data\[$data_bit\]"] getNet]
+    set new_net [buffered_port "ring_in_data\[$data_bit\]"]
     set load [lindex $loads 0]
     $load disconnect
     $load connect $new_net

@@ -44,6 +44,10 @@ tile-signoff-11            tile   5    sign-off      +15.7             0        
 row-signoff-7              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
 tile-eco-signoff-1         tile   5    sign-off      +16.3             0         +5.7 (FF)     -           0    8,329
 row-eco-signoff-1          row    5    sign-off      +33.4             0         +6.0 (FF)     -           0    4,084 (own)
+tile-signoff-12            tile   5    sign-off      +15.7             0         +5.9 (FF)     -           0    8,323
+row-signoff-8              row    5    sign-off      +33.2             0         +6.0 (FF)     -           0    4,084 (own)
+tile-eco-signoff-2         tile   5    sign-off      +17.3             0         +6.3 (FF)     -           0    8,329
+row-eco-signoff-2          row    5    sign-off      +32.8             0         +5.4 (FF)     -           0    4,096 (own)
 =========================  =====  ===  ============  ================  ========  ============  ==========  ===  ==============
 
 Records:
@@ -77,3 +81,8 @@ tile) and ``rtr_tile_units.png`` (the routed tile coloured by unit, made by
   and the random-start runs of release 1.1's bench
 - ``tile-eco.rst``: release 1.1's ECO on the routed tile, and the whole runs
   of both ECO configurations (tile-eco-signoff-1, row-eco-signoff-1)
+- ``ring-update-order.rst``: the row registers that an update commits, the
+  test that shows the fault, and the ECO of both levels for it
+- ``release-1.1.rst``: release 1.1 from a clean checkout, with whole runs of
+  every configuration (tile-signoff-12, row-signoff-8, tile-eco-signoff-2,
+  row-eco-signoff-2) and every project check

@@ -7,7 +7,10 @@ shadow copy and its valid bit. In RTL that is ``drop_copy`` in
 ``config_sync``, ``ring_reset_sync && startup_wait``, added to the reset
 condition of ``shadow`` and ``shadow_valid`` (``eco/patches/rtl.patch``). The
 change was made on release 1.0's routed tile rather than by a new layout, so
-that the rest of the tile keeps its placement, clock tree and timing.
+that the rest of the tile keeps its placement, clock tree and timing. The
+same stage now also moves the row registers' inputs to the update frame
+(``runs/ring-update-order.rst``), and the figures below are those of the
+reset change alone.
 
 The ECO stage (``eco/tile_eco.tcl``, ``make eco-tile``) runs in the flow's
 environment as the variant ``eco`` of the tile, on a copy of release 1.0's
@@ -122,19 +125,19 @@ row's netlist, logic and clock tree unchanged from release 1.0's.
 
 The project's checks on the ECO'd layouts:
 
-=========================================  ==========================================
-check                                      result
-=========================================  ==========================================
-``make flat-timing``                       setup +11.8 ps (SS), hold +6.9 ps (FF)
-``make clock-report``                      PASS
-``make scan-shift`` (ECO'd netlists)       SCAN PASS
-``make eco-four-state-reset``              FOUR STATE PASS
-``make eco-random-start``                  72 of 72 starts pass
+==========================================  ==========================================
+check                                       result
+==========================================  ==========================================
+``make flat-timing``                        setup +11.8 ps (SS), hold +6.9 ps (FF)
+``make clock-report``                       PASS
+``make scan-shift`` (ECO'd netlists)        SCAN PASS
+``make eco-four-state-reset``               FOUR STATE PASS
+``make eco-random-start``                   72 of 72 starts pass
 ``make eco-equiv-tile``, ``eco-equiv-row``  EQUIVALENT, EQUIVALENT
-``make ir-placements`` (ECO runs)          worst 2.18% (u_tile_4, VSS), as release 1.0
-``make handoff``                           release 1.1's views built and checked
-``make release-1.0-check``                 6 files equal release 1.0's
-=========================================  ==========================================
+``make ir-placements`` (ECO runs)           worst 2.18% (u_tile_4, VSS), as release 1.0
+``make handoff``                            release 1.1's views built and checked
+``make release-1.0-check``                  6 files equal release 1.0's
+==========================================  ==========================================
 
 The bench of the ECO's configuration is release 1.0's with the patches in
 ``eco/patches/`` (``runs/random-start.rst``), and ten of its twelve runs

@@ -478,20 +478,19 @@ first snapshot after power-up, and neither reset changes them.
 Requests that meet
 ------------------
 
-================================================  ================================
-case                                              outcome
-================================================  ================================
-two input VCs request one output VC               round robin, bound above
-two input ports request one output port           round robin, bound above
-two VCs of one input port are ready               round robin, bound above
-a write and an update to one node in              the write lands first, since
-consecutive frames                                frames are handled in ring order
-a status command while one is busy                the new command is ignored
-an update while a status command is busy          both complete, independently
-a snapshot in the cycle a flit leaves             the flit is counted in the
-                                                  snapshot
-a snapshot in the cycle a flit arrives at a tile  the flit is counted in the
-                                                  next snapshot
-a clear errors op in the cycle of a new           the new error stays set
-credit error
-================================================  ================================
+=======================================================  ================================
+case                                                     outcome
+=======================================================  ================================
+two input VCs request one output VC                      round robin, bound above
+two input ports request one output port                  round robin, bound above
+two VCs of one input port are ready                      round robin, bound above
+a write and an update to one node in consecutive frames  the write lands first, since
+                                                         frames are handled in ring order
+a status command while one is busy                       the new command is ignored
+an update while a status command is busy                 both complete, independently
+a snapshot in the cycle a flit leaves                    the flit is counted in the
+                                                         snapshot
+a snapshot in the cycle a flit arrives at an input       the flit is counted in the
+                                                         next snapshot
+a clear errors op in the cycle of a new credit error     the new error stays set
+=======================================================  ================================

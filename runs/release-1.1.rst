@@ -92,3 +92,34 @@ Release bars
 
 ``signoff run --release`` on each ECO configuration followed in the same
 checkout and build, each with its own output folder, the tile's first.
+
+The tile's ended in SIGNOFF PASS in 38.5 minutes. All 29 checks passed, the
+record check among them, with its 23 figures within 2% of those that the
+whole run wrote::
+
+   PASS  bench        16 of 16 items passed, 1710 s
+   PASS  drc          3 of 3 items passed, 1941 s
+   PASS  mutants      2 of 2 items passed, 2210 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rtr_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The row's ended in SIGNOFF FAIL in 50 minutes, as it must while a check is
+open: under the release bars the pending list does not count, and the mutant
+check failed at 25 of 30 against 26, with the same draw and survivors. The
+other 30 checks passed, DRC, levels, goals and the record check among them::
+
+   FAIL  mutants      1 of 2 items passed, 2698 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2993 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL rtr_row-eco (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Against the README
+------------------
+
+Nothing differed from what the README describes, apart from two points:
+the steps script reports the two row runs as failed steps although they end
+in SIGNOFF OPEN, as it does for release 1.0's row, and the row's release run
+fails on the open mutant check.

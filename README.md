@@ -37,36 +37,46 @@ survivors, and every project check passed. The bench took 29.3 s in the
 tile's whole run and 23.1 s in the row's, under the goal of 32 s. What else is
 open stands in `signoff/pending` with its figure: the tile's port cells are
 not held to its edges. A release 1.0 row can come up configured from a random
-power-up state unless `rst_n` is held past the ring reset, which release 1.1
+power-up state unless `rst_n` is held past the ring reset, and its tiles can
+take two different row positions from one update, both of which release 1.1
 below removes. The RTL was frozen at commit `9415996` and changed four times since:
 for the row's failing gate-level runs, for the four-state reset check, and
 twice for the round-robin assertions, which synthesis removes.
 
-**Release 1.1** is release 1.0 with one functional ECO, made on release 1.0's
-routed databases. At power-up the two resets now only need to overlap, in
-either release order and at any offset: every tile comes up unconfigured from
-any start state, where release 1.0 asked the die to hold `rst_n` past the ring
-reset (`doc/interface.rst`, `doc/integration.rst`). The cause, a reload
-answered from the random committed set before the ring reset reached the ring
-node, and the tests that show it are in `runs/random-start.rst`. The RTL
-change is `eco/patches/rtl.patch`: a ring reset seen during the start-up wait
-drops the shadow copy. `rtl/`, the testbench, `sdc/` and `flow/` stay as
-release 1.0 left them, and `make release-1.0-check` shows that the build still
-gives release 1.0's netlists and DEFs. The ECO (`eco/tile_eco.tcl`) added 71
-cells to the routed tile and laid 156 nets again, 13 of them neighbours that
-the router ripped up, with no cell moved (`runs/tile-eco.rst`). From the
-sources of commit `660c969`, the ECO configurations were run whole:
-tile-eco-signoff-1 ends in SIGNOFF PASS (setup +16.3 ps, hold +5.7 ps, against
-+15.7 ps and +5.9 ps before the ECO), and row-eco-signoff-1 in SIGNOFF OPEN
-on the same mutant score as release 1.0's row, 25 of 30 with the same five
-survivors, with every other check passed (setup +33.4 ps, hold +6.0 ps). The
-bench, ten of whose twelve runs now start from random flop states, took
-23.6 s and 24.4 s there. Every project check passed on the ECO'd layouts
-(`runs/tile-eco.rst`). The release run of
-release 1.1 (`make signoff` from a clean checkout into an empty build folder,
-and `signoff run --release` on each ECO configuration) has not been made yet.
-`make handoff` gives release 1.1's views, and `make handoff-1.0` release
-1.0's.
+**Release 1.1** is release 1.0 with a functional ECO at each level, made on
+release 1.0's routed databases (`eco/`). It makes two changes. At power-up
+the two resets now only need to overlap, in either release order and at any
+offset: a ring reset seen during the start-up wait drops the shadow copy, so
+every tile comes up unconfigured from any start state
+(`runs/random-start.rst`, `runs/tile-eco.rst`). And an update now commits
+the ring master's row registers as they stand when the frame passes the
+master, which carries them in the frame, so a master write behind it can no
+longer leave the tiles on two different row positions
+(`runs/ring-update-order.rst`). `rtl/`, the testbench, `sdc/` and `flow/` stay
+as release 1.0 left them, the changes are patches in `eco/patches/`, and
+`make release-1.0-check` shows that the build still gives release 1.0's
+netlists and DEFs.
+
+Release 1.1 was built by `make signoff` from a clean clone of commit
+`9a1f1d8` into an empty build folder (`runs/release-1.1.rst`). The tile's ECO
+(`eco/tile_eco.tcl`) added 71 cells and moved 16 gate inputs, and the router
+laid 206 nets again, 175 whose pins changed. The row's ECO
+(`eco/row_eco.tcl`) added 121 cells, 62 of them buffers on nets that cross
+the ring master's two register groups, and laid 235 nets again, 182 whose
+pins changed. No release 1.0 cell moved or changed size, and the clock trees
+kept their cells and sinks. The ECO'd tile's whole run (tile-eco-signoff-2)
+ends in SIGNOFF PASS, with setup +17.3 ps and hold +6.3 ps against release
+1.0's +15.7 ps and +5.9 ps in the same build. The ECO'd row's
+(row-eco-signoff-2) ends in SIGNOFF OPEN on the mutant score alone, 25 of 30
+with release 1.0's five survivors, with setup +32.8 ps and hold +5.4 ps
+against +33.2 ps and +6.0 ps. Flat timing gives +16.0 ps and +6.9 ps, and
+every project check passed on the ECO'd layouts, the 72 random power-up
+starts among them. The bench took 22.8 s and 22.7 s in those runs. Under the
+release bars (`signoff run --release`) the ECO'd tile ends in SIGNOFF PASS
+and the ECO'd row in SIGNOFF FAIL on the mutant check alone, its record
+figures within 2%. Release 1.1's tile is signed off, and its row, like
+release 1.0's, is not. What else is open stands in `signoff/pending`. `make handoff` gives release 1.1's views, and `make
+handoff-1.0` release 1.0's.
 
 The figures below are those of release 1.0 (layouts identical to commit
 `72fa3b4`'s) unless the run column names another.
@@ -108,7 +118,7 @@ runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` in a new, empty build folder: bench, coverage and mutants under sign-off beside the layout of both levels, early sign-off on the placed layouts, routed-layout checks of both levels side by side, the ECO of release 1.1 with its patched bench and the ECO'd tile's routing and slack, the floorplan and Vt checks, the clock report, flat timing, the scan and reset simulations, release 1.0's digests and equivalence |
+| `make ci` | the test command, run by `.ci/run` in a new, empty build folder: bench, coverage and mutants under sign-off beside the layout of both levels, early sign-off on the placed layouts, routed-layout checks of both levels side by side, the ECO of release 1.1 with its patched bench and the ECO'd levels' routing, structure, frozen tables and slack, the floorplan and Vt checks, the clock report, flat timing, the scan and reset simulations, release 1.0's digests and equivalence |
 | `make tile-final`, `make row-route` | the layout flow by stage (see `flow/flow.mk`); a stage reruns when the content of its inputs changes |
 | `make bench`, `make bench-<run>` | the row testbench in Verilator |
 | `make model` | the Murphi models of the credit protocol (outside CI) |
@@ -118,7 +128,7 @@ runs the protocol models.
 | `make cell-growth` | the cells that each flow stage adds, by kind, at both levels |
 | `make tile-unit-picture` | the routed tile coloured by unit |
 | `make scan-shift`, `make four-state-reset` | the scan shift simulation of the routed row, and the four-state reset check of the RTL |
-| `make eco-tile`, `make eco-row` | release 1.1's ECO (`eco/`): the patches applied to a copy of the sources, the patched levels synthesized again as references, the scripted ECO on release 1.0's routed tile, its views, and the row's GDS with the ECO'd tile |
+| `make eco-tile`, `make eco-row` | release 1.1's ECO (`eco/`): the patches applied to a copy of the sources, the patched levels synthesized again as references, and the scripted ECO on release 1.0's routed tile and row with their views, the row's with the ECO'd tile |
 | `make eco-random-start`, `make eco-four-state-reset` | 36 random power-up starts in each reset order on the patched RTL, and the patched four-state reset check; `ECO_RTL=release` runs either on release 1.0's RTL |
 | `make eco-equiv-tile`, `make eco-equiv-row`, `make release-1.0-check` | equivalence of the ECO'd netlists with the patched RTL, and release 1.0's netlists and DEFs against their committed digests |
 | `make handoff` | release 1.1's views for die integration in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC of both levels, the scan chains' order and a checksum list, each checked (see `doc/integration.rst`); `make handoff-1.0` gives release 1.0's in `build/handoff-1.0/` |
